@@ -1,0 +1,333 @@
+Pianola-BCR specification
+=========================
+
+Pianola-BCR recovers the carrier of one upstream port of a coherent PON OLT
+receiver. Four die-to-die lanes deliver an equalized 27 GBd dual-polarization
+QPSK burst stream, and the block hands the FEC decoder a valid-only stream of
+derotated symbols and decoded bit pairs. It is built in ASAP7 at 1.125 GHz
+(888.9 ps) as four identical lane partitions (``bcr_lane``, instances
+``u_lane0`` to ``u_lane3``, lane 0 at the west) under one top (``bcr_top``).
+
+This document is the specification: sizes, numbers, the signal path to the
+bit, clocking, reset, floorplan and budgets. The ports and registers are in
+the interface description. Both are the source for the reference model in
+``model/`` and the testbench in ``tb/``.
+
+Sizing
+------
+
+``SYMBOLS_PER_LANE`` (S) is the number of symbols per polarization in one lane
+word. It is a package parameter (``bcr_pkg``), planned at 6 and accepted from
+4 to 6, and it is never overridden at an instance, because the partition is
+hardened. The symbol rate is 4.5 GBd times S, and the block delivers 4S
+dual-polarization symbols per core cycle (24 at S = 6).
+
+.. table:: Main sizes at S = 6
+
+   ===================================  ==========  ====================================
+   quantity                             value       derivation
+   ===================================  ==========  ====================================
+   lane word                            128 bits    20S symbol bits and three flags
+   FIFO entry                           123 bits    20S + 3
+   FIFO depth                           32          7 words of skew, 16-word park time-out, margin (R3)
+   look-ahead delay D                   112 cycles  P max 64 + 16 short-burst margin + 32 for the estimate
+   SRAMs                                8           two 128 x 64 per lane, one per half word
+   estimate deadline                    40 cycles   from the last preamble word at the earliest lane's pins
+   ===================================  ==========  ====================================
+
+Lane word
+---------
+
+A lane word holds S symbols for each polarization and three flags. Symbol n
+(0 to S-1) of polarization p (0 for X, 1 for Y) takes the ten bits starting at
+20n + 10p: I in the lower five bits and Q in the upper five, both in two's
+complement. Bit 127 is ``valid``, bit 126 ``burst_start`` and bit 125
+``idle``. Bits 124 down to 20S are not used.
+
+.. table:: Word kinds
+
+   ==========  ===========================  =========================================
+   kind        flags                        handling
+   ==========  ===========================  =========================================
+   data        valid = 1, idle = 0          written to the FIFO; carries symbols
+   idle        idle = 1                     written to the FIFO; alignment marker, never tracked
+   gap         valid = 0, idle = 0          discarded at the FIFO write side
+   ==========  ===========================  =========================================
+
+``burst_start`` is read only on a data word, and marks the first word of a
+burst. Symbol n of lane k in aligned data word t of a burst is symbol
+4S·t + S·k + n of the burst, so lane 0 carries the earliest symbols of each
+word. The PHY sends idle words on all four lanes in the same word, at least
+once every 2,048 words. Inside a burst, at most 8 consecutive slots may carry
+no data word (idle, gap or stall).
+
+Burst framing
+-------------
+
+A burst starts with a data word that carries ``burst_start``. Its first P data
+words are the preamble; the rest are payload. P is the register
+``PREAMBLE_LEN`` (16 to 64 words, default 32), latched for each burst at its
+first word.
+
+A burst ends at the first of these events:
+
+- the next ``burst_start``, which also starts the next burst,
+- 16 consecutive aligned slots without a data word (``END_GAP_SLOTS``),
+- a loss of alignment (see Deskew).
+
+After a loss of alignment, data words are discarded until the first
+``burst_start`` after realignment, so the FEC sees the lost burst truncated,
+followed by the next burst's ``fec_first``.
+
+A burst is aborted, counted in ``ABORT_COUNT`` and never sent to the FEC when
+it has fewer than P + 16 data words, or when a ``burst_start`` arrives inside
+its preamble. A burst that arrives while four bursts are already held in the
+look-ahead buffer is discarded and counted as aborted. Bursts of at least
+P + 16 data words never reach that limit, because four of them span more than
+112 cycles.
+
+Signal path
+-----------
+
+Every quantity below is an integer, and the reference model computes it
+exactly as written. ``>>>`` is an arithmetic right shift (rounding toward
+minus infinity). Angles are binary angles: an 8-bit angle counts 256 units a
+turn, a 16-bit phase 65,536 units a turn, and sums wrap modulo the turn.
+
+Angle lookup
+~~~~~~~~~~~~
+
+The angle θ of a sample (I, Q), both in -16 to 15, is an 8-bit angle found by
+folding to one octant:
+
+1. Take a = |I| and b = |Q| (0 to 16). If b > a, swap them and note the swap.
+2. Look up c = OCTANT[b][a] = round(atan2(b, a) · 256 / 2π), which is 0 to 32;
+   OCTANT[0][0] = 0. Rounding is half away from zero.
+3. Unfold: if swapped, c = 64 - c. If I < 0, c = 128 - c. If Q < 0,
+   c = 256 - c. θ = c mod 256.
+
+The table is written by ``scripts/gen_tables.py``.
+
+Unit vector
+~~~~~~~~~~~
+
+U(a) for an 8-bit angle a is the pair (round(127 cos(2πa/256)),
+round(127 sin(2πa/256))), each 8-bit signed, rounded half away from zero.
+The fourth power of an angle is 4a mod 256.
+
+Frequency estimate (partition ``freq_est``, on the live aligned word)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each preamble data word, each polarization and each n from 1 to S-1,
+the partition adds U(4(θn - θn-1) mod 256) to its complex sum (18-bit signed
+I and Q). The sum is cleared at the burst's first word, so pairs never span
+two words. When the P-th preamble word has been added, the partition
+presents the sum with ``fe_valid`` for one cycle. A ``burst_start`` inside the
+preamble clears the sum and starts again.
+
+Estimate combiner (top ``est_combine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top adds the four lanes' sums (X, Y, 20-bit signed) and takes
+A = ATAN16(X, Y), a 16-bit phase. The per-symbol phase step is
+Δ = A >>> 2 (16-bit). Δ enters a four-entry queue that follows burst order.
+
+ATAN16 is a CORDIC in vectoring mode on 24-bit signed values:
+
+1. If X < 0: X = -X, Y = -Y, z = 32768. Otherwise z = 0.
+2. For i = 0 to 13: if Y >= 0, then X, Y, z = X + (Y >>> i), Y - (X >>> i),
+   z + T16[i]; otherwise X, Y, z = X - (Y >>> i), Y + (X >>> i), z - T16[i].
+   All updates use the values from before the step.
+3. A = z mod 65536.
+
+T16[i] = round(atan(2^-i) · 65536 / 2π): 8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10, 5, 3, 1.
+
+Frequency ramp
+~~~~~~~~~~~~~~
+
+For aligned data word t of a burst (counted from 0 over data words only),
+lane k receives ``trk_ramp_base`` = (4S·t + S·k)·Δ mod 65536. Symbol n of that
+lane has ramp R = base + n·Δ mod 65536 and the 8-bit ramp r = (R + 128) >> 8
+mod 256.
+
+Tracking (partition ``track``, on the buffered word)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each symbol, β = θ - r mod 256 (the ramp-removed angle), and its fourth
+power gives U(4β mod 256). The block sum B of a polarization is the sum of
+those S vectors (11-bit signed I and Q).
+
+The window sum W of lane k's block is its own B plus its left and right
+neighbours' B of the same polarization (13-bit signed). The left neighbour of
+lane k is lane k-1 of the same word; that of lane 0 is lane 3 of the previous
+data word. The right neighbour of lane k is lane k+1 of the same word; that of
+lane 3 is lane 0 of the next data word. A neighbour outside the burst (before
+its first word or after its last) counts as zero.
+
+The block phase is φ = arg(-W)/4, an 8-bit angle in -32 to 32:
+φ = (ATAN12(-W.I, -W.Q) + 32) >>> 6, where ATAN12 is the CORDIC above on
+16-bit values with ten steps, its result z taken as a 12-bit signed phase
+(4,096 units a turn) and T12 = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1.
+For W = 0 the block phase is 0.
+
+Unwrapping compares φ with the previous block's φ of the same polarization
+(lane k-1 of the same word, or lane 3 of the previous data word for lane 0).
+With d = φ - φprev as a signed difference, the quadrant jump is +1 if
+d < -32, -1 if d > 32, and 0 otherwise. The first word of a burst takes 0 as
+lane 0's jump. The quadrant offset of lane k is
+Ok = (O + jump0 + ... + jumpk) mod 4, where O is the running offset, which
+then becomes O + jump0 + ... + jump3 mod 4. O is 0 before a burst's first
+word.
+
+Each symbol is derotated by ρ = r + φ + 64·Ok mod 256:
+
+- I' = I·C + Q·S and Q' = Q·C - I·S, with (C, S) = U(ρ),
+- the output samples are (I' + 64) >>> 7 and (Q' + 64) >>> 7, saturated to
+  6-bit two's complement (-32 to 31),
+- the quadrant is q = (θ - ρ mod 256) >> 6.
+
+The bit pair of a symbol is GRAY[(q - qprev) mod 4] with GRAY = 00, 01, 11,
+10 for differences 0, 1, 2, 3 (bit 1 is the first bit). qprev is the quadrant
+of the symbol before it in the burst: symbol n-1 of the same lane, for n = 0
+the last symbol of lane k-1, and for lane 0 that of lane 3 in the previous
+data word. The first symbol of a burst takes qprev = 0.
+
+Preamble words are tracked but not sent. The FEC receives every payload word,
+with ``fec_first`` on the first.
+
+Slots without data
+~~~~~~~~~~~~~~~~~~
+
+Every link between neighbouring blocks (window, previous φ, last quadrant,
+running offset, ramp base) advances only on slots that carry a data word. An
+idle word or a stall inside a burst leaves the tracking state as it was, and
+lane 3's window waits for the next data word or the burst's end.
+
+Data path and pipeline
+----------------------
+
+Lane side (partition, ``lane_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register takes the word from the PHY. The write side discards gaps
+and writes data and idle words into a 32-entry flop FIFO, one clock gate per
+entry. Each entry stores the 20S symbol bits, ``burst_start``, ``idle`` and
+``candidate``. An idle word is a candidate for parking when at least 32 data
+words were written since the previous idle word (``PARK_MIN_RUN``); the count
+starts at zero after a lane reset. The write pointer crosses to core and the
+read pointer back, each as a 6-bit Gray code through a two-flop synchronizer.
+A write into a full FIFO discards the word and raises ``sts_overflow``, which
+the aligner takes as a loss of alignment.
+
+Deskew (partition read side and the top's aligner, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search starts only when all four lanes report ``aln_ready`` and
+``CTRL.ENABLE`` is set. In search, each lane reads and discards entries until a
+candidate idle is at its head, and parks there. When all four lanes are
+parked, the aligner releases them in the same cycle: each reads its parked
+idle, and from then on all four FIFOs are read together. If the four are not
+all parked within 16 cycles of the first, all four FIFOs are flushed (read
+pointer set to the synchronized write pointer) and the search starts again.
+Because candidates on one lane are at least 33 entries apart, while the skew
+is at most 7 words and the time-out 16, two lanes can never park on different
+idle words.
+
+Once aligned, the aligner reads all four lanes whenever every lane holds at
+least one entry, and stalls (no word that cycle) otherwise, so the FIFOs drain
+completely when writes stop. When every lane holds at least
+``DROP_HIGH_MARK`` + 1 = 5 entries and all four heads are idle words, the
+aligner drops: it reads the idle and the word after it in the same cycle, so
+the fill falls by one. A drop needs at least two entries in every lane.
+Data words are never dropped.
+
+Alignment is lost when the heads read together disagree on ``idle``, on an
+overflow, on a lane leaving ``aln_ready`` (a lane reset), or on a core reset.
+A loss is counted in ``LOSS_COUNT``, ends the current burst, flushes all four
+FIFOs and starts a new search.
+
+Look-ahead buffer (top)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every core cycle the aligned word of each lane (20S symbol bits) and four flags
+are written into that lane's two SRAMs (``fakeregfile_128x64``, bits 0 to 63 in
+the low one and 64 to 127 in the high one) at a common write address, which
+counts every cycle. The flags are ``data`` (a data word of a burst that is not
+discarded), ``first``, ``pre`` (preamble) and ``end`` (this slot ends the
+previous burst). The same slot is read back D = 112 cycles later, so a read
+and a write never meet on one address. D is a constant, so a change of P
+never skips or repeats a slot.
+
+Burst queue and ramp (top ``burst_ctrl``, ``est_combine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each burst takes a queue entry at its first word. The entry receives Δ when
+the estimate arrives and is marked aborted when the burst is found short. The
+entry is popped when the burst's first word is read from the buffer. If the
+burst is aborted, or still undecided (neither P + 16 data words nor an end
+seen), its slots are sent to the partitions as slots without data. Otherwise
+the top sends each data slot with Δ and each lane's ramp base.
+
+Tracking exchange (top ``window_xchg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top returns to each lane its neighbours' block sums, the previous block's
+φ and the previous quadrant, in ring order, and closes the quadrant-offset
+loop. The timing of each link is given in the interface description.
+
+FEC output (top ``fec_out``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register stage along the north edge drives ``fec_valid``, ``fec_first`` and
+the 4S symbols.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =============  ==============  ===========  ============================================
+   clock          period          entry        notes
+   =============  ==============  ===========  ============================================
+   core_clk       888.9 ps        northeast    reference; tree to the partitions and top
+   lane_clk0-3    888.8 ps        south edge   +100 ppm worst case; asynchronous to all
+   apb_clk        5 ns            west edge    asynchronous
+   (shift)        10 ns           as above     every clock in scan shift mode
+   =============  ==============  ===========  ============================================
+
+The modes are ``func`` and ``shift`` (every clock at 100 MHz, ``scan_en`` = 1,
+``test_mode`` = 1).
+
+Reset
+-----
+
+Every functional flop has a synchronous reset behind a reset synchronizer of
+its domain, because ASAP7 has no scan flop with an asynchronous reset. Only
+the synchronizer flops are reset asynchronously, and they stay out of the scan
+chains.
+
+.. table:: Reset of one domain alone
+
+   ==============  ===============================================================================
+   reset           effect
+   ==============  ===============================================================================
+   core_rst_n      Core logic of the top and all partitions restarts; both sides of every FIFO
+                   restart; bursts in flight are lost; the APB side sends its configuration again
+                   before the aligner may search; status reads complete with ``pslverr`` meanwhile.
+   lane_rst_nN     Both sides of lane N's FIFO restart; ``aln_ready`` of lane N falls, so the
+                   aligner loses alignment, ends the current burst and searches again once the
+                   lane is back.
+   apb_rst_n       APB registers restart and then reload the configuration from the core copy;
+                   the core keeps running with its copy; ``apb_pready`` stays low until reloaded.
+   ==============  ===============================================================================
+
+While a domain is in reset its port accepts nothing: lane words are discarded,
+and APB accesses that need the core domain complete with ``pslverr``.
+
+Verification plan
+-----------------
+
+The reference model (``model/``) implements the signal path above per burst.
+The self-checking testbench (``tb/``) compares every FEC output with it and
+checks that the decoded bits equal the transmitted ones.
