@@ -91,4 +91,119 @@ module bcr_lane
   output logic [PART_SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int OVERFLOW_BITS = 4;
+
+  logic [FIFO_DEPTH-1:0][FIFO_ENTRY_BITS-1:0] fifo_entry;
+  logic [FIFO_PTR_BITS-1:0]                 write_gray;
+  logic [FIFO_PTR_BITS-1:0]                 read_gray;
+  logic [OVERFLOW_BITS-1:0]                 overflow_gray;
+  logic                                     lane_side_rst_n;
+
+  // FIFO write side
+  lane_rx #(
+    .OVERFLOW_BITS (OVERFLOW_BITS)
+  ) u_lane_rx (
+    .lane_clk        (lane_clk),
+    .lane_rst_n      (lane_rst_n),
+    .core_rst_n      (core_rst_n),
+    .lane_word       (lane_word),
+    .fifo_entry      (fifo_entry),
+    .write_gray      (write_gray),
+    .read_gray       (read_gray),
+    .overflow_gray   (overflow_gray),
+    .lane_side_rst_n (lane_side_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  // FIFO read side and deskew
+  lane_deskew #(
+    .OVERFLOW_BITS (OVERFLOW_BITS)
+  ) u_lane_deskew (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lane_side_rst_n (lane_side_rst_n),
+    .fifo_entry      (fifo_entry),
+    .write_gray      (write_gray),
+    .read_gray       (read_gray),
+    .overflow_gray   (overflow_gray),
+    .aln_search      (aln_search),
+    .aln_release     (aln_release),
+    .aln_read        (aln_read),
+    .aln_drop        (aln_drop),
+    .aln_flush       (aln_flush),
+    .aln_ready       (aln_ready),
+    .aln_parked      (aln_parked),
+    .aln_level       (aln_level),
+    .aln_head_idle   (aln_head_idle),
+    .aln_next_idle   (aln_next_idle),
+    .buf_wvalid      (buf_wvalid),
+    .buf_wflags      (buf_wflags),
+    .buf_wdata       (buf_wdata),
+    .sts_overflow    (sts_overflow),
+    .test_mode       (test_mode)
+  );
+
+  // Preamble estimate on the live aligned word
+  freq_est u_freq_est (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .word_valid   (buf_wvalid),
+    .word_flags   (buf_wflags),
+    .word_data    (buf_wdata),
+    .flush        (aln_flush),
+    .preamble_len (cfg_preamble_len),
+    .fe_valid     (fe_valid),
+    .fe_sum_i     (fe_sum_i),
+    .fe_sum_q     (fe_sum_q)
+  );
+
+  // Tracking on the buffered word
+  track u_track (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .buf_rdata       (buf_rdata),
+    .trk_slot_data   (trk_slot_data),
+    .trk_slot_first  (trk_slot_first),
+    .trk_slot_pre    (trk_slot_pre),
+    .trk_slot_end    (trk_slot_end),
+    .trk_delta       (trk_delta),
+    .trk_ramp_base   (trk_ramp_base),
+    .trk_bsum_valid  (trk_bsum_valid),
+    .trk_bsum_first  (trk_bsum_first),
+    .trk_bsum_end    (trk_bsum_end),
+    .trk_bsum        (trk_bsum),
+    .trk_win_valid   (trk_win_valid),
+    .trk_bsum_left   (trk_bsum_left),
+    .trk_bsum_right  (trk_bsum_right),
+    .trk_phi_valid   (trk_phi_valid),
+    .trk_phi_first   (trk_phi_first),
+    .trk_phi         (trk_phi),
+    .trk_phi_prev    (trk_phi_prev),
+    .trk_jump_valid  (trk_jump_valid),
+    .trk_jump_first  (trk_jump_first),
+    .trk_jump        (trk_jump),
+    .trk_qoffset     (trk_qoffset),
+    .trk_qlast_valid (trk_qlast_valid),
+    .trk_qlast_first (trk_qlast_first),
+    .trk_qlast       (trk_qlast),
+    .trk_qprev       (trk_qprev),
+    .fec_valid       (fec_valid),
+    .fec_first       (fec_first),
+    .fec_xi          (fec_xi),
+    .fec_xq          (fec_xq),
+    .fec_yi          (fec_yi),
+    .fec_yq          (fec_yq),
+    .fec_xbits       (fec_xbits),
+    .fec_ybits       (fec_ybits)
+  );
+
+  // Leave the scan chains open until they are stitched in the layout
+  // verilator lint_off UNUSEDSIGNAL
+  logic [PART_SCAN_CHAINS-1:0] chain_in;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign chain_in = scan_in;
+  assign scan_out = '0;
+
 endmodule
