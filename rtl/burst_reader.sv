@@ -1,0 +1,152 @@
+// Buffer read side and frequency ramp
+
+module burst_reader
+  import bcr_pkg::*;
+(
+  input  logic                               core_clk,
+  input  logic                               core_rst_n,
+
+  // events
+  output logic                               delivered,
+  output logic                               suppressed,
+
+  // look-ahead buffer flags
+  input  logic [LANES-1:0][BUF_FLAG_BITS-1:0] buf_read_flags,
+
+  // burst queue
+  output logic                               queue_pop,
+  input  logic [2:0]                         queue_count,
+  input  logic                               queue_head_accepted,
+  input  logic                               queue_head_aborted,
+  input  logic                               queue_head_estimated,
+  input  logic [PHASE_BITS-1:0]              queue_head_delta,
+
+  // tracking slot control of each lane
+  output logic [LANES-1:0]                   trk_slot_data,
+  output logic [LANES-1:0]                   trk_slot_first,
+  output logic [LANES-1:0]                   trk_slot_pre,
+  output logic [LANES-1:0]                   trk_slot_end,
+  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_delta,
+  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_ramp_base
+);
+
+  localparam int FLAG_DATA = 0;
+  localparam int FLAG_FIRST = 1;
+  localparam int FLAG_PRE = 2;
+  localparam int FLAG_END = 3;
+
+  // Register the flags as the lanes register their words
+  logic [LANES-1:0][BUF_FLAG_BITS-1:0] slot_flags;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_flags <= '0;
+    end else begin
+      slot_flags <= buf_read_flags;
+    end
+  end
+
+  // Pop the queue at a first word
+  // A burst is sent only when its entry is accepted, not aborted and holds
+  // its estimate. Lane 0's flags steer the pop, because the lanes' flags are
+  // written alike.
+  logic                        live;
+  logic                        first;
+  logic                        deliver;
+  logic                        live_now;
+
+  assign first = slot_flags[0][FLAG_FIRST];
+  assign queue_pop = first & (queue_count != '0);
+  assign deliver = queue_pop & queue_head_accepted & ~queue_head_aborted & queue_head_estimated;
+  assign live_now = first ? deliver : live;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      live <= 1'b0;
+      delivered <= 1'b0;
+      suppressed <= 1'b0;
+    end else begin
+      if (first) begin
+        live <= deliver;
+      end else if (slot_flags[0][FLAG_END]) begin
+        live <= 1'b0;
+      end
+      delivered <= deliver;
+      suppressed <= queue_pop & ~deliver;
+    end
+  end
+
+  // Register the slot strobes of each lane
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      trk_slot_data <= '0;
+      trk_slot_first <= '0;
+      trk_slot_pre <= '0;
+      trk_slot_end <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        trk_slot_data[lane] <= slot_flags[lane][FLAG_DATA] & live_now;
+        trk_slot_first[lane] <= slot_flags[lane][FLAG_FIRST] & deliver;
+        trk_slot_pre[lane] <= slot_flags[lane][FLAG_PRE] & live_now;
+        trk_slot_end[lane] <= slot_flags[lane][FLAG_END] & live;
+      end
+    end
+  end
+
+  // Advance the ramp base of each lane
+  // Lane k starts at S*k*delta and moves on by 4S*delta with every data slot
+  // of the burst. The low bits that these multiples leave at 0 are not
+  // stored.
+  function automatic int zero_bits(int multiple);
+    int count;
+    int value;
+    count = 0;
+    value = multiple;
+    while (value % 2 == 0 && count < PHASE_BITS) begin
+      value = value / 2;
+      count++;
+    end
+    return count;
+  endfunction
+
+  localparam int STEP_LOW_BITS = zero_bits(LANES * S);
+  localparam int STEP_BITS = PHASE_BITS - STEP_LOW_BITS;
+
+  logic [PHASE_BITS-1:0]       burst_delta;
+  logic [STEP_BITS-1:0]        ramp_step;
+  logic                        advance;
+
+  assign advance = ~first & live & slot_flags[0][FLAG_DATA];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      burst_delta <= '0;
+      ramp_step <= '0;
+    end else if (deliver) begin
+      burst_delta <= queue_head_delta;
+      ramp_step <= STEP_BITS'((LANES * S) >> STEP_LOW_BITS) * STEP_BITS'(queue_head_delta);
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ramp
+    localparam int LOW_BITS = (lane == 0) ? STEP_LOW_BITS : zero_bits(S * lane);
+    localparam int BASE_BITS = PHASE_BITS - LOW_BITS;
+
+    logic [BASE_BITS-1:0]      base;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        base <= '0;
+      end else if (deliver) begin
+        base <= BASE_BITS'((S * lane) >> LOW_BITS) * BASE_BITS'(queue_head_delta);
+      end else if (advance) begin
+        base <= base + BASE_BITS'(PHASE_BITS'(ramp_step) << (STEP_LOW_BITS - LOW_BITS));
+      end
+    end
+
+    assign trk_ramp_base[lane] = PHASE_BITS'(base) << LOW_BITS;
+  end
+
+  assign trk_delta = {LANES{burst_delta}};
+
+endmodule

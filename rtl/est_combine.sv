@@ -1,0 +1,318 @@
+// Estimate combiner and burst queue
+
+module est_combine
+  import bcr_pkg::*;
+(
+  input  logic                                 core_clk,
+  input  logic                                 core_rst_n,
+
+  // preamble sums of each lane
+  input  logic [LANES-1:0]                     fe_valid,
+  input  logic [LANES-1:0][FE_SUM_BITS-1:0]    fe_sum_i,
+  input  logic [LANES-1:0][FE_SUM_BITS-1:0]    fe_sum_q,
+
+  // status
+  output logic [PHASE_BITS-1:0]                sts_delta,
+
+  // burst queue
+  input  logic                                 queue_alloc,
+  input  logic                                 queue_accept,
+  input  logic                                 queue_abort,
+  input  logic [1:0]                           queue_mark_index,
+  input  logic                                 queue_estimate_valid,
+  input  logic [1:0]                           queue_estimate_index,
+  input  logic                                 queue_pop,
+  output logic [2:0]                           queue_count,
+  output logic                                 queue_head_accepted,
+  output logic                                 queue_head_aborted,
+  output logic                                 queue_head_estimated,
+  output logic [PHASE_BITS-1:0]                queue_head_delta
+);
+
+  // The CORDIC runs on 22 bits instead of 24. Four 18-bit sums stay within
+  // 2^19, and the gain of 1.65 keeps every step below 2^21, so the result is
+  // the same.
+  localparam int VECTOR_BITS = FE_TOTAL_BITS + 2;
+  localparam int CORDIC_STEPS = 14;
+  localparam int CORDIC_STAGES = 7;
+  localparam logic [PHASE_BITS-1:0] ANGLE_STEP [CORDIC_STEPS] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
+    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
+  };
+  localparam int PAIR_BITS = FE_SUM_BITS + 1;
+
+  // Add lane pairs
+  logic                               pair_valid;
+  logic signed [PAIR_BITS-1:0]        pair_i [2];
+  logic signed [PAIR_BITS-1:0]        pair_q [2];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pair_valid <= 1'b0;
+      pair_i <= '{default: '0};
+      pair_q <= '{default: '0};
+    end else begin
+      pair_valid <= &fe_valid;
+      if (&fe_valid) begin
+        for (int p = 0; p < 2; p++) begin
+          pair_i[p] <= PAIR_BITS'(signed'(fe_sum_i[2*p])) + PAIR_BITS'(signed'(fe_sum_i[2*p+1]));
+          pair_q[p] <= PAIR_BITS'(signed'(fe_sum_q[2*p])) + PAIR_BITS'(signed'(fe_sum_q[2*p+1]));
+        end
+      end
+    end
+  end
+
+  // Add the pairs and fold into the right half plane
+  // Both signs of each total are formed side by side and picked by the sign
+  // of X, so the fold costs a multiplexer instead of a second adder.
+  logic signed [VECTOR_BITS-1:0]      total_x;
+  logic signed [VECTOR_BITS-1:0]      total_y;
+  logic signed [VECTOR_BITS-1:0]      negated_x;
+  logic signed [VECTOR_BITS-1:0]      negated_y;
+  logic                               fold_valid;
+  logic                               fold_half;
+  logic [FE_TOTAL_BITS-1:0]           fold_x;
+  logic signed [VECTOR_BITS-1:0]      fold_y;
+
+  assign total_x = VECTOR_BITS'(pair_i[0]) + VECTOR_BITS'(pair_i[1]);
+  assign total_y = VECTOR_BITS'(pair_q[0]) + VECTOR_BITS'(pair_q[1]);
+  assign negated_x = ~VECTOR_BITS'(pair_i[0]) + ~VECTOR_BITS'(pair_i[1]) + VECTOR_BITS'(2);
+  assign negated_y = ~VECTOR_BITS'(pair_q[0]) + ~VECTOR_BITS'(pair_q[1]) + VECTOR_BITS'(2);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fold_valid <= 1'b0;
+      fold_half <= 1'b0;
+      fold_x <= '0;
+      fold_y <= '0;
+    end else begin
+      fold_valid <= pair_valid;
+      if (pair_valid) begin
+        fold_half <= total_x[VECTOR_BITS-1];
+        fold_x <= FE_TOTAL_BITS'(total_x[VECTOR_BITS-1] ? negated_x : total_x);
+        fold_y <= total_x[VECTOR_BITS-1] ? negated_y : total_y;
+      end
+    end
+  end
+
+  // Take step 0
+  // X never goes negative, so it is kept without a sign. After step 0 the
+  // phase is an odd multiple of an eighth turn, so only bits 15 and 14 are
+  // kept and bit 13 is restored as 1.
+  localparam int X_BITS = VECTOR_BITS - 1;
+
+  logic                               first_clockwise;
+  logic [X_BITS-1:0]                  first_x;
+  logic signed [VECTOR_BITS-1:0]      first_y;
+  logic                               turn_valid;
+  logic [X_BITS-1:0]                  turn_x;
+  logic signed [VECTOR_BITS-1:0]      turn_y;
+  logic [1:0]                         turn_z;
+
+  assign first_clockwise = ~fold_y[VECTOR_BITS-1];
+  assign first_x = X_BITS'(first_clockwise ? VECTOR_BITS'(fold_x) + fold_y
+                                           : VECTOR_BITS'(fold_x) - fold_y);
+  assign first_y = first_clockwise ? fold_y - VECTOR_BITS'(fold_x)
+                                   : fold_y + VECTOR_BITS'(fold_x);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      turn_valid <= 1'b0;
+      turn_x <= '0;
+      turn_y <= '0;
+      turn_z <= '0;
+    end else begin
+      turn_valid <= fold_valid;
+      if (fold_valid) begin
+        turn_x <= first_x;
+        turn_y <= first_y;
+        turn_z <= {fold_half ^ ~first_clockwise, ~first_clockwise};
+      end
+    end
+  end
+
+  // Take steps 1 to 12, two a stage
+  // After n steps |Y| stays below 1.23e6 / 2^(n-1), so Y is kept at twice
+  // that range and narrows by a bit with every step. The last step, which
+  // needs no X or Y, is taken on the way into the queue.
+  function automatic int y_bits(int steps);
+    return (steps <= 2) ? VECTOR_BITS : VECTOR_BITS + 2 - steps;
+  endfunction
+
+  for (genvar s = 1; s <= CORDIC_STAGES - 1; s++) begin : g_stage
+    localparam int FIRST_STEP = 2 * s - 1;
+    localparam int LAST_STEP = 2 * s;
+    localparam int Y_OUT_BITS = y_bits(LAST_STEP + 1);
+
+    logic                             in_valid;
+    logic [X_BITS-1:0]                x_in;
+    logic signed [VECTOR_BITS-1:0]    y_in;
+    logic [PHASE_BITS-1:0]            z_in;
+    logic                             valid_q;
+    logic signed [Y_OUT_BITS-1:0]     y_q;
+    logic [PHASE_BITS-1:0]            z_q;
+
+    if (s == 1) begin : g_from_turn
+      assign in_valid = turn_valid;
+      assign x_in = turn_x;
+      assign y_in = turn_y;
+      assign z_in = {turn_z, 1'b1, {(PHASE_BITS-3){1'b0}}};
+    end else begin : g_from_stage
+      assign in_valid = g_stage[s-1].valid_q;
+      assign x_in = g_stage[s-1].g_x.x_q;
+      assign y_in = VECTOR_BITS'(g_stage[s-1].y_q);
+      assign z_in = g_stage[s-1].z_q;
+    end
+
+    // Take the first step
+    logic signed [VECTOR_BITS-1:0]    x_wide;
+    logic                             clockwise;
+    logic [X_BITS-1:0]                x_mid;
+    logic signed [VECTOR_BITS-1:0]    y_mid;
+    logic [PHASE_BITS-1:0]            z_mid;
+
+    assign x_wide = {1'b0, x_in};
+    assign clockwise = ~y_in[VECTOR_BITS-1];
+    assign x_mid = X_BITS'(clockwise ? x_wide + (y_in >>> FIRST_STEP)
+                                     : x_wide - (y_in >>> FIRST_STEP));
+    assign y_mid = VECTOR_BITS'(y_bits(FIRST_STEP + 1)'(clockwise ? y_in - (x_wide >>> FIRST_STEP)
+                                                                 : y_in + (x_wide >>> FIRST_STEP)));
+    assign z_mid = clockwise ? z_in + ANGLE_STEP[FIRST_STEP] : z_in - ANGLE_STEP[FIRST_STEP];
+
+    // Take the second step
+    logic signed [VECTOR_BITS-1:0]    x_mid_wide;
+    logic                             clockwise_mid;
+    logic signed [Y_OUT_BITS-1:0]     y_out;
+    logic [PHASE_BITS-1:0]            z_out;
+
+    assign x_mid_wide = {1'b0, x_mid};
+    assign clockwise_mid = ~y_mid[VECTOR_BITS-1];
+    assign y_out = Y_OUT_BITS'(clockwise_mid ? y_mid - (x_mid_wide >>> LAST_STEP)
+                                             : y_mid + (x_mid_wide >>> LAST_STEP));
+    assign z_out = clockwise_mid ? z_mid + ANGLE_STEP[LAST_STEP] : z_mid - ANGLE_STEP[LAST_STEP];
+
+    if (s < CORDIC_STAGES - 1) begin : g_x
+      logic [X_BITS-1:0]              x_q;
+
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          x_q <= '0;
+        end else if (in_valid) begin
+          x_q <= X_BITS'(clockwise_mid ? x_mid_wide + (y_mid >>> LAST_STEP)
+                                       : x_mid_wide - (y_mid >>> LAST_STEP));
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        valid_q <= 1'b0;
+        y_q <= '0;
+        z_q <= '0;
+      end else begin
+        valid_q <= in_valid;
+        if (in_valid) begin
+          y_q <= y_out;
+          z_q <= z_out;
+        end
+      end
+    end
+  end
+
+  // Take the last step and scale
+  logic                               estimate_strobe;
+  logic [PHASE_BITS-1:0]              angle;
+  logic [PHASE_BITS-1:0]              delta;
+  logic                               last_clockwise;
+
+  assign estimate_strobe = g_stage[CORDIC_STAGES-1].valid_q;
+  assign last_clockwise = ~g_stage[CORDIC_STAGES-1].y_q[y_bits(CORDIC_STEPS-1)-1];
+  assign angle = last_clockwise
+               ? g_stage[CORDIC_STAGES-1].z_q + ANGLE_STEP[CORDIC_STEPS-1]
+               : g_stage[CORDIC_STAGES-1].z_q - ANGLE_STEP[CORDIC_STEPS-1];
+  assign delta = {{2{angle[PHASE_BITS-1]}}, angle[PHASE_BITS-1:2]};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sts_delta <= '0;
+    end else if (estimate_strobe) begin
+      sts_delta <= delta;
+    end
+  end
+
+  // Keep the burst queue
+  logic [BURST_QUEUE_DEPTH-1:0]       entry_valid;
+  logic [BURST_QUEUE_DEPTH-1:0]       entry_accepted;
+  logic [BURST_QUEUE_DEPTH-1:0]       entry_aborted;
+  logic [BURST_QUEUE_DEPTH-1:0]       entry_estimated;
+  logic [PHASE_BITS-1:0]              entry_delta [BURST_QUEUE_DEPTH];
+  logic [1:0]                         head;
+  logic [1:0]                         tail;
+  logic                               pop;
+
+  assign pop = queue_pop & (queue_count != '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head <= '0;
+      tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_alloc) begin
+        tail <= tail + 2'd1;
+      end
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_alloc) - 3'(pop);
+    end
+  end
+
+  for (genvar e = 0; e < BURST_QUEUE_DEPTH; e++) begin : g_entry
+    logic allocate;
+    logic release_entry;
+    logic mark;
+    logic estimate;
+
+    assign allocate = queue_alloc & (tail == 2'(e));
+    assign release_entry = pop & (head == 2'(e));
+    assign mark = entry_valid[e] & (queue_mark_index == 2'(e));
+    assign estimate = entry_valid[e] & estimate_strobe & queue_estimate_valid
+                    & (queue_estimate_index == 2'(e));
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        entry_valid[e] <= 1'b0;
+        entry_accepted[e] <= 1'b0;
+        entry_aborted[e] <= 1'b0;
+        entry_estimated[e] <= 1'b0;
+        entry_delta[e] <= '0;
+      end else if (allocate) begin
+        entry_valid[e] <= 1'b1;
+        entry_accepted[e] <= 1'b0;
+        entry_aborted[e] <= 1'b0;
+        entry_estimated[e] <= 1'b0;
+      end else if (release_entry) begin
+        entry_valid[e] <= 1'b0;
+      end else begin
+        if (mark & queue_accept) begin
+          entry_accepted[e] <= 1'b1;
+        end
+        if (mark & queue_abort) begin
+          entry_aborted[e] <= 1'b1;
+        end
+        if (estimate) begin
+          entry_estimated[e] <= 1'b1;
+          entry_delta[e] <= delta;
+        end
+      end
+    end
+  end
+
+  // Present the head entry
+  assign queue_head_accepted = entry_valid[head] & entry_accepted[head];
+  assign queue_head_aborted = entry_valid[head] & entry_aborted[head];
+  assign queue_head_estimated = entry_valid[head] & entry_estimated[head];
+  assign queue_head_delta = entry_delta[head];
+
+endmodule
