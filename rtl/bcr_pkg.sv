@@ -3,7 +3,7 @@
 package bcr_pkg;
 
   // sizing
-  localparam int SYMBOLS_PER_LANE = 6;
+  localparam int SYMBOLS_PER_LANE = 4;
   localparam int S = SYMBOLS_PER_LANE;
   localparam int LANES = 4;
   localparam int POLS = 2;
