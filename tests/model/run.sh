@@ -24,13 +24,13 @@ else
 fi
 
 # run in the four-state simulator
-echo "model: poppy run"
-(cd "$out" && poppy sim -f files.f --top model_selftest --seed 1) | tee "$out/poppy.log"
-grep -q '^MODEL PASS' "$out/poppy.log" || status=1
+echo "model: four-state run"
+(cd "$out" && "$root/tools/sim.sh" files.f model_selftest 1) | tee "$out/fourstate.log"
+grep -q '^MODEL PASS' "$out/fourstate.log" || status=1
 
 # compare the FEC digests of both simulators
 echo "model: comparing burst digests"
-if ! diff <(grep '^burst' "$out/verilator.log") <(grep '^burst' "$out/poppy.log"); then
+if ! diff <(grep '^burst' "$out/verilator.log") <(grep '^burst' "$out/fourstate.log"); then
   echo "model: simulators disagree"
   status=1
 fi
