@@ -97,7 +97,24 @@ module bcr_lane
   logic [FIFO_PTR_BITS-1:0]                 write_gray;
   logic [FIFO_PTR_BITS-1:0]                 read_gray;
   logic [OVERFLOW_BITS-1:0]                 overflow_gray;
+  // The lane side's reset clears the read side's synchronizers
+  // asynchronously and its other flops synchronously, which is intended.
+  // verilator lint_off SYNCASYNCNET
   logic                                     lane_side_rst_n;
+  // verilator lint_on SYNCASYNCNET
+  logic                                     core_reset_n;
+
+  // Register the core reset at the boundary
+  // The port arrives late in the cycle, so it drives this flop alone. Every
+  // unit below, the lane side's reset synchronizer included, takes the
+  // registered copy, which leaves reset one core cycle after the port.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_n <= 1'b0;
+    end else begin
+      core_reset_n <= 1'b1;
+    end
+  end
 
   // FIFO write side
   lane_rx #(
@@ -105,7 +122,7 @@ module bcr_lane
   ) u_lane_rx (
     .lane_clk        (lane_clk),
     .lane_rst_n      (lane_rst_n),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_reset_n),
     .lane_word       (lane_word),
     .fifo_entry      (fifo_entry),
     .write_gray      (write_gray),
@@ -121,7 +138,7 @@ module bcr_lane
     .OVERFLOW_BITS (OVERFLOW_BITS)
   ) u_lane_deskew (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_reset_n),
     .lane_side_rst_n (lane_side_rst_n),
     .fifo_entry      (fifo_entry),
     .write_gray      (write_gray),
@@ -147,7 +164,7 @@ module bcr_lane
   // Preamble estimate on the live aligned word
   freq_est u_freq_est (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_reset_n),
     .word_valid   (buf_wvalid),
     .word_flags   (buf_wflags),
     .word_data    (buf_wdata),
@@ -161,7 +178,7 @@ module bcr_lane
   // Tracking on the buffered word
   track u_track (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
     .buf_rdata       (buf_rdata),
     .trk_slot_data   (trk_slot_data),
     .trk_slot_first  (trk_slot_first),

@@ -135,8 +135,19 @@ module est_combine
   // After n steps |Y| stays below 1.23e6 / 2^(n-1), so Y is kept at twice
   // that range and narrows by a bit with every step. The last step, which
   // needs no X or Y, is taken on the way into the queue.
+  // The second step of a stage is formed for both directions straight from
+  // the stage's inputs and picked by the sign of the first step's Y, so the
+  // two additions do not follow one another. Each shift of a first-step
+  // result is split into the shifts of its two terms and the carry out of
+  // their low bits, which keeps it exact.
+  // The angle follows one stage behind, from the directions that the
+  // previous stage registered, so it stays off the X and Y path.
   function automatic int y_bits(int steps);
     return (steps <= 2) ? VECTOR_BITS : VECTOR_BITS + 2 - steps;
+  endfunction
+
+  function automatic logic [PHASE_BITS-1:0] step_angle(logic clockwise, logic [PHASE_BITS-1:0] step);
+    return clockwise ? step : -step;
   endfunction
 
   for (genvar s = 1; s <= CORDIC_STAGES - 1; s++) begin : g_stage
@@ -150,6 +161,7 @@ module est_combine
     logic [PHASE_BITS-1:0]            z_in;
     logic                             valid_q;
     logic signed [Y_OUT_BITS-1:0]     y_q;
+    logic [1:0]                       turn_q;
     logic [PHASE_BITS-1:0]            z_q;
 
     if (s == 1) begin : g_from_turn
@@ -161,45 +173,76 @@ module est_combine
       assign in_valid = g_stage[s-1].valid_q;
       assign x_in = g_stage[s-1].g_x.x_q;
       assign y_in = VECTOR_BITS'(g_stage[s-1].y_q);
-      assign z_in = g_stage[s-1].z_q;
+      assign z_in = g_stage[s-1].z_q
+                  + step_angle(g_stage[s-1].turn_q[1], ANGLE_STEP[FIRST_STEP - 2])
+                  + step_angle(g_stage[s-1].turn_q[0], ANGLE_STEP[FIRST_STEP - 1]);
     end
 
-    // Take the first step
+    // Form the first step's terms
+    // Each result of the first step is its input plus a term plus a carry
+    // in, the term inverted and the carry set where the step subtracts.
     logic signed [VECTOR_BITS-1:0]    x_wide;
+    logic                             y_negative;
     logic                             clockwise;
-    logic [X_BITS-1:0]                x_mid;
-    logic signed [VECTOR_BITS-1:0]    y_mid;
-    logic [PHASE_BITS-1:0]            z_mid;
+    logic signed [VECTOR_BITS-1:0]    x_term;
+    logic signed [VECTOR_BITS-1:0]    y_term;
+    logic signed [VECTOR_BITS-1:0]    y_carry_in;
 
     assign x_wide = {1'b0, x_in};
-    assign clockwise = ~y_in[VECTOR_BITS-1];
-    assign x_mid = X_BITS'(clockwise ? x_wide + (y_in >>> FIRST_STEP)
-                                     : x_wide - (y_in >>> FIRST_STEP));
-    assign y_mid = VECTOR_BITS'(y_bits(FIRST_STEP + 1)'(clockwise ? y_in - (x_wide >>> FIRST_STEP)
-                                                                 : y_in + (x_wide >>> FIRST_STEP)));
-    assign z_mid = clockwise ? z_in + ANGLE_STEP[FIRST_STEP] : z_in - ANGLE_STEP[FIRST_STEP];
+    assign y_negative = y_in[VECTOR_BITS-1];
+    assign clockwise = ~y_negative;
+    assign x_term = clockwise ? (y_in >>> FIRST_STEP) : ~(y_in >>> FIRST_STEP);
+    assign y_term = clockwise ? ~(x_wide >>> FIRST_STEP) : (x_wide >>> FIRST_STEP);
+    assign y_carry_in = VECTOR_BITS'(clockwise);
 
-    // Take the second step
-    logic signed [VECTOR_BITS-1:0]    x_mid_wide;
+    // Find the sign of the first step's Y
+    logic signed [VECTOR_BITS-1:0]    y_mid;
     logic                             clockwise_mid;
-    logic signed [Y_OUT_BITS-1:0]     y_out;
-    logic [PHASE_BITS-1:0]            z_out;
 
-    assign x_mid_wide = {1'b0, x_mid};
+    assign y_mid = y_in + y_term + y_carry_in;
     assign clockwise_mid = ~y_mid[VECTOR_BITS-1];
-    assign y_out = Y_OUT_BITS'(clockwise_mid ? y_mid - (x_mid_wide >>> LAST_STEP)
-                                             : y_mid + (x_mid_wide >>> LAST_STEP));
-    assign z_out = clockwise_mid ? z_mid + ANGLE_STEP[LAST_STEP] : z_mid - ANGLE_STEP[LAST_STEP];
+
+    // Shift the first step's results by the second step
+    logic [LAST_STEP:0]               x_low;
+    logic signed [VECTOR_BITS-1:0]    x_mid_shifted;
+    logic signed [VECTOR_BITS-1:0]    x_high_carry;
+
+    assign x_low = {1'b0, x_wide[LAST_STEP-1:0]} + {1'b0, x_term[LAST_STEP-1:0]}
+                 + (LAST_STEP+1)'(y_negative);
+    assign x_high_carry = VECTOR_BITS'(x_low[LAST_STEP]);
+    assign x_mid_shifted = (x_wide >>> LAST_STEP) + (x_term >>> LAST_STEP) + x_high_carry;
+
+    // Take the second step both ways
+    logic signed [VECTOR_BITS-1:0]    y_clockwise;
+    logic signed [VECTOR_BITS-1:0]    y_counterclockwise;
+    logic signed [Y_OUT_BITS-1:0]     y_out;
+
+    assign y_clockwise = y_in + y_term + y_carry_in - x_mid_shifted;
+    assign y_counterclockwise = y_in + y_term + y_carry_in + x_mid_shifted;
+    assign y_out = Y_OUT_BITS'(clockwise_mid ? y_clockwise : y_counterclockwise);
 
     if (s < CORDIC_STAGES - 1) begin : g_x
+      logic signed [VECTOR_BITS-1:0]  x_carry_in;
+      logic [LAST_STEP:0]             y_low;
+      logic signed [VECTOR_BITS-1:0]  y_high_carry;
+      logic signed [VECTOR_BITS-1:0]  y_mid_shifted;
+      logic signed [VECTOR_BITS-1:0]  x_clockwise;
+      logic signed [VECTOR_BITS-1:0]  x_counterclockwise;
       logic [X_BITS-1:0]              x_q;
+
+      assign x_carry_in = VECTOR_BITS'(y_negative);
+      assign y_low = {1'b0, y_in[LAST_STEP-1:0]} + {1'b0, y_term[LAST_STEP-1:0]}
+                   + (LAST_STEP+1)'(clockwise);
+      assign y_high_carry = VECTOR_BITS'(y_low[LAST_STEP]);
+      assign y_mid_shifted = (y_in >>> LAST_STEP) + (y_term >>> LAST_STEP) + y_high_carry;
+      assign x_clockwise = x_wide + x_term + x_carry_in + y_mid_shifted;
+      assign x_counterclockwise = x_wide + x_term + x_carry_in - y_mid_shifted;
 
       always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
           x_q <= '0;
         end else if (in_valid) begin
-          x_q <= X_BITS'(clockwise_mid ? x_mid_wide + (y_mid >>> LAST_STEP)
-                                       : x_mid_wide - (y_mid >>> LAST_STEP));
+          x_q <= X_BITS'(clockwise_mid ? x_clockwise : x_counterclockwise);
         end
       end
     end
@@ -208,18 +251,20 @@ module est_combine
       if (!core_rst_n) begin
         valid_q <= 1'b0;
         y_q <= '0;
+        turn_q <= '0;
         z_q <= '0;
       end else begin
         valid_q <= in_valid;
         if (in_valid) begin
           y_q <= y_out;
-          z_q <= z_out;
+          turn_q <= {clockwise, clockwise_mid};
+          z_q <= z_in;
         end
       end
     end
   end
 
-  // Take the last step and scale
+  // Take the last three angle steps and scale
   logic                               estimate_strobe;
   logic [PHASE_BITS-1:0]              angle;
   logic [PHASE_BITS-1:0]              delta;
@@ -227,9 +272,10 @@ module est_combine
 
   assign estimate_strobe = g_stage[CORDIC_STAGES-1].valid_q;
   assign last_clockwise = ~g_stage[CORDIC_STAGES-1].y_q[y_bits(CORDIC_STEPS-1)-1];
-  assign angle = last_clockwise
-               ? g_stage[CORDIC_STAGES-1].z_q + ANGLE_STEP[CORDIC_STEPS-1]
-               : g_stage[CORDIC_STAGES-1].z_q - ANGLE_STEP[CORDIC_STEPS-1];
+  assign angle = g_stage[CORDIC_STAGES-1].z_q
+               + step_angle(g_stage[CORDIC_STAGES-1].turn_q[1], ANGLE_STEP[CORDIC_STEPS - 3])
+               + step_angle(g_stage[CORDIC_STAGES-1].turn_q[0], ANGLE_STEP[CORDIC_STEPS - 2])
+               + step_angle(last_clockwise, ANGLE_STEP[CORDIC_STEPS - 1]);
   assign delta = {{2{angle[PHASE_BITS-1]}}, angle[PHASE_BITS-1:2]};
 
   always_ff @(posedge core_clk) begin

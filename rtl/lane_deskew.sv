@@ -70,7 +70,9 @@ module lane_deskew
   logic [INDEX_BITS-2:0]         odd_index;
   logic [FIFO_ENTRY_BITS-1:0]    even_entry;
   logic [FIFO_ENTRY_BITS-1:0]    odd_entry;
-  logic                          pick_odd;
+  logic [FIFO_ENTRY_BITS-1:0]    head_entry;
+  logic [FIFO_ENTRY_BITS-1:0]    next_entry;
+  logic                          pick_next;
   logic [FIFO_ENTRY_BITS-1:0]    out_entry;
   logic [OVERFLOW_BITS-1:0]      overflow_gray_sync;
   logic [OVERFLOW_BITS-1:0]      overflow_count;
@@ -192,14 +194,17 @@ module lane_deskew
 
   // Select the read word
   // The head and the entry after it always sit in opposite halves (even and
-  // odd entries), so each half is muxed from the read pointer alone and the
-  // late drop command only picks between the two.
+  // odd entries), so both are muxed from the read pointer alone. The drop
+  // command arrives late over the wire from the top and only picks between
+  // the two, as the last gate before the register.
   assign even_index = read_ptr[INDEX_BITS-1:1] + (INDEX_BITS-1)'(read_ptr[0]);
   assign odd_index = read_ptr[INDEX_BITS-1:1];
   assign even_entry = fifo_entry[{even_index, 1'b0}];
   assign odd_entry = fifo_entry[{odd_index, 1'b1}];
-  assign pick_odd = read_ptr[0] ^ (aln_drop & ~aln_release);
-  assign out_entry = pick_odd ? odd_entry : even_entry;
+  assign head_entry = read_ptr[0] ? odd_entry : even_entry;
+  assign next_entry = read_ptr[0] ? even_entry : odd_entry;
+  assign pick_next = aln_drop & ~aln_release;
+  assign out_entry = pick_next ? next_entry : head_entry;
 
   // Register the read word
   always_ff @(posedge core_clk) begin
