@@ -291,7 +291,7 @@ module track
   end
 
   // check that the exchange answers exactly the released words
-  assert property (@(posedge clk) disable iff (!rst_n) win_valid == wait_tags[WAIT_STAGES-1][TAG_VALID]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) win_valid == wait_tags[WAIT_STAGES-1][TAG_VALID]);
 
   // find the block phase of each polarization
   for (genvar p = 0; p < POLS; p++) begin : g_phase

@@ -1,0 +1,162 @@
+// Window exchange
+
+module window_xchg
+  import bcr_pkg::*;
+#(
+  localparam int BSUM_BUS = POLS * 2 * BSUM_BITS,
+  localparam int PHI_BUS = POLS * ANGLE_BITS,
+  localparam int QUAD_BUS = POLS * 2
+) (
+  input  logic                               core_clk,
+  input  logic                               core_rst_n,
+
+  // block sums
+  input  logic [LANES-1:0]                   bsum_valid,
+  input  logic [LANES-1:0]                   bsum_first,
+  input  logic [LANES-1:0]                   bsum_end,
+  input  logic [LANES-1:0][BSUM_BUS-1:0]     bsum,
+  output logic                               win_valid,
+  output logic [LANES-1:0][BSUM_BUS-1:0]     bsum_left,
+  output logic [LANES-1:0][BSUM_BUS-1:0]     bsum_right,
+
+  // block phases
+  input  logic [LANES-1:0]                   phi_valid,
+  input  logic [LANES-1:0]                   phi_first,
+  input  logic [LANES-1:0][PHI_BUS-1:0]      phi,
+  output logic [LANES-1:0][PHI_BUS-1:0]      phi_prev,
+
+  // quadrant jumps and offsets
+  input  logic [LANES-1:0]                   jump_valid,
+  input  logic [LANES-1:0]                   jump_first,
+  input  logic [LANES-1:0][QUAD_BUS-1:0]     jump,
+  output logic [LANES-1:0][QUAD_BUS-1:0]     qoffset,
+
+  // last quadrants
+  input  logic [LANES-1:0]                   qlast_valid,
+  input  logic [LANES-1:0]                   qlast_first,
+  input  logic [LANES-1:0][QUAD_BUS-1:0]     qlast,
+  output logic [LANES-1:0][QUAD_BUS-1:0]     qprev
+);
+
+  localparam int LAST = LANES - 1;
+
+  // take the strobes from lane 0
+  logic bsum_strobe;
+  logic bsum_boundary;
+
+  assign bsum_strobe = bsum_valid[0] | bsum_end[0];
+  assign bsum_boundary = bsum_first[0] | bsum_end[0];
+
+  // hold the pending word and the presented one
+  logic [LANES-1:0][BSUM_BUS-1:0] pending;
+  logic                           pending_valid;
+  logic                           pending_first;
+  logic [LANES-1:0][BSUM_BUS-1:0] presented;
+  logic [BSUM_BUS-1:0]            presented_left;
+  logic [BSUM_BUS-1:0]            presented_right;
+
+  // present the pending word on every strobe
+  // The word presented before it is still in presented, so its lane 3 is the
+  // left neighbour of lane 0 unless the pending word opened a burst or had
+  // no word before it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      win_valid <= 1'b0;
+      pending <= '0;
+      pending_valid <= 1'b0;
+      pending_first <= 1'b0;
+      presented <= '0;
+      presented_left <= '0;
+      presented_right <= '0;
+    end else begin
+      win_valid <= bsum_strobe & pending_valid;
+      if (bsum_strobe) begin
+        presented <= pending;
+        presented_left <= pending_first ? '0 : presented[LAST];
+        presented_right <= bsum_boundary ? '0 : bsum[0];
+        pending_valid <= bsum_valid[0];
+        pending_first <= bsum_boundary | ~pending_valid;
+      end
+      if (bsum_valid[0]) begin
+        pending <= bsum;
+      end
+    end
+  end
+
+  // order the neighbours around the ring
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      bsum_left[k] = (k == 0) ? presented_left : presented[(k+LAST)%LANES];
+      bsum_right[k] = (k == LAST) ? presented_right : presented[(k+1)%LANES];
+    end
+  end
+
+  // pass on the previous block phases
+  logic [PHI_BUS-1:0] last_lane_phi;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      phi_prev <= '0;
+      last_lane_phi <= '0;
+    end else if (phi_valid[0]) begin
+      phi_prev[0] <= phi_first[0] ? phi[0] : last_lane_phi;
+      phi_prev[LAST:1] <= phi[LAST-1:0];
+      last_lane_phi <= phi[LAST];
+    end
+  end
+
+  // pass on the previous quadrants
+  logic [QUAD_BUS-1:0] last_lane_quadrant;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      qprev <= '0;
+      last_lane_quadrant <= '0;
+    end else if (qlast_valid[0]) begin
+      qprev[0] <= qlast_first[0] ? '0 : last_lane_quadrant;
+      qprev[LAST:1] <= qlast[LAST-1:0];
+      last_lane_quadrant <= qlast[LAST];
+    end
+  end
+
+  // add up the quadrant offsets
+  // This cone runs from the partitions' jump flops back to their offset
+  // flops within one cycle. Keep it to the base gate and 2-bit adders, and
+  // pair the jumps so that lane 3 sees two levels after the pairs.
+  logic [QUAD_BUS-1:0] offset;
+  logic [QUAD_BUS-1:0] base;
+
+  assign base = jump_first[0] ? '0 : offset;
+
+  for (genvar p = 0; p < POLS; p++) begin : g_pol
+    logic [1:0] pair_low;
+    logic [1:0] pair_high;
+
+    assign pair_low = jump[0][2*p +: 2] + jump[1][2*p +: 2];
+    assign pair_high = jump[2][2*p +: 2] + jump[3][2*p +: 2];
+    assign qoffset[0][2*p +: 2] = base[2*p +: 2] + jump[0][2*p +: 2];
+    assign qoffset[1][2*p +: 2] = base[2*p +: 2] + pair_low;
+    assign qoffset[2][2*p +: 2] = base[2*p +: 2] + pair_low + jump[2][2*p +: 2];
+    assign qoffset[3][2*p +: 2] = base[2*p +: 2] + (pair_low + pair_high);
+  end
+
+  // advance the running offset on the jump strobe
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      offset <= '0;
+    end else if (jump_valid[0]) begin
+      offset <= qoffset[LAST];
+    end
+  end
+
+  // check that the lanes run in lockstep
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    bsum_valid == {LANES{bsum_valid[0]}} && bsum_first == {LANES{bsum_first[0]}} && bsum_end == {LANES{bsum_end[0]}});
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    phi_valid == {LANES{phi_valid[0]}} && phi_first == {LANES{phi_first[0]}});
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    jump_valid == {LANES{jump_valid[0]}} && jump_first == {LANES{jump_first[0]}});
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    qlast_valid == {LANES{qlast_valid[0]}} && qlast_first == {LANES{qlast_first[0]}});
+
+endmodule
