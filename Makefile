@@ -1,0 +1,152 @@
+# Pianola-BCR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+override THREADS := 4
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+OPENROAD ?= openroad
+export THREADS PLATFORM_DIR BUILD_ROOT
+
+PARTITION := bcr_lane
+TOP := bcr_top
+LEVELS := $(PARTITION) $(TOP)
+STAGES := floorplan pins macros taps pdn scan_swap global_place scan_stitch detail_place
+CORNERS := ss ff tt
+
+BUILD ?= build
+BUILD_ROOT = $(abspath $(BUILD))
+FLOW_COMMON := flow/settings.tcl flow/die_plan.cfg.tcl
+netlist = $(BUILD)/synth/$(1)/synth.v
+sdc = $(or $(SDC_$(1)),flow/constraints/$(1).func.sdc)
+
+VIEW_DIR := $(BUILD)/$(PARTITION)/abstract
+VIEW_LEF := $(VIEW_DIR)/$(PARTITION).lef
+VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(PARTITION)_$(corner).lib)
+
+RTL_bcr_lane := rtl/bcr_pkg.sv rtl/bcr_tables_pkg.sv rtl/bcr_sync.sv rtl/bcr_reset_sync.sv \
+  rtl/bcr_clock_gate.sv rtl/lane_rx.sv rtl/lane_deskew.sv rtl/angle_lut.sv rtl/freq_est.sv \
+  rtl/track_atan12.sv rtl/track_derotate.sv rtl/track.sv rtl/bcr_lane.sv
+RTL_bcr_top := rtl/bcr_pkg.sv rtl/bcr_tables_pkg.sv rtl/bcr_sync.sv rtl/bcr_reset_sync.sv \
+  rtl/bcr_clock_gate.sv rtl/bcr_sram_128x64.sv rtl/apb_core_if.sv rtl/apb_regs.sv \
+  rtl/burst_aligner.sv rtl/burst_framer.sv rtl/burst_reader.sv rtl/burst_ctrl.sv \
+  rtl/est_combine.sv rtl/lookahead_buf.sv rtl/window_xchg.sv rtl/fec_out.sv \
+  rtl/bcr_lane.sv rtl/bcr_top.sv
+
+# The top is synthesized against the placed partition's slow view
+SYNTH_VIEW_bcr_top := $(VIEW_DIR)/$(PARTITION)_ss.lib
+
+# Each stage keeps a sum of its inputs' content and runs again only when
+# that sum changes, not when a file is merely touched.
+define write_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call sdc,$(1)) \
+	  $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# Inputs of one stage of one level: the script, the settings, the
+# constraints, the previous stage's database or the netlist, and at the
+# top the partition's views
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(call sdc,$(1)) \
+    $(if $(3),$(BUILD)/$(1)/$(3).odb,$(call netlist,$(1))) \
+    $(if $(filter scan_%,$(2)),flow/scan_trace.tcl) \
+    $(if $(filter $(TOP),$(1)),$(VIEW_LEF) $(VIEW_LIBS))
+	$$(write_sum)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	$$(call run_stage,$(1),$(2))
+
+$(subst bcr_,,$(1))-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(subst bcr_,,$(1))-$(2)
+endef
+
+# Netlists
+define synth_rules
+$(BUILD)/synth/$(1)/synth.sum: FORCE tools/synth.tcl $(RTL_$(1)) $(call sdc,$(1)) $(SYNTH_VIEW_$(1))
+	$$(write_sum)
+
+$(BUILD)/synth/$(1)/synth.v: $(BUILD)/synth/$(1)/synth.sum
+	@echo "$(1): synthesis"
+	printf '%s\n' $(RTL_$(1)) > $(BUILD)/synth/$(1)/sources.f
+	$(SYNTH) $(1) $(BUILD)/synth/$(1)/sources.f $(call sdc,$(1)) $(BUILD)/synth/$(1) $(SYNTH_VIEW_$(1)) \
+	  2>&1 | tee $(BUILD)/synth/$(1)/synth.log
+
+$(subst bcr_,,$(1))-synth: $(BUILD)/synth/$(1)/synth.v
+.PHONY: $(subst bcr_,,$(1))-synth
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Layout stages
+previous_pins := floorplan
+previous_macros := pins
+previous_taps := macros
+previous_pdn := taps
+previous_scan_swap := pdn
+previous_global_place := scan_swap
+previous_scan_stitch := global_place
+previous_detail_place := scan_stitch
+
+$(foreach level,$(LEVELS),\
+  $(foreach stage,$(STAGES),\
+    $(eval $(call stage_rules,$(level),$(stage),$(previous_$(stage))))))
+
+# Partition views for the top, one session for each corner
+$(VIEW_DIR)/views.sum: FORCE flow/abstract.tcl $(FLOW_COMMON) flow/$(PARTITION).cfg.tcl \
+    $(call sdc,$(PARTITION)) $(BUILD)/$(PARTITION)/detail_place.odb
+	$(write_sum)
+
+$(VIEW_LEF): $(VIEW_DIR)/views.sum
+	@mkdir -p $(BUILD)/$(PARTITION)/logs
+	for corner in $(CORNERS); do \
+	  LEVEL=$(PARTITION) NETLIST=$(call netlist,$(PARTITION)) SDC=$(call sdc,$(PARTITION)) CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(PARTITION)/logs/abstract_$$corner.log; \
+	done
+
+$(VIEW_LIBS): $(VIEW_LEF) ;
+
+# Placement pictures
+doc/images/%_placed.png: $(BUILD)/%/detail_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image.log
+
+# Floorplan and scan check on a placed level
+CHECK_STAGE ?= scan_stitch
+
+check-floorplan-%: $(BUILD)/bcr_%/$(CHECK_STAGE).odb
+	LEVEL=bcr_$* DEF=$(BUILD)/bcr_$*/$(CHECK_STAGE).def FLOORPLAN_DEF=$(BUILD)/bcr_$*/scan_swap.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan with its lane pins on the wrong edge
+check-floorplan-bad:
+	@if LEVEL=$(PARTITION) DEF=tests/cases/lane_pins_north.def FLOORPLAN_DEF=tests/cases/lane_pins_north.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "the check failed the bad floorplan, as it must"; \
+	fi
+
+place-lane: $(BUILD)/$(PARTITION)/detail_place.odb $(VIEW_LEF) doc/images/$(PARTITION)_placed.png
+place-top: $(BUILD)/$(TOP)/detail_place.odb doc/images/$(TOP)_placed.png
+
+# CI: the partition through global placement and scan stitching, with its checks
+ci-flow: $(BUILD)/$(PARTITION)/scan_stitch.odb
+	$(MAKE) check-floorplan-lane
+	$(MAKE) check-floorplan-bad
+
+FORCE:
+
+.PHONY: place-lane place-top ci-flow check-floorplan-bad FORCE

@@ -1,0 +1,83 @@
+# Lane partition settings
+
+set role partition
+
+# libraries and corners
+set vt_flavors {R L SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
+set placement_corner ss
+
+# floorplan
+set utilization 0.56
+set routing_layers M2-M5
+set top_layer M5
+set max_placed_utilization 0.70
+
+# pins
+set pin_layers {M3 M5}
+set pin_edge_margin 1.08
+set pin_sides {
+  {lane_* south}
+  {* north}
+}
+
+# The groups run from west to east in the order of the top units above
+# them. The buffer ports sit under the SRAM channel, and the quadrant-loop
+# pins next to it, at the middle of the edge, so that the far lanes on
+# both sides see the same distance to the adder.
+set pins_north_west {
+  {scan_en test_mode scan_in* scan_out*}
+  {cfg_* sts_*}
+  {aln_*}
+  {fe_*}
+  {trk_bsum* trk_win_valid}
+  {trk_slot_* trk_delta* trk_ramp_base*}
+}
+set pins_north_channel {
+  {buf_wvalid buf_wflags* buf_wdata*}
+  {core_clk core_rst_n}
+  {buf_rdata*}
+}
+set pins_north_east {
+  {trk_jump* trk_qoffset*}
+  {trk_phi* trk_qlast* trk_qprev*}
+  {fec_*}
+}
+
+# taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 0
+set grid_pin_layer M5
+set grid_straps {
+  {M3 0.090 10.80 1.35}
+  {M5 0.120 10.80 4.05}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M3}
+  {M2 M5}
+}
+
+# placement
+# Every output drives a wire of up to 200 um in the top.
+set output_buffer BUFx4f_ASAP7_75t_R
+set placement_density 0.64
+
+# Chains 0 and 1 take the lane clock, 2 to 5 the core clock.
+set scan_chains {
+  0 lane_clk
+  1 lane_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 core_clk
+}
+set scan_enable scan_en
+set scan_buffer BUFx4f_ASAP7_75t_R
+set scan_leaf_span 5.0
+set scan_trunk_span 20.0
+
+# reports
+set loop_from trk_jump*
+set loop_to trk_qoffset*

@@ -1,0 +1,82 @@
+# Top level settings
+
+set role top
+set partition bcr_lane
+set partition_views $build_root/bcr_lane/abstract
+set sram fakeregfile_128x64
+
+# libraries and corners
+set vt_flavors {R L SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
+set placement_corner ss
+
+# floorplan
+set core_margin 1.08
+set routing_layers M2-M7
+set top_layer M7
+set max_placed_utilization 0.70
+
+# pins
+set pin_layers_north {M5 M7}
+set pin_layers_side {M4 M6}
+set pin_edge_margin 2.0
+set pin_sides {
+  {lane_* south}
+  {core_clk north}
+  {core_rst_n north}
+  {fec_* north}
+  {apb_* west}
+  {scan_en west}
+  {test_mode west}
+}
+
+# Each chain's ports go to the nearer side edge: those of lanes 0 and 1
+# and of the APB chain west, the rest east.
+set scan_chains_west {0 1 2 3 4 5 6 7 8 9 10 11 26}
+foreach chain $scan_chains_west {
+  lappend pin_sides [list "scan_in\\\[$chain\\\]" west] [list "scan_out\\\[$chain\\\]" west]
+}
+lappend pin_sides {scan_* east}
+set clock_corner_offset 1.0
+
+# macros
+set sram_halo 1.08
+
+# taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08
+set grid_pin_layer M7
+set grid_straps {
+  {M5 0.120 5.40 0.30}
+  {M6 0.288 5.40 0.513}
+  {M7 0.544 10.88 2.00}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7}
+}
+set grid_cut_pitch {M6 0.078}
+
+# placement
+set output_buffer BUFx4f_ASAP7_75t_R
+set placement_density 0.60
+
+# Chains 24 and 25 take the core clock and 26 the APB clock. Chains 0 to
+# 23 are the partitions' own, six each, passed through the top's ports.
+set scan_chains {
+  24 core_clk
+  25 core_clk
+  26 apb_clk
+}
+set partition_chains 6
+set scan_enable scan_en
+set scan_buffer BUFx4f_ASAP7_75t_R
+set scan_leaf_span 5.0
+set scan_trunk_span 20.0
+
+# reports
+set loop_from u_lane*/trk_jump*
+set loop_to u_lane%d/trk_qoffset*
