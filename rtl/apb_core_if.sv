@@ -114,37 +114,47 @@ module apb_core_if
     end
   end
 
-  // Split each count into halves so that no stage holds more than a 16-bit
-  // increment. The carry into the upper half comes from the three low bits
-  // and an AND of the rest, not from the lower sum.
+  // Split each count into halves with a carry between them
+  // The carry out of the lower half is registered and added to the upper
+  // half one cycle later, so the upper half never waits for an event. The
+  // count is the two halves plus that pending carry, and reads add it in.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [15:0] low;
     logic [15:0] high;
+    logic        pending;
     logic [3:0]  tail;
     logic        carry;
+    logic [15:0] high_next;
+    logic        high_full;
     logic        saturate;
 
     assign tail = {1'b0, low[2:0]} + {1'b0, increment[i]};
     assign carry = (&low[15:3]) & tail[3];
-    assign saturate = (&high) & carry;
+    assign high_next = high + 16'(pending);
+    assign high_full = (&high[15:1]) & (high[0] ^ pending);
+    assign saturate = high_full & carry;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         low <= '0;
         high <= '0;
+        pending <= 1'b0;
       end else if (clear[i]) begin
         low <= 16'(increment[i]);
         high <= '0;
+        pending <= 1'b0;
       end else if (saturate) begin
         low <= '1;
         high <= '1;
+        pending <= 1'b0;
       end else begin
         low <= {low[15:3] + 13'(tail[3]), tail[2:0]};
-        high <= high + 16'(carry);
+        high <= high_next;
+        pending <= carry;
       end
     end
 
-    assign count[i] = {high, low};
+    assign count[i] = {high_next, low};
   end
 
   // serve one command per request

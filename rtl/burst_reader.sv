@@ -111,28 +111,48 @@ module burst_reader
 
   localparam int STEP_LOW_BITS = zero_bits(LANES * S);
   localparam int STEP_BITS = PHASE_BITS - STEP_LOW_BITS;
+  localparam int STEP_LOW_HALF = STEP_BITS / 2;
+  localparam int STEP_HIGH_HALF = STEP_BITS - STEP_LOW_HALF;
 
   logic [PHASE_BITS-1:0]       burst_delta;
+  logic [STEP_BITS-1:0]        step_next;
   logic [STEP_BITS-1:0]        ramp_step;
+  logic [STEP_HIGH_HALF-1:0]   ramp_step_carry;
   logic                        advance;
 
+  assign step_next = STEP_BITS'((LANES * S) >> STEP_LOW_BITS) * STEP_BITS'(queue_head_delta);
   assign advance = ~first & live & slot_flags[0][FLAG_DATA];
 
+  // Keep the step and its upper half plus one
+  // The upper half of every sum is formed for both carries from its own
+  // registers, so no carry ripples through the whole step.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       burst_delta <= '0;
       ramp_step <= '0;
+      ramp_step_carry <= '0;
     end else if (deliver) begin
       burst_delta <= queue_head_delta;
-      ramp_step <= STEP_BITS'((LANES * S) >> STEP_LOW_BITS) * STEP_BITS'(queue_head_delta);
+      ramp_step <= step_next;
+      ramp_step_carry <= step_next[STEP_BITS-1 -: STEP_HIGH_HALF] + 1'b1;
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ramp
     localparam int LOW_BITS = (lane == 0) ? STEP_LOW_BITS : zero_bits(S * lane);
     localparam int BASE_BITS = PHASE_BITS - LOW_BITS;
+    localparam int FIXED_BITS = STEP_LOW_BITS - LOW_BITS;
 
     logic [BASE_BITS-1:0]      base;
+    logic [STEP_LOW_HALF:0]    low_sum;
+    logic [STEP_HIGH_HALF-1:0] high_sum;
+    logic [STEP_HIGH_HALF-1:0] high_sum_carry;
+
+    // Add the step in two halves
+    // The bits below the step stay as loaded for the whole burst.
+    assign low_sum = {1'b0, base[FIXED_BITS +: STEP_LOW_HALF]} + {1'b0, ramp_step[STEP_LOW_HALF-1:0]};
+    assign high_sum = base[BASE_BITS-1 -: STEP_HIGH_HALF] + ramp_step[STEP_BITS-1 -: STEP_HIGH_HALF];
+    assign high_sum_carry = base[BASE_BITS-1 -: STEP_HIGH_HALF] + ramp_step_carry;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -140,7 +160,8 @@ module burst_reader
       end else if (deliver) begin
         base <= BASE_BITS'((S * lane) >> LOW_BITS) * BASE_BITS'(queue_head_delta);
       end else if (advance) begin
-        base <= base + BASE_BITS'(PHASE_BITS'(ramp_step) << (STEP_LOW_BITS - LOW_BITS));
+        base[FIXED_BITS +: STEP_LOW_HALF] <= low_sum[STEP_LOW_HALF-1:0];
+        base[BASE_BITS-1 -: STEP_HIGH_HALF] <= low_sum[STEP_LOW_HALF] ? high_sum_carry : high_sum;
       end
     end
 

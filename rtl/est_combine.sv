@@ -62,71 +62,88 @@ module est_combine
     end
   end
 
-  // Add the pairs and fold into the right half plane
-  // Both signs of each total are formed side by side and picked by the sign
-  // of X, so the fold costs a multiplexer instead of a second adder.
+  // Add the pairs and take their magnitudes
+  // Both signs of each total are formed side by side and picked by the
+  // total's own sign, so a magnitude costs a multiplexer instead of a second
+  // adder.
   logic signed [VECTOR_BITS-1:0]      total_x;
   logic signed [VECTOR_BITS-1:0]      total_y;
   logic signed [VECTOR_BITS-1:0]      negated_x;
   logic signed [VECTOR_BITS-1:0]      negated_y;
   logic                               fold_valid;
   logic                               fold_half;
+  logic                               fold_clockwise;
   logic [FE_TOTAL_BITS-1:0]           fold_x;
-  logic signed [VECTOR_BITS-1:0]      fold_y;
+  logic [FE_TOTAL_BITS-1:0]           fold_y;
 
   assign total_x = VECTOR_BITS'(pair_i[0]) + VECTOR_BITS'(pair_i[1]);
   assign total_y = VECTOR_BITS'(pair_q[0]) + VECTOR_BITS'(pair_q[1]);
   assign negated_x = ~VECTOR_BITS'(pair_i[0]) + ~VECTOR_BITS'(pair_i[1]) + VECTOR_BITS'(2);
   assign negated_y = ~VECTOR_BITS'(pair_q[0]) + ~VECTOR_BITS'(pair_q[1]) + VECTOR_BITS'(2);
 
+  // Find the direction of step 0
+  // Step 0 turns clockwise when Y is not negative after the fold into the
+  // right half plane. A fold negates Y, so the sign of -Y is used there,
+  // which also gets Y = 0 right.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       fold_valid <= 1'b0;
       fold_half <= 1'b0;
+      fold_clockwise <= 1'b0;
       fold_x <= '0;
       fold_y <= '0;
     end else begin
       fold_valid <= pair_valid;
       if (pair_valid) begin
         fold_half <= total_x[VECTOR_BITS-1];
+        fold_clockwise <= total_x[VECTOR_BITS-1] ? ~negated_y[VECTOR_BITS-1] : ~total_y[VECTOR_BITS-1];
         fold_x <= FE_TOTAL_BITS'(total_x[VECTOR_BITS-1] ? negated_x : total_x);
-        fold_y <= total_x[VECTOR_BITS-1] ? negated_y : total_y;
+        fold_y <= FE_TOTAL_BITS'(total_y[VECTOR_BITS-1] ? negated_y : total_y);
       end
     end
   end
 
   // Take step 0
-  // X never goes negative, so it is kept without a sign. After step 0 the
-  // phase is an odd multiple of an eighth turn, so only bits 15 and 14 are
-  // kept and bit 13 is restored as 1.
+  // After the fold, step 0 gives X = |X| + |Y| and Y = +-(|Y| - |X|), so
+  // both differences are formed from the magnitudes and the direction picks
+  // one. X never goes negative, so it is kept without a sign. After step 0
+  // the phase is an odd multiple of an eighth turn, so only bits 15 and 14
+  // are kept and bit 13 is restored as 1.
   localparam int X_BITS = VECTOR_BITS - 1;
 
-  logic                               first_clockwise;
   logic [X_BITS-1:0]                  first_x;
-  logic signed [VECTOR_BITS-1:0]      first_y;
+  logic signed [VECTOR_BITS-1:0]      first_y_up;
+  logic signed [VECTOR_BITS-1:0]      first_y_down;
   logic                               turn_valid;
   logic [X_BITS-1:0]                  turn_x;
   logic signed [VECTOR_BITS-1:0]      turn_y;
   logic [1:0]                         turn_z;
 
-  assign first_clockwise = ~fold_y[VECTOR_BITS-1];
-  assign first_x = X_BITS'(first_clockwise ? VECTOR_BITS'(fold_x) + fold_y
-                                           : VECTOR_BITS'(fold_x) - fold_y);
-  assign first_y = first_clockwise ? fold_y - VECTOR_BITS'(fold_x)
-                                   : fold_y + VECTOR_BITS'(fold_x);
+  assign first_x = X_BITS'(fold_x) + X_BITS'(fold_y);
+  assign first_y_up = VECTOR_BITS'(fold_y) - VECTOR_BITS'(fold_x);
+  assign first_y_down = VECTOR_BITS'(fold_x) - VECTOR_BITS'(fold_y);
+
+  // Load X and Y on every cycle to keep the enable off the adders
+  // The fold registers hold between estimates and give 0 out of reset, so
+  // the values are the same as with an enable.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      turn_x <= '0;
+      turn_y <= '0;
+    end else begin
+      turn_x <= first_x;
+      turn_y <= fold_clockwise ? first_y_up : first_y_down;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       turn_valid <= 1'b0;
-      turn_x <= '0;
-      turn_y <= '0;
       turn_z <= '0;
     end else begin
       turn_valid <= fold_valid;
       if (fold_valid) begin
-        turn_x <= first_x;
-        turn_y <= first_y;
-        turn_z <= {fold_half ^ ~first_clockwise, ~first_clockwise};
+        turn_z <= {fold_half ^ ~fold_clockwise, ~fold_clockwise};
       end
     end
   end
@@ -146,8 +163,18 @@ module est_combine
     return (steps <= 2) ? VECTOR_BITS : VECTOR_BITS + 2 - steps;
   endfunction
 
-  function automatic logic [PHASE_BITS-1:0] step_angle(logic clockwise, logic [PHASE_BITS-1:0] step);
-    return clockwise ? step : -step;
+  // Sum the angles of a run of steps, bit 0 of the pattern for the last step
+  function automatic logic [PHASE_BITS-1:0] run_angle(int first, int count, int pattern);
+    logic [PHASE_BITS-1:0] sum;
+    sum = '0;
+    for (int i = 0; i < count; i++) begin
+      if (pattern[count-1-i]) begin
+        sum = sum + ANGLE_STEP[first + i];
+      end else begin
+        sum = sum - ANGLE_STEP[first + i];
+      end
+    end
+    return sum;
   endfunction
 
   for (genvar s = 1; s <= CORDIC_STAGES - 1; s++) begin : g_stage
@@ -173,9 +200,13 @@ module est_combine
       assign in_valid = g_stage[s-1].valid_q;
       assign x_in = g_stage[s-1].g_x.x_q;
       assign y_in = VECTOR_BITS'(g_stage[s-1].y_q);
-      assign z_in = g_stage[s-1].z_q
-                  + step_angle(g_stage[s-1].turn_q[1], ANGLE_STEP[FIRST_STEP - 2])
-                  + step_angle(g_stage[s-1].turn_q[0], ANGLE_STEP[FIRST_STEP - 1]);
+      // Add both steps' angles as one constant picked by their directions
+      localparam logic [PHASE_BITS-1:0] PAIR_ANGLE [4] = '{
+        run_angle(FIRST_STEP - 2, 2, 0), run_angle(FIRST_STEP - 2, 2, 1),
+        run_angle(FIRST_STEP - 2, 2, 2), run_angle(FIRST_STEP - 2, 2, 3)
+      };
+
+      assign z_in = g_stage[s-1].z_q + PAIR_ANGLE[g_stage[s-1].turn_q];
     end
 
     // Form the first step's terms
@@ -270,12 +301,17 @@ module est_combine
   logic [PHASE_BITS-1:0]              delta;
   logic                               last_clockwise;
 
+  localparam logic [PHASE_BITS-1:0] LAST_ANGLE [8] = '{
+    run_angle(CORDIC_STEPS - 3, 3, 0), run_angle(CORDIC_STEPS - 3, 3, 1),
+    run_angle(CORDIC_STEPS - 3, 3, 2), run_angle(CORDIC_STEPS - 3, 3, 3),
+    run_angle(CORDIC_STEPS - 3, 3, 4), run_angle(CORDIC_STEPS - 3, 3, 5),
+    run_angle(CORDIC_STEPS - 3, 3, 6), run_angle(CORDIC_STEPS - 3, 3, 7)
+  };
+
   assign estimate_strobe = g_stage[CORDIC_STAGES-1].valid_q;
   assign last_clockwise = ~g_stage[CORDIC_STAGES-1].y_q[y_bits(CORDIC_STEPS-1)-1];
   assign angle = g_stage[CORDIC_STAGES-1].z_q
-               + step_angle(g_stage[CORDIC_STAGES-1].turn_q[1], ANGLE_STEP[CORDIC_STEPS - 3])
-               + step_angle(g_stage[CORDIC_STAGES-1].turn_q[0], ANGLE_STEP[CORDIC_STEPS - 2])
-               + step_angle(last_clockwise, ANGLE_STEP[CORDIC_STEPS - 1]);
+               + LAST_ANGLE[{g_stage[CORDIC_STAGES-1].turn_q, last_clockwise}];
   assign delta = {{2{angle[PHASE_BITS-1]}}, angle[PHASE_BITS-1:2]};
 
   always_ff @(posedge core_clk) begin
