@@ -113,10 +113,14 @@ module burst_aligner
     drop_next = 1'b0;
     flush_next = 1'b0;
     case (state)
+      // Keep the FIFOs empty while a search may not start, so that the
+      // lanes still running never overflow behind a lane in reset.
       WAIT: begin
         if (start_allowed) begin
           state_next = SEARCH;
           search_next = 1'b1;
+        end else begin
+          flush_next = 1'b1;
         end
       end
       SEARCH: begin
