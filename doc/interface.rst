@@ -2,7 +2,7 @@ Pianola-BCR interface
 =====================
 
 This is what is seen at the ports of ``bcr_top`` and of the lane partition
-``bcr_lane``, and in the APB registers. Widths are given for S = 6; every
+``bcr_lane``, and in the APB registers. Widths are given for S = 4; every
 width that holds symbols scales with S. The signal path is defined in the
 specification.
 
@@ -161,7 +161,7 @@ writes. An access to an unmapped address completes with ``pslverr``.
    =======  ================  ====  ==========================================================
    address  name              type  content
    =======  ================  ====  ==========================================================
-   0x000    ID                RO    0x4243_5206 (last byte: S)
+   0x000    ID                RO    0x4243_5204 (last byte: S)
    0x004    CTRL              RW    bit 0 ENABLE (default 1): the aligner may search
    0x008    PREAMBLE_LEN      RW    bits 6:0 P, 16 to 64 (default 32); other values: pslverr
    0x010    STATUS            RO    bit 0 aligned, bits 4:1 lanes ready, bit 5 searching

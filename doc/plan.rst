@@ -20,15 +20,18 @@ Sizing
 word. It is a package parameter (``bcr_pkg``), planned at 6 and accepted from
 4 to 6, and it is never overridden at an instance, because the partition is
 hardened. The symbol rate is 4.5 GBd times S, and the block delivers 4S
-dual-polarization symbols per core cycle (24 at S = 6).
+dual-polarization symbols per core cycle. S is set to 4, the accepted value
+whose first synthesis came nearest the planned 119,000 cells (121,578 cells:
+four partitions of 27,484 and a top of 11,642), so the block carries 18 GBd
+per polarization and 16 symbols per cycle.
 
-.. table:: Main sizes at S = 6
+.. table:: Main sizes at S = 4
 
    ===================================  ==========  ====================================
    quantity                             value       derivation
    ===================================  ==========  ====================================
    lane word                            128 bits    20S symbol bits and three flags
-   FIFO entry                           123 bits    20S + 3
+   FIFO entry                           83 bits     20S + 3
    FIFO depth                           32          7 words of skew, 16-word park time-out, margin (R3)
    look-ahead delay D                   112 cycles  P max 64 + 16 short-burst margin + 32 for the estimate
    SRAMs                                8           two 128 x 64 per lane, one per half word
@@ -223,8 +226,10 @@ the aligner takes as a loss of alignment.
 Deskew (partition read side and the top's aligner, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search starts only when all four lanes report ``aln_ready`` and
-``CTRL.ENABLE`` is set. In search, each lane reads and discards entries until a
+The search starts only when all four lanes report ``aln_ready``,
+``CTRL.ENABLE`` is set and the core copy of the configuration is loaded.
+Until then the aligner holds all four FIFOs flushed, so words arriving on the
+lanes that are running are discarded without an overflow. In search, each lane reads and discards entries until a
 candidate idle is at its head, and parks there. When all four lanes are
 parked, the aligner releases them in the same cycle: each reads its parked
 idle, and from then on all four FIFOs are read together. If the four are not
@@ -281,6 +286,112 @@ FEC output (top ``fec_out``)
 
 A register stage along the north edge drives ``fec_valid``, ``fec_first`` and
 the 4S symbols.
+
+Latency
+-------
+
+.. table:: Frequency estimate deadline (core cycles)
+
+   ==============================================================  ======
+   stage                                                           cycles
+   ==============================================================  ======
+   lane pins, input register and FIFO write                        2
+   Gray pointer crossing and first read                            4
+   deskew margin and read register                                 3
+   angle lookup, differential product, accumulate, output register 6
+   four-lane sum                                                   2
+   arctangent and scaling                                          10
+   to the partitions                                               2
+   total from the latest lane                                      29
+   total from the earliest lane, seven words earlier               36
+   ==============================================================  ======
+
+The deadline is 40 cycles from the last preamble word at the earliest lane's
+pins. No stage may be added to this path. The look-ahead delay D = 112 leaves
+the estimate ready before a burst's first word is read, for every P up to 64.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.1 times as wide as tall. The four
+partitions sit in a row 4 µm above the south die edge, lane 0 at the west,
+with channels of at most 12 µm. The top band above them holds the eight SRAMs
+and the top logic. Above each partition the lane's two SRAMs stand side by
+side, the west one mirrored, so that their pin edges (M4) face a channel
+between them, and the partition's ``buf_`` pins sit under that channel. The
+estimate combiner, window exchange and quadrant adder sit at the middle of
+the band, the burst controller next to them, the APB registers at the west
+end, and the FEC output registers along the north edge.
+
+Inside a partition, the lane pins are on the south edge and the FIFO is
+placed by it; the tracking path is placed by the north edge, under the top's
+window exchange. The north pins are on M3 and M5, in the order of the top's
+units above them. The partition routes on M1 to M5; the top routes over the
+partitions on M6 and M7.
+
+The exact outline is set from the first synthesis and recorded in the run
+records; it joins the limits at RTL freeze.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the northeast corner and runs along the top band on M6
+and M7 to a tap near the middle, from which balanced branches reach the four
+partition pins and the top's flops and SRAMs. The SRAM clock pins hang on the
+register tree.
+
+.. table:: Clock tree budgets
+
+   ====================================================  ===========
+   item                                                  limit
+   ====================================================  ===========
+   core_clk insertion, corner pin to any register        600 ps
+   core_clk insertion at the FEC output registers        280 ps
+   core_clk insertion at any other register              380 ps
+   core_clk skew across top and partitions               100 ps
+   core_clk insertion inside a partition, from its pin   180 ps
+   lane_clk insertion inside a partition                 350 ps
+   lane_clk skew inside a partition                      80 ps
+   Gray pointer bit to its first synchronizer flop       700 ps
+   Gray pointer bit-to-bit skew                          150 ps
+   ====================================================  ===========
+
+The FEC output delay of 445 ps counts from ``core_clk`` at the corner pin, so
+889 - 445 - 25 = 419 ps remain for insertion, clock-to-output and the route to
+the pin. With about 120 ps from register to pin, insertion at the FEC
+registers must stay under about 300 ps, so it is capped at 280 ps. The rest of
+the tree may reach 380 ps, within the 100 ps skew. Of that, the partition's
+own core tree takes at most 180 ps, and the top's tree to each partition pin
+at most 200 ps.
+
+Timing budgets
+--------------
+
+.. table:: Budgets at SS
+
+   ==========================================  ===============================================
+   path                                        estimate
+   ==========================================  ===============================================
+   quadrant loop: jump flop to the adder and   clock-to-output 124, setup 45, wire and
+   back to every partition                     repeaters 250, adder 60, uncertainty 25,
+                                               OCV 25, skew up to 100: 630 to 700 of 889 ps
+   partition to SRAM write                     about 150 ps
+   SRAM read to partition                      218 ps clock-to-output with 10% derate, about 320 ps
+   FEC output (445 ps output delay)            register to pin about 120 ps
+   lane input (355 ps input delay)             about 500 ps inside the partition
+   ==========================================  ===============================================
+
+The quadrant loop is the tightest path and is read first at every placement.
+
+Power
+-----
+
+The partition grid uses M1 and M2 rails with M3 and M5 straps and has its
+supply pins on M5. The top joins the partitions with M6 straps and runs M7
+straps across the die, fed by the chip grid above M7 at the points given to
+the IR analysis. Each level may drop 1.5% of the supply, so the two together
+stay within 3%. Each SRAM counts 6 mW.
+
 
 Clocks
 ------
