@@ -228,8 +228,10 @@ Deskew (partition read side and the top's aligner, ``core_clk``)
 
 The search starts only when all four lanes report ``aln_ready``,
 ``CTRL.ENABLE`` is set and the core copy of the configuration is loaded.
-Until then the aligner holds all four FIFOs flushed, so words arriving on the
-lanes that are running are discarded without an overflow. In search, each lane reads and discards entries until a
+While a lane is not ready or the configuration is not loaded, the aligner
+holds all four FIFOs flushed, so words arriving on the lanes that are running
+are discarded without an overflow. While ``CTRL.ENABLE`` is clear it leaves
+them unread, so arriving words overflow and are counted. In search, each lane reads and discards entries until a
 candidate idle is at its head, and parks there. When all four lanes are
 parked, the aligner releases them in the same cycle: each reads its parked
 idle, and from then on all four FIFOs are read together. If the four are not

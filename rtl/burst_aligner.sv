@@ -113,13 +113,14 @@ module burst_aligner
     drop_next = 1'b0;
     flush_next = 1'b0;
     case (state)
-      // Keep the FIFOs empty while a search may not start, so that the
-      // lanes still running never overflow behind a lane in reset.
+      // Keep the FIFOs empty while a lane or the configuration is not
+      // ready, so that the lanes still running never overflow behind a lane
+      // in reset. With ENABLE clear they are left to fill and overflow.
       WAIT: begin
         if (start_allowed) begin
           state_next = SEARCH;
           search_next = 1'b1;
-        end else begin
+        end else if (!(&sts_lanes_ready) || !cfg_loaded) begin
           flush_next = 1'b1;
         end
       end
