@@ -147,6 +147,33 @@ ci-flow: $(BUILD)/$(PARTITION)/scan_stitch.odb
 	$(MAKE) check-floorplan-lane
 	$(MAKE) check-floorplan-bad
 
+# Sign-off groups that need only the sources, each in a folder of its own
+SIGNOFF ?= signoff
+DESIGN_CHECKS ?= lock,design,bench
+
+design-checks-%:
+	$(SIGNOFF) run signoff/bcr_$*.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff-$*-design
+
+# Equivalence of the stitched partition with its RTL
+equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
+	$(EQUIV) designs/bcr_lane.json $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
+
+# The top with black-box partitions, for its early constraint check
+$(BUILD)/synth/$(TOP)_box/synth.v: tools/synth.tcl $(RTL_$(TOP)) $(call sdc,$(TOP))
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_$(TOP)) > $(@D)/sources.f
+	$(SYNTH) $(TOP) $(@D)/sources.f $(call sdc,$(TOP)) $(@D) 2>&1 | tee $(@D)/synth.log
+
+# Early constraint and tap checks
+early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
+	$(SIGNOFF) run signoff/bcr_lane.toml --early $(BUILD)/$(PARTITION)/scan_stitch.def --out $(BUILD)/signoff-lane-early
+
+early-top: $(BUILD)/synth/$(TOP)_box/synth.v
+	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
+
+# The test command: what CI runs on every landing
+ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top
+
 FORCE:
 
-.PHONY: place-lane place-top ci-flow check-floorplan-bad FORCE
+.PHONY: place-lane place-top ci-flow check-floorplan-bad equiv-lane early-lane early-top ci FORCE
