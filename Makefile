@@ -16,6 +16,7 @@ PARTITION := bcr_lane
 TOP := bcr_top
 LEVELS := $(PARTITION) $(TOP)
 STAGES := floorplan pins macros taps pdn scan_swap global_place scan_stitch detail_place
+ROUTE_STAGES := cts route final
 CORNERS := ss ff tt
 
 BUILD ?= build
@@ -62,6 +63,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(call sdc,$(1)) \
     $(if $(3),$(BUILD)/$(1)/$(3).odb,$(call netlist,$(1))) \
     $(if $(filter scan_%,$(2)),flow/scan_trace.tcl) \
+    $(if $(filter $(ROUTE_STAGES),$(2)),flow/corners.tcl) \
     $(if $(filter $(TOP),$(1)),$(VIEW_LEF) $(VIEW_LIBS))
 	$$(write_sum)
 
@@ -98,14 +100,22 @@ previous_scan_swap := pdn
 previous_global_place := scan_swap
 previous_scan_stitch := global_place
 previous_detail_place := scan_stitch
+previous_cts := detail_place
+previous_route := cts
+previous_final := route
 
 $(foreach level,$(LEVELS),\
-  $(foreach stage,$(STAGES),\
+  $(foreach stage,$(STAGES) $(ROUTE_STAGES),\
     $(eval $(call stage_rules,$(level),$(stage),$(previous_$(stage))))))
 
-# Partition views for the top, one session for each corner
+# The final stage also writes the DEF, netlist and parasitics
+$(foreach level,$(LEVELS),\
+  $(eval $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))
+
+# Partition views for the top from the routed partition, one session for
+# each corner
 $(VIEW_DIR)/views.sum: FORCE flow/abstract.tcl $(FLOW_COMMON) flow/$(PARTITION).cfg.tcl \
-    $(call sdc,$(PARTITION)) $(BUILD)/$(PARTITION)/detail_place.odb
+    $(call sdc,$(PARTITION)) $(BUILD)/$(PARTITION)/final.odb $(BUILD)/$(PARTITION)/final.spef
 	$(write_sum)
 
 $(VIEW_LEF): $(VIEW_DIR)/views.sum
@@ -116,6 +126,39 @@ $(VIEW_LEF): $(VIEW_DIR)/views.sum
 	done
 
 $(VIEW_LIBS): $(VIEW_LEF) ;
+
+views-lane: $(VIEW_LEF) $(VIEW_LIBS)
+
+# GDS of each level: the routed DEF streamed with the platform's layer map
+# and merged with the cells' layouts. The SRAMs have no layout and stay
+# empty cells, and the top takes the partition's own GDS.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_VTS := R L SL
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+gds_lefs_$(TOP) := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_LEF)
+gds_cells_$(TOP) := $(BUILD)/$(PARTITION)/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/gds.sum: FORCE flow/gds.py $(GDS_TECH) $(BUILD)/$(1)/final.def \
+    $(GDS_LEFS) $(gds_lefs_$(1)) $(gds_cells_$(1)) $(GDS_CELLS)
+	$$(write_sum)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	@echo "$(1): gds"
+	$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(GDS_TECH) \
+	  --lef $(GDS_LEFS) $(gds_lefs_$(1)) --gds $(gds_cells_$(1)) $(GDS_CELLS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+
+gds-$(subst bcr_,,$(1)): $(BUILD)/$(1)/final.gds
+route-$(subst bcr_,,$(1)): $(BUILD)/$(1)/final.odb
+.PHONY: gds-$(subst bcr_,,$(1)) route-$(subst bcr_,,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Placement pictures
 doc/images/%_placed.png: $(BUILD)/%/detail_place.odb flow/image.tcl
@@ -139,7 +182,7 @@ check-floorplan-bad:
 	  echo "the check failed the bad floorplan, as it must"; \
 	fi
 
-place-lane: $(BUILD)/$(PARTITION)/detail_place.odb $(VIEW_LEF) doc/images/$(PARTITION)_placed.png
+place-lane: $(BUILD)/$(PARTITION)/detail_place.odb doc/images/$(PARTITION)_placed.png
 place-top: $(BUILD)/$(TOP)/detail_place.odb doc/images/$(TOP)_placed.png
 
 # CI: the partition through global placement and scan stitching, with its checks
@@ -149,7 +192,7 @@ ci-flow: $(BUILD)/$(PARTITION)/scan_stitch.odb
 
 # Sign-off groups that need only the sources, each in a folder of its own
 SIGNOFF ?= signoff
-DESIGN_CHECKS ?= lock,design,bench
+DESIGN_CHECKS ?= lock,design,bench,coverage,mutants
 
 design-checks-%:
 	$(SIGNOFF) run signoff/bcr_$*.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff-$*-design
@@ -176,4 +219,4 @@ ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top
 
 FORCE:
 
-.PHONY: place-lane place-top ci-flow check-floorplan-bad equiv-lane early-lane early-top ci FORCE
+.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top ci FORCE

@@ -108,12 +108,10 @@ module bcr_lane
   // The port arrives late in the cycle, so it drives this flop alone. Every
   // unit below, the lane side's reset synchronizer included, takes the
   // registered copy, which leaves reset one core cycle after the port.
+  // Copy the reset as the top's stages do, so that an unknown reset stays
+  // unknown in a four-state simulation instead of reading as released.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      core_reset_n <= 1'b0;
-    end else begin
-      core_reset_n <= 1'b1;
-    end
+    core_reset_n <= core_rst_n;
   end
 
   // FIFO write side
