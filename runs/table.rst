@@ -1,0 +1,25 @@
+Run table
+=========
+
+Each row is a run that decided something; its record has the same number.
+Placement figures are at SS with OCV and ideal clocks. Hold, overflow and DRC
+are not measured before routing.
+
+.. table:: Runs
+
+   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
+   run  level     stage                commit       WNS (ps)    TNS (ps)    hold  overflow  DRC    area (um2)   cells
+   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
+   00   both      synthesis, S = 4-6   f57213e      -           -           -     -         -      4,216        27,763
+                                                                                                   3,821        11,561
+   01   bcr_lane  detailed placement   (S = 6)      -48.5       -1,493.3    -     -         -      6,668        38,748
+   02   bcr_top   detailed placement   (S = 6)      -59.9       -452        -     -         -      -            13,418
+   03   bcr_lane  detailed placement   f57213e      -19.2       -100.3      -     -         -      4,930        29,506
+   04   bcr_top   detailed placement   f57213e      -62.8       -340.2      -     -         -      2,572        17,559
+   05   bcr_lane  detailed placement   d6de276      -19.2       -100.3      -     -         -      4,930        29,506
+   05   bcr_top   detailed placement   d6de276      -14.9       -67.5       -     -         -      2,564        17,448
+   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
+
+Run 00 has two rows of figures: the partition above, the top (without its
+partitions) below. Areas are the cells' own, with scan flops and taps where
+the run had them.
