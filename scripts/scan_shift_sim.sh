@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Scan shift simulation
+# Usage: scripts/scan_shift_sim.sh LEVEL NETLIST [PARTITION_NETLIST]
+
+set -uo pipefail
+
+fail() {
+  echo "FAIL  $*"
+  echo "FAIL  scan shift simulation did not run"
+  exit 1
+}
+
+[ $# -ge 2 ] || fail "usage: scripts/scan_shift_sim.sh LEVEL NETLIST [PARTITION_NETLIST]"
+root=$(cd "$(dirname "$0")/.." && pwd)
+level=$1
+shift
+netlists=("$@")
+platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+out_dir=${OUT_DIR:-$root/build/checks/scan/$level}
+simulate=${SIM_SCRIPT:-$root/tools/sim.sh}
+
+for file in "${netlists[@]}"; do
+  [ -r "$file" ] || fail "cannot read netlist $file"
+done
+[ -x "$simulate" ] || fail "cannot run the simulator script $simulate"
+command -v python3 > /dev/null 2>&1 || fail "python3 is not installed"
+mkdir -p "$out_dir" || fail "cannot make $out_dir"
+
+# Liberty of every threshold flavour, which give the cell functions
+libraries=()
+for vt in R L SL; do
+  for name in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+              OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+              SEQ_${vt}VT_SS_nldm_220123.lib; do
+    library=$platform_dir/lib/NLDM/asap7sc7p5t_$name
+    [ -r "$library" ] || fail "cannot read $library"
+    libraries+=("$library")
+  done
+done
+
+# Models of the macros that the netlists instantiate
+defined=()
+if grep -q "fakeregfile_128x64" "${netlists[@]}"; then
+  defined+=("$root/model/fakeregfile_128x64.sv")
+fi
+
+echo "scan shift: writing cell models for ${netlists[*]}"
+python3 "$root/tests/scan/cell_models.py" --liberty "${libraries[@]}" --netlist "${netlists[@]}" \
+  --defined "${defined[@]}" --output "$out_dir/cells.v" || fail "cell models could not be written"
+
+echo "scan shift: tracing the chains of $level"
+python3 "$root/tests/scan/scan_setup.py" --top "$level" --netlist "${netlists[@]}" --output-dir "$out_dir" \
+  | tee "$out_dir/chains.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains of $level could not be traced"
+
+{
+  echo "+incdir+$out_dir"
+  echo "$out_dir/cells.v"
+  for file in "${defined[@]}" "${netlists[@]}"; do
+    echo "$file"
+  done
+  echo "$root/tests/scan/scan_shift_tb.sv"
+} > "$out_dir/files.f"
+
+# Shift with scan_en and test_mode held at 1, every clock on one clock
+echo "scan shift: simulating, log in $out_dir/sim.log"
+"$simulate" "$out_dir/files.f" scan_shift_tb 1 > "$out_dir/sim.log" 2>&1
+status=$?
+if ! grep -E "^(pass|FAIL|PASS)  |scan_shift_tb: " "$out_dir/sim.log"; then
+  tail -n 20 "$out_dir/sim.log"
+fi
+if [ $status -ne 0 ] || ! grep -q "^PASS  scan shift" "$out_dir/sim.log"; then
+  echo "FAIL  scan shift simulation of $level (simulator exit $status)"
+  exit 1
+fi
+echo "PASS  scan shift simulation of $level"

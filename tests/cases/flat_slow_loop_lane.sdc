@@ -1,0 +1,2 @@
+# Partition of the slow-loop case, without exceptions
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
