@@ -11,15 +11,18 @@ class bcr_burst;
   int preamble_len;
   outcome_e outcome;
 
-  // at low SNR the decisions may differ from the bits sent, and only the
-  // model comparison counts
-  bit noisy;
+  // at low SNR, or with symbols placed off the constellation, the
+  // decisions may differ from the bits sent, and only the model counts
+  bit model_only;
   int symbol_errors;
 
   // transmitted words and bit pairs, symbol m of the burst at index m
   lane_word_t words [$];
   logic [1:0] xbits [$];
   logic [1:0] ybits [$];
+
+  // quadrant of every symbol of each polarization, as sent
+  int quadrants [POLS][$];
 
   // FEC words from the model, and those seen
   fec_word_t expected [$];
@@ -42,7 +45,7 @@ class bcr_burst;
     this.id = id;
     this.preamble_len = preamble_len;
     outcome = DELIVER;
-    noisy = 1'b0;
+    model_only = 1'b0;
     symbol_errors = 0;
     seen = 0;
     closed = 1'b0;
@@ -89,7 +92,7 @@ class bcr_burst;
   function void modulate(int word_count, real delta, real phase_x, real phase_y, real noise);
     int quadrant [POLS];
     real phase [POLS];
-    noisy = noise > 1.0;
+    model_only = noise > 1.0;
     phase[0] = phase_x;
     phase[1] = phase_y;
     quadrant[0] = bcr_random::range(0, 3);
@@ -97,6 +100,8 @@ class bcr_burst;
     words.delete();
     xbits.delete();
     ybits.delete();
+    foreach (quadrants[p])
+      quadrants[p].delete();
 
     for (int t = 0; t < word_count; t++)
       for (int k = 0; k < LANES; k++) begin
@@ -110,6 +115,7 @@ class bcr_burst;
             real angle;
             int sample_i, sample_q;
             quadrant[p] = (quadrant[p] + gray_to_step(bits)) & 3;
+            quadrants[p].push_back(quadrant[p]);
             angle = PI / 4.0 + PI / 2.0 * quadrant[p] + phase[p] + delta * m;
             sample_i = quantize(AMPLITUDE * $cos(angle) + noise * bcr_random::gauss());
             sample_q = quantize(AMPLITUDE * $sin(angle) + noise * bcr_random::gauss());
@@ -128,6 +134,66 @@ class bcr_burst;
         word[FLAG_IDLE] = 1'b0;
         words.push_back(word);
       end
+  endfunction
+
+  // Place the payload in pairs of symbols (0 and 1, 2 and 3 of a block)
+  // whose angles less the ramp of Δ from the preamble are 32 units apart.
+  // Their fourth powers are opposite, so every block sum of the payload is
+  // exactly zero and every block phase must be 0. The first angle of a pair
+  // steps by one unit every hold_words words, so over 64 steps every table
+  // entry is read in every symbol slot against its opposite. A pair that
+  // would need an angle with no sample (1, 2, 62 or 63 within a quadrant) is
+  // moved by a few units as a whole.
+  function void cancel_payload(int hold_words);
+    int delta = estimate();
+    bit found [256];
+    int point_i [256];
+    int point_q [256];
+    real point_error [256];
+
+    // sample nearest to the sent amplitude at every angle that has one
+    for (int i = -16; i < 16; i++)
+      for (int q = -16; q < 16; q++) begin
+        int a = int'(angle8(i, q));
+        real error = $sqrt(real'(i * i + q * q)) - AMPLITUDE;
+        error = error < 0.0 ? -error : error;
+        if (!found[a] || error < point_error[a]) begin
+          found[a] = 1'b1;
+          point_i[a] = i;
+          point_q[a] = q;
+          point_error[a] = error;
+        end
+      end
+
+    for (int t = preamble_len; t < data_words(); t++)
+      for (int k = 0; k < LANES; k++)
+        for (int p = 0; p < POLS; p++)
+          for (int n = 0; n < S; n += 2) begin
+            int m = SYMBOLS * t + S * k + n;
+            int step = (t - preamble_len) / hold_words + 8 * n;
+            int first = -1;
+            int second = -1;
+            for (int shift = 0; shift < 16 && second < 0; shift++) begin
+              int move = shift % 2 == 0 ? shift / 2 : -(shift + 1) / 2;
+              int a = (ramp8(delta, m) + step + move + 64 * quadrants[p][m]) & 255;
+              int b = (ramp8(delta, m + 1) + step + move + 32 + 64 * quadrants[p][m + 1]) & 255;
+              if (found[a] && found[b]) begin
+                first = a;
+                second = b;
+              end
+            end
+            if (second < 0) begin
+              fail($sformatf("burst %0d: no sample pair for data word %0d lane %0d symbol %0d", id, t, k, n));
+              continue;
+            end
+            words[LANES*t + k][SYMBOL_BITS*(POLS*n + p) +: SAMPLE_BITS] = SAMPLE_BITS'(point_i[first]);
+            words[LANES*t + k][SYMBOL_BITS*(POLS*n + p) + SAMPLE_BITS +: SAMPLE_BITS] = SAMPLE_BITS'(point_q[first]);
+            words[LANES*t + k][SYMBOL_BITS*(POLS*(n + 1) + p) +: SAMPLE_BITS] = SAMPLE_BITS'(point_i[second]);
+            words[LANES*t + k][SYMBOL_BITS*(POLS*(n + 1) + p) + SAMPLE_BITS +: SAMPLE_BITS] =
+                SAMPLE_BITS'(point_q[second]);
+          end
+    model_only = 1'b1;
+    predict();
   endfunction
 
   // model output of the first data_count data words (all if negative)

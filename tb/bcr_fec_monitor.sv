@@ -58,19 +58,19 @@ module bcr_fec_monitor
     string first;
     int errors = burst.bit_errors(index, word, first);
     burst.symbol_errors += errors;
-    if (burst.noisy)
+    if (burst.model_only)
       return;
     if (errors > 0 && bit_errors < 4)
       fail(first);
     bit_errors += errors;
   endfunction
 
-  // the burst that a first word opens; an aborted burst is passed over,
-  // a cut one is passed over if the word is not its first
+  // the burst that a first word opens; an aborted or unaligned burst is
+  // passed over, a cut one is passed over if the word is not its first
   function automatic void open_next(fec_word_t word);
     while (cursor < bursts.size()) begin
       bcr_burst burst = bursts[cursor];
-      if (burst.outcome == ABORT) begin
+      if (burst.outcome == ABORT || burst.outcome == UNALIGNED) begin
         cursor++;
         continue;
       end
@@ -133,8 +133,8 @@ module bcr_fec_monitor
   function automatic void close_current();
     if (current == null)
       return;
-    if (current.noisy)
-      note($sformatf("burst %0d: low SNR, %0d of %0d symbols decided otherwise than sent", current.id,
+    if (current.model_only)
+      note($sformatf("burst %0d: held to the model, %0d of %0d symbols decided otherwise than sent", current.id,
                      current.symbol_errors, current.seen * LANES * S));
     if (current.outcome == DELIVER && current.seen != current.expected.size())
       fail($sformatf("burst %0d: %0d of %0d payload words delivered", current.id, current.seen,

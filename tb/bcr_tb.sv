@@ -84,8 +84,10 @@ module bcr_tb;
   endtask
 
   // R1 at zero residual phase and at a constant offset; a pause of 12 slots
-  // inside a burst, which must not end it; a burst at low SNR, which reaches
-  // every angle; the last burst ended by silence; data words outside any burst
+  // inside a burst, which must not end it; a burst whose block sums cancel,
+  // which reads every fourth-power entry against its opposite; a burst at low
+  // SNR, which reaches every angle; the last burst ended by silence; data
+  // words outside any burst
   task automatic run_normal();
     bcr_burst burst;
     u_harness.lanes_within_ppm(100.0);
@@ -106,6 +108,11 @@ module bcr_tb;
 
     burst = random_burst(PREAMBLE_DEFAULT, 120, 0.15);
     send_burst(burst, 30, 60, 0, -1, 80, 12);
+    send_pause(5);
+
+    burst = random_burst(PREAMBLE_DEFAULT, PREAMBLE_DEFAULT + 4 * 64, 0.15);
+    burst.cancel_payload(4);
+    send_burst(burst);
     send_pause(5);
 
     burst = make_burst(PREAMBLE_DEFAULT, 200, random_between(-0.1, 0.1), random_between(0.0, 2.0 * PI),
@@ -188,14 +195,19 @@ module bcr_tb;
       note($sformatf("DROP_COUNT %0d", drops));
   endtask
 
-  // R3: seven words between the earliest and the latest lane, lane 0 first
-  // (positive) or lane 3 first (negative). Then lane 1 loses 40 words in
-  // mid-burst: the other lanes overflow while the aligner waits for it, the
-  // burst ends there, and the lanes realign.
+  // R3, C1: seven words between the earliest and the latest lane, lane 0
+  // first (positive) or lane 3 first (negative). Then lane 1 loses 40 words
+  // in mid-burst: the other lanes overflow while the aligner waits for it,
+  // the burst ends there, and the lanes realign. Last, lane 1 is reset as
+  // the earliest lane finishes a burst, so that the search starts inside the
+  // run of twenty idle words after it.
   task automatic run_skew(input bit lane0_first);
     int positive [LANES] = '{0, 2, 5, 7};
     int negative [LANES] = '{7, 4, 2, 0};
+    int earliest = lane0_first ? 0 : LANES - 1;
+    int latest = lane0_first ? LANES - 1 : 0;
     bcr_burst cut;
+    bcr_burst missed;
     longint start;
     longint sent;
     logic [31:0] overflows;
@@ -227,8 +239,31 @@ module bcr_tb;
     u_harness.train();
     send_burst(random_burst(PREAMBLE_DEFAULT, 80, 0.2));
 
+    // Only the first idle of the run is a candidate, and lane 1 has none
+    // after its reset, so the lanes must not align inside the run. They
+    // align on the idle at word 40 of the next burst, which is never
+    // delivered, and the burst after it must be exact.
+    start = source_slots;
+    cut = random_burst(PREAMBLE_DEFAULT, 100, 0.2);
+    send_burst(cut);
+    for (int i = 0; i < 20; i++)
+      send_idle();
+    missed = random_burst(PREAMBLE_DEFAULT, 90, 0.2);
+    send_burst(missed, 0, 0, 0, 40);
+    missed.outcome = UNALIGNED;
+    send_burst(random_burst(PREAMBLE_DEFAULT, 80, 0.2));
+
+    u_harness.wait_lane_sent(earliest, start + 100);
+    sent = lane_sent[latest] - start;
+    cut.outcome = TRUNCATE;
+    cut.keep_min = int'(sent) - 40;
+    cut.keep_max = int'(sent) + 4;
+    note($sformatf("lane 1 reset as lane %0d ends burst %0d and lane %0d has sent %0d of its words", earliest,
+                   cut.id, latest, sent));
+    lane_reset_cycles[1] = 4;
+
     u_harness.wait_delivered();
-    u_harness.check_counters(1, 1'b0);
+    u_harness.check_counters(2, 1'b0);
     u_harness.apb_read(ADDR_OVERFLOW_COUNT, overflows, error);
     if (error !== 1'b0 || overflows == 0)
       fail($sformatf("OVERFLOW_COUNT %0d (pslverr %b) after lane 1 lost words, expected some", overflows, error));
@@ -315,33 +350,55 @@ module bcr_tb;
     send_burst(random_burst(24, 90, 0.2));
     send_burst(random_burst(24, 70, 0.2));
 
+    // the counters restart, and nothing is lost after the reset
     u_harness.wait_delivered();
     u_harness.read_expect(ADDR_PREAMBLE_LEN, 24, "PREAMBLE_LEN after core reset");
     u_harness.check_counter(ADDR_BURST_COUNT, "BURST_COUNT", 2);
     u_harness.check_counter(ADDR_ABORT_COUNT, "ABORT_COUNT", 0);
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT", 0);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT", 0);
+
+    // C5: P = 64, then a core reset with no APB access; the next burst
+    // still has a preamble of 64 words
+    u_harness.set_preamble(64);
+    u_harness.wait_cycles(100);
+    note("core reset asserted with P = 64 and no APB access");
+    u_harness.core_reset(40);
+    u_harness.wait_searching();
+    u_harness.train();
+    send_burst(random_burst(64, 100, 0.2));
+
+    u_harness.wait_delivered();
+    u_harness.read_expect(ADDR_PREAMBLE_LEN, 64, "PREAMBLE_LEN after the second core reset");
+    u_harness.check_counter(ADDR_BURST_COUNT, "BURST_COUNT", 1);
+    u_harness.check_counter(ADDR_ABORT_COUNT, "ABORT_COUNT", 0);
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT", 0);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT", 0);
   endtask
 
-  // R3, R8, C1, C4: lane 2 reset in mid-burst, a word at its first edge after
-  // the reset; the burst ends there and the next bursts come after realignment
+  // R3, R8, C4 in test mode, where every reset comes straight from its pin:
+  // lane 2 reset in mid-burst, a word at its first edge after the reset; the
+  // burst ends there, the lanes realign inside it, and the rest of it must
+  // never reach the FEC
   task automatic run_reset_lane();
     bcr_burst cut;
     longint start;
     longint sent;
     int reset_lane = 2;
-    logic [31:0] data;
-    logic error;
     u_harness.lanes_within_ppm(100.0);
     for (int k = 0; k < LANES; k++)
       lane_skew[k] = random_range(0, 3);
     u_harness.watchdog_cycles = 8000;
+    u_harness.test_mode_run = 1'b1;
     align();
 
     send_burst(random_burst(PREAMBLE_DEFAULT, 80, 0.15));
-    // the idle at word 180 is a park candidate on every lane but the reset
-    // one, so the search times out once before the lanes realign
+    // The idle at word 180 is a park candidate on every lane but the reset
+    // one, so the search times out once. The idle at word 230 is one on
+    // every lane, so the lanes align there and discard the rest of the burst.
     start = source_slots;
     cut = random_burst(PREAMBLE_DEFAULT, 300, 0.15);
-    send_burst(cut, 0, 0, 0, 180);
+    send_burst(cut, 230, 230, 0, 180);
 
     u_harness.wait_lane_sent(reset_lane, start + 150);
     sent = lane_sent[reset_lane] - start;
@@ -352,18 +409,13 @@ module bcr_tb;
     lane_reset_cycles[reset_lane] = 8;
 
     u_harness.wait_cycles(40);
-    u_harness.wait_searching();
+    u_harness.wait_aligned();
     u_harness.wait_drained();
-    u_harness.train();
     send_burst(random_burst(PREAMBLE_DEFAULT, 90, 0.2));
     send_burst(random_burst(PREAMBLE_DEFAULT, 70, 0.2));
 
-    // the parked lanes may overflow while the search times out, since they
-    // were not read between the loss and the lane's return
     u_harness.wait_delivered();
-    u_harness.check_counters(1, 1'b0);
-    u_harness.apb_read(ADDR_OVERFLOW_COUNT, data, error);
-    note($sformatf("OVERFLOW_COUNT %0d", data));
+    u_harness.check_counters(1);
   endtask
 
   // R7, C5: APB reset under traffic, an access in its first cycle after;
@@ -409,7 +461,8 @@ module bcr_tb;
     logic [31:0] data;
     logic error;
     longint start;
-    int filler = 100;
+    int filler = 108;
+    int refill = 40;
     bcr_burst last;
     u_harness.lanes_within_ppm(100.0);
     u_harness.watchdog_cycles = 12000;
@@ -450,7 +503,9 @@ module bcr_tb;
     u_harness.write_expect(ADDR_PREAMBLE_LEN, 32'hFFFF_FF90, 1'b0, "PREAMBLE_LEN with reserved bits");
     u_harness.read_expect(ADDR_PREAMBLE_LEN, 16, "PREAMBLE_LEN");
 
-    // with ENABLE low nothing reads the FIFOs, so every word past 32 is lost
+    // With ENABLE low nothing reads the FIFOs, so every word past 32 is lost.
+    // Each lane loses 76 words, which leaves its 4-bit Gray count of lost
+    // words with the top bit set, where a wrong bit changes the total.
     send_filler(filler);
     u_harness.wait_drained();
     u_harness.wait_cycles(50);
@@ -458,6 +513,38 @@ module bcr_tb;
     if (data[5:0] !== 6'b011110)
       fail($sformatf("STATUS 0x%08h with ENABLE low, expected 0x1E", data));
     u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT with ENABLE low", LANES * (filler - FIFO_DEPTH));
+
+    // reset lane 0 alone, which flushes every FIFO and moves no counter
+    // Three words sent during the reset are flushed on lanes 1 to 3, so that
+    // their read pointers stand at 35, where bit 1 of the Gray code is set.
+    lane_reset_cycles[0] = 80;
+    u_harness.wait_cycles(10);
+    send_filler(3);
+    u_harness.wait_drained();
+    u_harness.wait_lanes_ready();
+    u_harness.wait_cycles(50);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT after a reset of lane 0",
+                            LANES * (filler - FIFO_DEPTH));
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT after a reset of lane 0", 0);
+
+    // fill the FIFOs again from read pointers 0 (lane 0) and 35 (lanes 1 to 3)
+    send_filler(refill);
+    u_harness.wait_drained();
+    u_harness.wait_cycles(50);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT after the second fill",
+                            LANES * (filler + refill - 2 * FIFO_DEPTH));
+
+    // reset lane 3 for two cycles; no counter may move
+    // The read side's copy of the lane's lost-word count, 84 or 4 in four
+    // bits, would take 12 cycles to count on to zero if the reset did not
+    // clear it, so a copy left standing shows as lost words after the reset.
+    lane_reset_cycles[3] = 2;
+    u_harness.wait_cycles(20);
+    u_harness.wait_lanes_ready();
+    u_harness.wait_cycles(50);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT after a short reset of lane 3",
+                            LANES * (filler + refill - 2 * FIFO_DEPTH));
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT after a short reset of lane 3", 0);
 
     // enable, then clear the counters that the overflow may have moved
     u_harness.write_expect(ADDR_CTRL, 1, 1'b0, "CTRL");

@@ -49,6 +49,9 @@ module bcr_tb_harness
   longint watchdog_cycles = 20000;
   bit finished = 1'b0;
 
+  // test mode for the whole run: resets straight from the pins
+  bit test_mode_run = 1'b0;
+
   // lanes, APB and FEC
   bcr_lane_driver u_lane0 (.lane(0), .lane_clk(lane_clk0), .lane_rst_n(lane_rst_n0), .lane_word(lane_word0));
   bcr_lane_driver u_lane1 (.lane(1), .lane_clk(lane_clk1), .lane_rst_n(lane_rst_n1), .lane_word(lane_word1));
@@ -163,11 +166,16 @@ module bcr_tb_harness
     fork
       u_apb.release_reset(4);
       begin
-        repeat (12)
+        // take test mode after the initial values, with every reset still low
+        @(negedge core_clk);
+        test_mode = test_mode_run;
+        repeat (11)
           @(negedge core_clk);
         core_rst_n = hold_core_reset ? 1'b0 : 1'b1;
       end
     join
+    if (test_mode_run)
+      note("test mode: every reset comes straight from its pin");
     wait_cycles(8);
     read_expect(ADDR_ID, ID_VALUE, "ID");
   endtask
@@ -240,6 +248,36 @@ module bcr_tb_harness
       end
     end
     note($sformatf("STATUS 0x%02h: lanes ready, searching (%0d reads refused before)", status, refused));
+  endtask
+
+  // poll STATUS until every lane is ready again
+  task automatic wait_lanes_ready(input int limit_cycles = 2000);
+    logic [31:0] status;
+    logic error;
+    longint limit = core_cycle + limit_cycles;
+    do begin
+      apb_read(ADDR_STATUS, status, error);
+      if (core_cycle > limit) begin
+        fail($sformatf("STATUS 0x%08h: lanes not ready within %0d cycles", status, limit_cycles));
+        return;
+      end
+    end while (error !== 1'b0 || status[4:1] !== 4'b1111);
+    note($sformatf("STATUS 0x%02h: lanes ready", status));
+  endtask
+
+  // poll STATUS until the lanes are aligned
+  task automatic wait_aligned(input int limit_cycles = 2000);
+    logic [31:0] status;
+    logic error;
+    longint limit = core_cycle + limit_cycles;
+    do begin
+      apb_read(ADDR_STATUS, status, error);
+      if (core_cycle > limit) begin
+        fail($sformatf("STATUS 0x%08h: not aligned within %0d cycles", status, limit_cycles));
+        return;
+      end
+    end while (error !== 1'b0 || status[0] !== 1'b1);
+    note($sformatf("STATUS 0x%02h: aligned", status));
   endtask
 
   // filler data words and an idle that is a park candidate on every lane

@@ -9,12 +9,14 @@ package bcr_tb_pkg;
   import bcr_model_pkg::*;
 
   // what the FEC must see of a burst: every payload word, nothing, the
-  // first words or none (core reset), or a burst cut short (lane reset)
+  // first words or none (core reset), a burst cut short (lane reset), or
+  // nothing and no count (sent while the lanes search)
   typedef enum int {
     DELIVER,
     ABORT,
     PREFIX,
-    TRUNCATE
+    TRUNCATE,
+    UNALIGNED
   } outcome_e;
 
   `include "bcr_random.svh"

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb/soak
+out=${TB_BUILD:-$root/build/tb}/soak
 source "$root/tests/sim_common.sh"
 mkdir -p "$out/logs"
 period="+period_ns=$(core_period)"
