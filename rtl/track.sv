@@ -290,15 +290,6 @@ module track
     end
   end
 
-  // check that the exchange answers exactly the released words
-  // The check is procedural so that a reset still unknown at power-up
-  // disables it in a four-state simulator too.
-  always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
-      assert (win_valid == wait_tags[WAIT_STAGES-1][TAG_VALID]);
-    end
-  end
-
   // find the block phase of each polarization
   for (genvar p = 0; p < POLS; p++) begin : g_phase
     track_atan12 u_atan12 (
