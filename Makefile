@@ -215,8 +215,161 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
 
 # The test command: what CI runs on every landing
-ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top
+ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
 .PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top ci FORCE
+
+# ---------------------------------------------------------------------------
+# Own checks of the targets that sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+STA ?= sta
+
+# A level is read at its final stage once routed, else at detailed
+# placement with parasitics estimated from placement and with its stitched
+# netlist. ASAP7 has one set of extraction rules, so one SPEF serves every
+# corner. The IR drop comes from each level's sign-off run.
+LAYOUT_STAGE_lane ?= $(if $(wildcard $(BUILD)/$(PARTITION)/final.def),final,detail_place)
+LAYOUT_STAGE_top ?= $(if $(wildcard $(BUILD)/$(TOP)/final.def),final,detail_place)
+FINAL_NETLIST_lane ?= $(BUILD)/$(PARTITION)/final.v
+FINAL_NETLIST_top ?= $(BUILD)/$(TOP)/final.v
+FINAL_SPEF_lane ?= $(BUILD)/$(PARTITION)/final.spef
+FINAL_SPEF_top ?= $(BUILD)/$(TOP)/final.spef
+LANE_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
+TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+
+routed = $(filter final,$(LAYOUT_STAGE_$(1)))
+check_def = $(BUILD)/bcr_$(1)/$(LAYOUT_STAGE_$(1)).def
+check_netlist = $(if $(call routed,$(1)),$(FINAL_NETLIST_$(1)),$(BUILD)/bcr_$(1)/scan_stitch.v)
+check_spef = $(if $(call routed,$(1)),$(FINAL_SPEF_$(1)))
+
+check-gray-%:
+	@mkdir -p $(CHECKS_DIR)
+	LEVEL=bcr_$* DEF=$(call check_def,$*) SDC=$(call sdc,bcr_$*) SPEF=$(call check_spef,$*) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_gray_skew.tcl 2>&1 | tee $(CHECKS_DIR)/gray_$*_$(LAYOUT_STAGE_$*).log
+
+check-layout-lane:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_layout_targets.py --level $(PARTITION) --def $(call check_def,lane) \
+	  --floorplan-def $(BUILD)/$(PARTITION)/scan_swap.def --netlist $(call check_netlist,lane) \
+	  2>&1 | tee $(CHECKS_DIR)/layout_lane_$(LAYOUT_STAGE_lane).log
+
+check-layout-top:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_layout_targets.py --level $(TOP) --def $(call check_def,top) \
+	  --partition-def $(call check_def,lane) --netlist $(call check_netlist,top) \
+	  2>&1 | tee $(CHECKS_DIR)/layout_top_$(LAYOUT_STAGE_top).log
+
+check-scan-lane:
+	OUT_DIR=$(abspath $(CHECKS_DIR))/scan/$(PARTITION)_$(LAYOUT_STAGE_lane) scripts/scan_shift_sim.sh $(PARTITION) $(call check_netlist,lane)
+
+check-scan-top:
+	OUT_DIR=$(abspath $(CHECKS_DIR))/scan/$(TOP)_$(LAYOUT_STAGE_top) \
+	  scripts/scan_shift_sim.sh $(TOP) $(call check_netlist,top) $(call check_netlist,lane)
+
+# The clock trees and the flat timing need routed levels
+check-clocks-lane:
+	@mkdir -p $(CHECKS_DIR)
+	LEVEL=$(PARTITION) CORNER=ss CHECK_DIR=$(abspath $(CHECKS_DIR)) \
+	  LANE_NETLIST=$(FINAL_NETLIST_lane) LANE_SPEF=$(FINAL_SPEF_lane) \
+	  $(STA) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_DIR)/clocks_lane.log
+
+check-clocks-top:
+	@mkdir -p $(CHECKS_DIR)
+	LEVEL=$(TOP) CORNER=ss CHECK_DIR=$(abspath $(CHECKS_DIR)) \
+	  TOP_NETLIST=$(FINAL_NETLIST_top) TOP_SPEF=$(FINAL_SPEF_top) \
+	  LANE_NETLIST=$(FINAL_NETLIST_lane) LANE_SPEF=$(FINAL_SPEF_lane) \
+	  $(STA) -no_init -no_splash -exit scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS_DIR)/clocks_top.log
+
+# One corner a session
+check-flat-%:
+	@mkdir -p $(CHECKS_DIR)
+	CORNER=$* CHECK_DIR=$(abspath $(CHECKS_DIR)) \
+	  TOP_NETLIST=$(FINAL_NETLIST_top) TOP_SPEF=$(FINAL_SPEF_top) \
+	  LANE_NETLIST=$(FINAL_NETLIST_lane) LANE_SPEF=$(FINAL_SPEF_lane) \
+	  $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl 2>&1 | tee $(CHECKS_DIR)/flat_$*.log
+
+check-ir:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) 2>&1 | tee $(CHECKS_DIR)/ir.log
+
+# Run every check of a level, then list those that failed
+LANE_CHECKS := check-gray-lane check-layout-lane check-scan-lane check-clocks-lane
+TOP_CHECKS := check-gray-top check-layout-top check-scan-top check-clocks-top check-flat-ss check-flat-ff check-ir
+
+define run_checks
+	@failed=""; \
+	for check in $(1); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "$$(( $(words $(1)) - count )) passed, $$count failed"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+checks-lane:
+	$(call run_checks,$(LANE_CHECKS))
+
+checks-top:
+	$(call run_checks,$(TOP_CHECKS))
+
+# Each check on its bad input from tests/cases: it must fail, and on the
+# line that the input was made for
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; then \
+	  echo "$(1): the check passed its bad input"; exit 1; \
+	elif ! grep -q "^FAIL  $(3)" $(CHECKS_DIR)/bad/$(1).log; then \
+	  echo "$(1): the check failed, but not on '$(3)'"; tail -n 5 $(CHECKS_DIR)/bad/$(1).log; exit 1; \
+	else \
+	  echo "$(1): failed as it must: $$(grep -m 1 '^FAIL  $(3)' $(CHECKS_DIR)/bad/$(1).log)"; \
+	fi
+endef
+
+BAD_DIR = $(abspath $(CHECKS_DIR))/bad
+
+# The bad netlists and parasitics are written at run time, not kept as files
+BAD_INPUTS = $(CHECKS_DIR)/cases
+
+$(BAD_INPUTS)/written: tests/cases/write_bad_inputs.py
+	python3 tests/cases/write_bad_inputs.py $(BAD_INPUTS)
+	@touch $@
+
+check-bad-gray:
+	$(call expect_failure,gray,LEVEL=$(PARTITION) DEF=tests/cases/gray_far_bit.def SDC=tests/cases/gray_far_bit.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_gray_skew.tcl,write pointer: bit-to-bit skew)
+
+check-bad-clocks: $(BAD_INPUTS)/written
+	$(call expect_failure,clocks,LEVEL=$(PARTITION) CORNER=ss CHECK_DIR=$(BAD_DIR) \
+	  LANE_NETLIST=$(BAD_INPUTS)/clock_long_branch.v LANE_SPEF=$(BAD_INPUTS)/clock_long_branch.spef \
+	  SDC=tests/cases/clock_long_branch.sdc $(STA) -no_init -no_splash -exit scripts/check_clock_tree.tcl,lane_clk inside the partition: skew)
+
+check-bad-flat: $(BAD_INPUTS)/written
+	$(call expect_failure,flat,CORNER=ss CHECK_DIR=$(BAD_DIR) \
+	  TOP_NETLIST=$(BAD_INPUTS)/flat_slow_loop_top.v TOP_SPEF=$(BAD_INPUTS)/flat_slow_loop_top.spef \
+	  LANE_NETLIST=$(BAD_INPUTS)/flat_slow_loop_lane.v LANE_SPEF=$(BAD_INPUTS)/flat_slow_loop_lane.spef \
+	  SDC=tests/cases/flat_slow_loop.sdc LANE_SDC=tests/cases/flat_slow_loop_lane.sdc \
+	  $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl,quadrant-offset loop into u_lane3)
+
+check-bad-layout: $(BAD_INPUTS)/written
+	$(call expect_failure,layout,python3 scripts/check_layout_targets.py --level $(TOP) \
+	  --def tests/cases/channel_wide.def --partition-def tests/cases/channel_lane_outline.def \
+	  --netlist $(BAD_INPUTS)/channel_wide.v,bcr_top: channels between partitions)
+
+check-bad-ir:
+	$(call expect_failure,ir,python3 scripts/check_ir.py --lane tests/cases/ir_over/bcr_lane \
+	  --top tests/cases/ir_over/bcr_top --top-config tests/cases/ir_over/bcr_top.toml,VDD both levels)
+
+check-bad-scan: $(BAD_INPUTS)/written
+	$(call expect_failure,scan,OUT_DIR=$(BAD_DIR)/scan scripts/scan_shift_sim.sh $(PARTITION) \
+	  $(BAD_INPUTS)/scan_gate_tied_low.v,chain 1:)
+
+BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-flat check-bad-layout check-bad-ir check-bad-scan
+
+check-bad:
+	$(call run_checks,$(BAD_CHECKS))
+
+.PHONY: check-layout-lane check-layout-top check-scan-lane check-scan-top check-clocks-lane check-clocks-top \
+  check-ir checks-lane checks-top check-bad $(BAD_CHECKS)

@@ -6,6 +6,9 @@ set role partition
 set vt_flavors {R L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 set placement_corner ss
+set timing_corners {ss ff}
+set setup_corner ss
+set hold_corner ff
 
 # floorplan
 set utilization 0.56
@@ -77,6 +80,32 @@ set scan_enable scan_en
 set scan_buffer BUFx4f_ASAP7_75t_R
 set scan_leaf_span 5.0
 set scan_trunk_span 20.0
+
+# clock trees
+set clock_layers M4-M5
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_groups {
+  core_clk registers *
+  lane_clk registers *
+}
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set pin_edge_keepouts {}
+set global_route_adjustment 0.20
+set global_route_iterations 100
+set repair_rounds 2
+set route_gate 20
+
+# fill
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # reports
 set loop_from trk_jump*

@@ -9,6 +9,9 @@ set sram fakeregfile_128x64
 set vt_flavors {R L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICG*}
 set placement_corner ss
+set timing_corners {ss ff}
+set setup_corner ss
+set hold_corner ff
 
 # floorplan
 set core_margin 1.08
@@ -76,6 +79,40 @@ set scan_enable scan_en
 set scan_buffer BUFx4f_ASAP7_75t_R
 set scan_leaf_span 5.0
 set scan_trunk_span 20.0
+
+# clock trees
+set clock_layers M6-M7
+set clock_wire_layer M6
+set clock_max_skew 60
+set sram_clock core_clk
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_groups {
+  core_clk {FEC output registers} u_fec_out.*
+  core_clk {SRAM clock pins} u_lookahead_buf.*.u_ram/*
+  core_clk {partition clock pins} u_lane*
+  core_clk {other registers} *
+  apb_clk registers *
+}
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set pin_edge_keepouts {
+  fakeregfile_128x64 M5 0.1
+}
+set global_route_adjustment 0.20
+set global_route_iterations 100
+set repair_rounds 2
+set route_gate 20
+
+# fill
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # reports
 set loop_from u_lane*/trk_jump*

@@ -1,0 +1,129 @@
+# Clock trees
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/corners.tcl
+
+open_corners detail_place
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Rename what the SPEF of the final layout cannot name back. An index
+# inside a name (scan_in[0]_buffer) is read as a bus bit, and the nodes of
+# a net named like an instance are read as that instance's pins, so
+# sign-off would time those nets without their wires.
+proc spef_safe {name} {
+  if {[regexp {^[^\\]*\[\d+\]\S} $name]} {
+    return [regsub -all {\[(\d+)\]} $name {_\1}]
+  }
+  return $name
+}
+
+set renamed 0
+set instance_names {}
+foreach inst [$block getInsts] {
+  set name [spef_safe [$inst getName]]
+  if {$name ne [$inst getName]} {
+    $inst rename $name
+    incr renamed
+  }
+  dict set instance_names $name 1
+}
+foreach net [$block getNets] {
+  set name [spef_safe [$net getName]]
+  if {[dict exists $instance_names $name]} {
+    set name ${name}_net
+  }
+  if {$name ne [$net getName]} {
+    $net rename $name
+    incr renamed
+  }
+}
+puts "renamed $renamed instances and nets for the SPEF"
+
+# Take the SRAM clock pins off their nets at the top. The tree builder
+# would give them a macro tree of their own, clocked well ahead of the
+# registers, so they are hung on the register tree afterwards.
+set sram_clocks {}
+if {$role eq "top"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} {
+      continue
+    }
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+  puts "took [llength $sram_clocks] SRAM clock pins off the clock"
+}
+
+# Build the trees
+clock_tree_synthesis -max_skew $clock_max_skew
+report_cts
+
+# Hang each SRAM's clock pins on a buffer of their own, fed from the net
+# that feeds the nearest leaf of the register tree, so that they are
+# clocked with the registers. The leaf itself would not carry their load.
+proc nearest_leaf_driver {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach pin [all_registers -clock $::sram_clock -clock_pins] {
+    set register [sta::sta_to_db_pin $pin]
+    if {[[[$register getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$register getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+if {[llength $sram_clocks] > 0} {
+  set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+  set pins_of {}
+  foreach iterm $sram_clocks {
+    dict lappend pins_of [[$iterm getInst] getName] $iterm
+  }
+  dict for {sram_name pins} $pins_of {
+    set leaf [nearest_leaf_driver [lindex $pins 0]]
+    set feed [[$leaf findITerm A] getNet]
+    set name sram_[string map {. _} $sram_name]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    puts "$sram_name clocked by clkbuf_$name beside [$leaf getName]"
+  }
+  connect_supplies
+  detailed_placement
+}
+
+# Time the ports from the built tree
+time_against_tree -placement
+report_corners cts_tree
+
+# Repair setup and hold at both corners, then legalize
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_corners cts
+save_stage cts
