@@ -84,7 +84,9 @@ set scan_trunk_span 20.0
 # clock trees
 set clock_layers M4-M5
 set clock_wire_layer M5
+set short_clock_net 10
 set clock_max_skew 40
+set clock_advances {}
 set clock_groups {
   core_clk registers *
   lane_clk registers *
@@ -95,8 +97,10 @@ set setup_margin 10
 set hold_margin 10
 
 # routing
+set mode_ports {scan_en test_mode}
 set pin_edge_keepouts {}
-set global_route_adjustment 0.20
+set pin_row_strap_clearances {}
+set global_route_adjustments {M2-M5 0.15}
 set global_route_iterations 100
 set repair_rounds 2
 set route_gate 20

@@ -83,7 +83,9 @@ set scan_trunk_span 20.0
 # clock trees
 set clock_layers M6-M7
 set clock_wire_layer M6
+set short_clock_net 10
 set clock_max_skew 60
+set clock_advances {u_fec_out.* 20}
 set sram_clock core_clk
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
@@ -100,10 +102,19 @@ set setup_margin 10
 set hold_margin 10
 
 # routing
+set mode_ports {scan_en test_mode}
 set pin_edge_keepouts {
   fakeregfile_128x64 M5 0.1
 }
-set global_route_adjustment 0.20
+set pin_row_strap_clearances {
+  bcr_lane M5 1.0
+}
+# M6 and M7 carry the long wires over the partitions, with few pins and
+# vias to make room for, so they keep a smaller reserve.
+set global_route_adjustments {
+  M2-M5 0.15
+  M6-M7 0.10
+}
 set global_route_iterations 100
 set repair_rounds 2
 set route_gate 20

@@ -122,8 +122,8 @@ proc report_corners {stage} {
   foreach corner $::timing_corners {
     puts "Clocks at $corner"
     report_clock_latency -corner $corner -digits 1 -include_internal_latency
-    report_clock_skew -corner $corner -digits 1
-    report_clock_skew -hold -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1 -include_internal_latency
+    report_clock_skew -hold -corner $corner -digits 1 -include_internal_latency
   }
   puts ""
   puts "Worst setup paths at $::setup_corner"

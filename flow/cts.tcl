@@ -58,9 +58,49 @@ if {$role eq "top"} {
   puts "took [llength $sram_clocks] SRAM clock pins off the clock"
 }
 
+# Ask for some registers ahead of the rest of their tree, as skew that the
+# tree builds in. At the top the FEC output registers count their clock
+# into the output budget, which caps their insertion below what the
+# partitions' own trees make the rest of core_clk take.
+set tree_options {}
+foreach {pattern advance} $clock_advances {
+  set_clock_latency [expr {-$advance}] [get_pins $pattern/CLK]
+  set tree_options -latency_as_skew
+}
+
 # Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
 report_cts
+
+# Take the non-default rule off clock nets of a few microns, such as the
+# lane clocks between their ports and the partitions at the top. The
+# double spacing gains nothing there, and beside the lane reset it
+# overflowed the south gap.
+set unruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < [dbu $short_clock_net]} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+puts "took the non-default rule off $unruled short clock nets"
 
 # Hang each SRAM's clock pins on a buffer of their own, fed from the net
 # that feeds the nearest leaf of the register tree, so that they are

@@ -1,6 +1,7 @@
 """GDS merge."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -29,12 +30,12 @@ def main():
     args = parser.parse_args()
 
     # Read the DEF with every macro as an empty placeholder. The LEF paths
-    # are passed whole, since the technology file's own are relative to
-    # the DEF's folder and a wrong one only drops the vias with a warning.
+    # are made absolute, since the reader takes relative ones from the
+    # DEF's folder and a missing file only costs a warning.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.macro_resolution_mode = 2
     layout = db.Layout()
     layout.read(args.def_file, options)

@@ -46,23 +46,96 @@ foreach {master layer margin} $pin_edge_keepouts {
   }
 }
 
-# Route on the gcell grid, stopping on overflow
-set_global_routing_layer_adjustment $routing_layers $global_route_adjustment
+# Pull the straps above the partitions' pin rows back from their edge. A
+# strap that stops on a partition's edge right above its pins leaves them
+# no way in on their own layer, and two such pins side by side cannot both
+# be reached from the layer above. The strap keeps its vias to the rails
+# further up, and the strap that it met at the edge stays joined through
+# the layer above that.
+foreach {master layer clearance} $pin_row_strap_clearances {
+  set strap_layer [[ord::get_db_tech] findLayer $layer]
+  set clearance [dbu $clearance]
+  set reach [expr {[$strap_layer getSpacing] + [$strap_layer getWidth] / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set edge [$outline yMax]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      if {[$iterm getSigType] ni {POWER GROUND} && [$box yMax] >= $edge} {
+        lappend pins [$box xMin] [$box xMax]
+      }
+    }
+    set straps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $strap_layer
+              || [$sbox yMin] < $edge || [$sbox yMin] > $edge + $clearance
+              || [$sbox xMax] < [$outline xMin] || [$sbox xMin] > [$outline xMax]} {
+            continue
+          }
+          set left [expr {[$sbox xMin] - $reach}]
+          set right [expr {[$sbox xMax] + $reach}]
+          foreach {pin_left pin_right} $pins {
+            if {$pin_right > $left && $pin_left < $right} {
+              lappend straps $swire $sbox
+              break
+            }
+          }
+        }
+      }
+    }
+    set start [expr {$edge + $clearance}]
+    foreach {swire sbox} $straps {
+      set doomed {}
+      foreach via [$swire getWires] {
+        if {[$via isVia] && [$via yMin] >= $edge && [$via yMax] <= $start
+            && [$via xMin] >= [$sbox xMin] && [$via xMax] <= [$sbox xMax]} {
+          lappend doomed $via
+        }
+      }
+      foreach via $doomed {
+        odb::dbSBox_destroy $via
+      }
+      odb::dbSBox_create $swire $strap_layer [$sbox xMin] $start [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+    }
+    set pulled [expr {[llength $straps] / 2}]
+    puts "[$inst getName]: $pulled $layer straps pulled back from the pin row"
+  }
+}
+
+# Route on the gcell grid
+foreach {layers adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $report_dir/congestion.rpt \
   -congestion_iterations $global_route_iterations -verbose
 
-# Repair on the global routes, legalize and route again, for a second
+# Repair on the global routes, legalize and route again, with a second
 # round where the new routes still miss. Each round routes the whole die
-# anew, since an incremental route left the band overflowing. The repair's cures
-# against switching neighbours are left out: at the top they buffered some
-# 7,000 nets over the partitions, which no limit asks for, and the buffers
-# crowded the band until it overflowed.
+# anew, since an incremental route left the top's band overflowing. The
+# repair's cures against switching neighbours are left out: at the top
+# they buffered some 7,000 nets over the partitions, which no limit asks
+# for, and the buffers crowded the band until it overflowed.
 time_against_tree -global_routing
 if {[info commands set_signoff_parts] ne ""} {
   set_signoff_parts -noise_cures 0
 }
 for {set round 1} {$round <= $repair_rounds} {incr round} {
+  # Repair slew and load with the mode ports free, since sign-off checks
+  # the limits also on nets that a mode holds constant, such as the long
+  # test-mode nets of the top.
+  unset_case_analysis [get_ports $mode_ports]
   repair_design
+  read_corner_constraints
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
   detailed_placement
   global_route -congestion_report_file $report_dir/congestion.rpt \
