@@ -8,6 +8,8 @@ SYNTH_REFERENCE ?= gatesyn ref
 # Place and route, in OpenROAD's commands and variables
 PNR ?= laypnr
 PNR_FLAGS ?= -no_init -no_splash -exit
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
 # Simulation
