@@ -62,14 +62,18 @@ if {$role eq "top"} {
 # tree builds in. At the top the FEC output registers count their clock
 # into the output budget, which caps their insertion below what the
 # partitions' own trees make the rest of core_clk take.
-set tree_options {}
+set built_in_skew 0
 foreach {pattern advance} $clock_advances {
   set_clock_latency [expr {-$advance}] [get_pins $pattern/CLK]
-  set tree_options -latency_as_skew
+  set built_in_skew 1
 }
 
-# Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew {*}$tree_options
+# Build the trees, bounded in skew where the tools' hook can
+if {[info commands build_clock_tree] ne ""} {
+  build_clock_tree $clock_max_skew $built_in_skew
+} else {
+  clock_tree_synthesis
+}
 report_cts
 
 # Take the non-default rule off clock nets of a few microns, such as the

@@ -15,8 +15,10 @@ check_supplies
 # Count the router's markers again with the fill in place. Markers that
 # routing left are counted here and in the report, and the stage goes on,
 # so that the layout can still be streamed and looked at.
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
-set violations [detailed_route_num_drvs]
+if {[info commands count_route_markers] eq ""} {
+  error "no way to count the router's markers: the tools' hook is missing"
+}
+set violations [count_route_markers $report_dir/final_drc.rpt]
 puts "router violations with fill: $violations"
 
 # Save before extraction, which drops the router's patches

@@ -126,8 +126,8 @@ global_route -congestion_report_file $report_dir/congestion.rpt \
 # they buffered some 7,000 nets over the partitions, which no limit asks
 # for, and the buffers crowded the band until it overflowed.
 time_against_tree -global_routing
-if {[info commands set_signoff_parts] ne ""} {
-  set_signoff_parts -noise_cures 0
+if {[info commands leave_out_noise_cures] ne ""} {
+  leave_out_noise_cures
 }
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   # Repair slew and load with the mode ports free, since sign-off checks

@@ -15,6 +15,11 @@ file mkdir $build_dir $report_dir
 source $flow_dir/die_plan.cfg.tcl
 source $flow_dir/$level.cfg.tcl
 
+# Read the tools' own hooks, which the make include names
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set_thread_count $::env(THREADS)
 
 # Liberty files of one corner, every threshold flavour

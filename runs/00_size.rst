@@ -9,12 +9,7 @@ macro instances (eight SRAMs and four ``bcr_lane``).
 
 The package holds S = 4. The S = 6 runs read a copy of ``bcr_pkg.sv`` under
 ``build/synth/s6/`` that differs only in ``SYMBOLS_PER_LANE``, and the S = 4
-runs read the RTL as it stands::
-
-   gatesyn tools/synth.tcl bcr_lane build/synth/s6/bcr_lane.f flow/constraints/bcr_lane.func.sdc build/synth/s6/bcr_lane
-   gatesyn tools/synth.tcl bcr_top build/synth/s6/bcr_top.f flow/constraints/bcr_top.func.sdc build/synth/s6/bcr_top
-   gatesyn tools/synth.tcl bcr_lane designs/bcr_lane.json flow/constraints/bcr_lane.func.sdc build/synth/bcr_lane
-   gatesyn tools/synth.tcl bcr_top design.json flow/constraints/bcr_top.func.sdc build/synth/bcr_top
+runs read the RTL as it stands. Each is the synthesis script of ``tools/`` on one level, as ``make lane-synth`` and ``make top-synth`` run it, with the partition left a black box at the top.
 
 .. table:: Cells, registers and threshold mix
 
