@@ -214,6 +214,16 @@ early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
 early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
 
+# Every level from the sources to GDS, then the whole sign-off run of each
+# level and the own checks. The partition's run must come first, because the
+# top's run reads its verdict.
+signoff: gds-lane views-lane gds-top
+	status=0; \
+	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks-lane checks-top || status=1; \
+	exit $$status
+
 # The test command: what CI runs on every landing
 ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top check-bad
 
