@@ -17,6 +17,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode hands the reset pins to the flops without their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset inactive while it shifts, so the reset pins
+# start no path in this mode; with them free, their hold into the partitions
+# and their removal at the APB reset synchronizer were timed against the
+# 10 ns shift clocks.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
