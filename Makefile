@@ -166,6 +166,12 @@ doc/images/%_placed.png: $(BUILD)/%/detail_place.odb flow/image.tcl
 	LEVEL=$* IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image.log
 
+# Routed pictures
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image_routed.log
+
 # Floorplan and scan check on a placed level
 CHECK_STAGE ?= scan_stitch
 

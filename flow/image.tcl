@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
@@ -16,7 +16,8 @@ if {$role eq "top"} {
   read_lef $platform_dir/lef/$sram.lef
   read_lef $partition_views/$partition.lef
 }
-read_def $build_root/$level/detail_place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "detail_place"}]
+read_def $build_root/$level/$stage.def
 
 # Draw cells, macros and pins without the supply wiring
 save_image -resolution 0.2 \
