@@ -438,6 +438,26 @@ chains.
 While a domain is in reset its port accepts nothing: lane words are discarded,
 and APB accesses that need the core domain complete with ``pslverr``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 494a505. The first whole sign-off runs of both
+levels called for no RTL change: their misses lie in the scan stitching, the
+power grid and the shift-mode constraints. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+.. table:: Outline at RTL freeze
+
+   ==========================  ==========================  ===============================
+   item                        size                        notes
+   ==========================  ==========================  ===============================
+   die                         249.264 x 226.530 um        aspect 1.10
+   core                        247.104 x 224.370 um        1.08 um margin
+   partition outline           50.112 x 178.200 um         four, 4.05 um above the south edge
+   partition core              47.952 x 176.040 um         56.5% at the floorplan, 61% routed
+   channels                    8.208 um                    between neighbouring partitions
+   ==========================  ==========================  ===============================
+
 Verification plan
 -----------------
 
