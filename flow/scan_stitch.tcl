@@ -150,7 +150,23 @@ dict for {domain chains} $chains_of {
   }
 }
 
-# Pass the partitions' chains through the top's ports
+# Net behind a port's own buffer, or the port's net where it has none
+proc buffered_port_net {name} {
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
+  }
+  return $net
+}
+
+# Pass the partitions' chains through the top's ports, behind the ports'
+# own buffers
 if {$role eq "top"} {
   set lanes {}
   foreach inst [$block getInsts] {
@@ -163,7 +179,7 @@ if {$role eq "top"} {
     for {set chain 0} {$chain < $partition_chains} {incr chain} {
       set port [expr {$lane * $partition_chains + $chain}]
       set input [$inst findITerm "scan_in\[$chain\]"]
-      set net [port_net "scan_in\[$port\]"]
+      set net [buffered_port_net "scan_in\[$port\]"]
       if {[$input getNet] ne $net} {
         $input disconnect
         $input connect $net
