@@ -87,12 +87,6 @@ from = ["apb_rst_n"]
 modes = ["func"]
 reason = "apb_rst_n clears only the APB reset synchronizer while test_mode is low, but synthesis builds the synchronizer's test-mode choice with a consensus term that keeps the pin wired to the APB flops' resets"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
-modes = ["shift"]
-reason = "test_mode hands the reset pins straight to the flops, and the tester holds them still while it shifts"
-
 # Unused bits of the APB write data
 [[allow]]
 what = "unread_input"
