@@ -18,8 +18,15 @@ are not measured before routing.
    04   bcr_top   detailed placement   f57213e      -62.8       -340.2      -     -         -      2,572        17,559
    05   bcr_lane  detailed placement   d6de276      -19.2       -100.3      -     -         -      4,930        29,506
    05   bcr_top   detailed placement   d6de276      -14.9       -67.5       -     -         -      2,564        17,448
+   06   bcr_lane  routed, extracted    4423c36      +31.7       0           +6.2  0         0      5,128        31,443
+   07   bcr_top   routed, extracted    4423c36      +51.2       0           +10.1 soft (8)  0      2,730        18,533
+   08   bcr_lane  sign-off (PASS)      494a505      +37.4       0           +7.9  -         0      5,081        -
+   09   bcr_top   sign-off (OPEN)      see record   +53.5       0           +0.4  -         0      -            -
    ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
 
-Run 00 has two rows of figures: the partition above, the top (without its
+From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
+after routing and extraction (flow runs) or at sign-off (runs 08 and 09).
+The top's soft overflow is eight global-route edges one track over the
+reserve, which the detailed router cleared. Run 00 has two rows of figures: the partition above, the top (without its
 partitions) below. Areas are the cells' own, with scan flops and taps where
 the run had them.
