@@ -15,9 +15,11 @@ its signed-off GDS (run 08): ``signoff run signoff/bcr_top.toml -j 6
                                           hold -81.8 ps into the partitions' ``lane_rst_n``, removal -25.6 ps
                                           at the APB reset synchronizer), ir (2.94% VDD, 2.38% VSS); stopped
                                           before drc and mutants to rebuild
-   second rebuilt with the two fixes      crossings, ir failed at first; crossings passed once the entry made
-          (commit 35699a1 and the scan    obsolete by the shift-mode case analysis was removed (``--only
-          stitch fix)                     crossings``); ir stays open
+   second rebuilt with the two fixes      SIGNOFF FAIL: 27 passed (slack, clocks, electrical, gatesim, drc,
+          (commit 35699a1 and the scan    lvs, mutants, levels, goals with full_rate = 1 among them); failed
+          stitch fix), 28 minutes         crossings and ir. Crossings passed in a run of its own (``--only
+                                          crossings``) once the entry that the shift-mode case analysis had
+                                          made obsolete was removed; ir stays open
    =====  ==============================  ====================================================================
 
 The shift-mode misses came from the reset pins being timed against the 10 ns
@@ -27,6 +29,9 @@ group alone passed 48 of 48 items. The port buffer miss was a scan-stitch
 fault: the pass-through connected each partition's scan input to the raw
 port net beside the port's own buffer. The stitch now takes the net behind
 the buffer, and electrical passes 13 of 13.
+
+A whole run with the configuration as committed, which would give SIGNOFF
+OPEN with the pending IR row, was not made again for lack of time.
 
 Excerpt of the second run::
 
@@ -38,6 +43,11 @@ Excerpt of the second run::
            fail drop/VDD: 6.3189 % (at most 1.5), 44.2 mV at u_lane3 (213.786, 93.15)
            fail drop/VSS: 2.7676 % (at most 1.5), 19.4 mV at u_lane3 (213.786, 93.15)
    PASS  drc          3 of 3 items passed, 1487 s
+   PASS  mutants      2 of 2 items passed, 1670 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... synth_cells=11773 power_mw=178.05 setup_slack_ns=0.08767 hold_slack_ns=0.00037 full_rate=1
+   SIGNOFF FAIL bcr_top (not signed off): 27 passed; failed: crossings, ir
 
 The drop is open (``signoff/pending``). The partitions draw their supply from
 the top's M6 straps over their M5 pins, and the top's M5 straps were cut

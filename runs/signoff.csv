@@ -15,3 +15,20 @@ bcr_lane,setup_slack_ns,0.037438
 bcr_lane,synth_cells,27763
 bcr_lane,timed_endpoints,28522
 bcr_lane,wire_length_um,161398
+bcr_top,bench_cycles,2501
+bcr_top,bench_symbols_per_cycle,16
+bcr_top,bench_symbols_per_word,4
+bcr_top,cell_area_um2,2477.52
+bcr_top,core_area_um2,55442.7
+bcr_top,die_area_um2,56465.8
+bcr_top,excepted_endpoints,216
+bcr_top,exceptions,17
+bcr_top,full_rate,1
+bcr_top,hold_slack_ns,0.00037
+bcr_top,max_delays_ns,0.7
+bcr_top,period_ns,0.8889
+bcr_top,power_mw,178.049
+bcr_top,setup_slack_ns,0.08767
+bcr_top,synth_cells,11773
+bcr_top,timed_endpoints,14751
+bcr_top,wire_length_um,233177

@@ -21,7 +21,7 @@ are not measured before routing.
    06   bcr_lane  routed, extracted    4423c36      +31.7       0           +6.2  0         0      5,128        31,443
    07   bcr_top   routed, extracted    4423c36      +51.2       0           +10.1 soft (8)  0      2,730        18,533
    08   bcr_lane  sign-off (PASS)      494a505      +37.4       0           +7.9  -         0      5,081        -
-   09   bcr_top   sign-off (OPEN)      see record   +53.5       0           +0.4  -         0      -            -
+   09   bcr_top   sign-off (FAIL)      35699a1+     +87.7       0           +0.4  -         0      2,478        11,773
    ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
