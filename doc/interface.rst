@@ -53,63 +53,63 @@ edge; all others on the north edge, in the order of the top units above them.
 
 .. table:: ``bcr_lane`` ports
 
-   =======================  =====  ========  =====================================================
-   port                     dir    width     function
-   =======================  =====  ========  =====================================================
-   lane_clk                 in     1         lane clock
-   lane_rst_n               in     1         lane reset, asynchronous, active low
-   lane_word                in     128       lane word
-   core_clk                 in     1         core clock
-   core_rst_n               in     1         synchronous core reset from the top, active low
-   cfg_preamble_len         in     7         P, from the core copy of ``PREAMBLE_LEN``
-   sts_overflow             out    1         one-cycle pulse per word lost at a full FIFO
-   aln_search               in     1         search: read towards a candidate idle and park
-   aln_release              in     1         release: read the parked idle and start reading together
-   aln_read                 in     1         read one entry
-   aln_drop                 in     1         read two entries (idle and the next word)
-   aln_flush                in     1         empty the FIFO and leave the aligned state
-   aln_ready                out    1         both sides of the FIFO out of reset
-   aln_parked               out    1         a candidate idle at the head, parked
-   aln_level                out    6         entries visible to the read side, 0 to 32
-   aln_head_idle            out    1         the head entry is an idle word
-   aln_next_idle            out    1         the entry after the head is an idle word
-   buf_wvalid               out    1         an entry was read this cycle
-   buf_wflags               out    3         its valid, burst_start and idle flags
-   buf_wdata                out    20S       its symbols
-   buf_rdata                in     20S       symbols read from the lane's SRAMs
-   fe_valid                 out    1         the preamble sum is complete (one cycle)
-   fe_sum_i, fe_sum_q       out    18        the preamble sum
-   trk_slot_data            in     1         the buffered slot carries a word to track
-   trk_slot_first           in     1         it is a burst's first word
-   trk_slot_pre             in     1         it is a preamble word
-   trk_slot_end             in     1         this slot ends the previous burst
-   trk_delta                in     16        Δ of the slot's burst
-   trk_ramp_base            in     16        this lane's ramp base for the slot
-   trk_bsum_valid           out    1         a block sum is presented
-   trk_bsum_first           out    1         it belongs to a burst's first word
-   trk_bsum_end             out    1         a burst ended (with or without a block sum)
-   trk_bsum                 out    44        X.I, X.Q, Y.I, Y.Q block sums, 11 bits each
-   trk_win_valid            in     1         neighbours of the pending word are presented
-   trk_bsum_left            in     44        the left neighbour's block sums
-   trk_bsum_right           in     44        the right neighbour's block sums
-   trk_phi_valid            out    1         block phases are presented
-   trk_phi_first            out    1         they belong to a burst's first word
-   trk_phi                  out    16        X and Y block phases, 8 bits each
-   trk_phi_prev             in     16        the previous block's phases
-   trk_jump_valid           out    1         quadrant jumps are presented
-   trk_jump_first           out    1         they belong to a burst's first word
-   trk_jump                 out    4         X and Y jumps, 2-bit two's complement
-   trk_qoffset              in     4         X and Y quadrant offsets (combinational in the top)
-   trk_qlast_valid          out    1         last quadrants are presented
-   trk_qlast_first          out    1         they belong to a burst's first word
-   trk_qlast                out    4         X and Y quadrant of the word's last symbol
-   trk_qprev                in     4         the previous symbol's quadrants for symbol 0
-   fec_valid, fec_first     out    1, 1      as at the top, for this lane
-   fec_xi .. fec_yq         out    S x 6     derotated samples of this lane
-   fec_xbits, fec_ybits     out    S x 2     decoded bit pairs of this lane
-   scan_en, test_mode       in     1, 1      test
-   scan_in, scan_out        in/out 6         chains 0 and 1 on lane_clk, 2 to 5 on core_clk
-   =======================  =====  ========  =====================================================
+   =======================  =========  ========  =====================================================
+   port                     dir        width     function
+   =======================  =========  ========  =====================================================
+   lane_clk                 in         1         lane clock
+   lane_rst_n               in         1         lane reset, asynchronous, active low
+   lane_word                in         128       lane word
+   core_clk                 in         1         core clock
+   core_rst_n               in         1         synchronous core reset from the top, active low
+   cfg_preamble_len         in         7         P, from the core copy of ``PREAMBLE_LEN``
+   sts_overflow             out        1         one-cycle pulse per word lost at a full FIFO
+   aln_search               in         1         search: read towards a candidate idle and park
+   aln_release              in         1         release: read the parked idle and start reading together
+   aln_read                 in         1         read one entry
+   aln_drop                 in         1         read two entries (idle and the next word)
+   aln_flush                in         1         empty the FIFO and leave the aligned state
+   aln_ready                out        1         both sides of the FIFO out of reset
+   aln_parked               out        1         a candidate idle at the head, parked
+   aln_level                out        6         entries visible to the read side, 0 to 32
+   aln_head_idle            out        1         the head entry is an idle word
+   aln_next_idle            out        1         the entry after the head is an idle word
+   buf_wvalid               out        1         an entry was read this cycle
+   buf_wflags               out        3         its valid, burst_start and idle flags
+   buf_wdata                out        20S       its symbols
+   buf_rdata                in         20S       symbols read from the lane's SRAMs
+   fe_valid                 out        1         the preamble sum is complete (one cycle)
+   fe_sum_i, fe_sum_q       out        18        the preamble sum
+   trk_slot_data            in         1         the buffered slot carries a word to track
+   trk_slot_first           in         1         it is a burst's first word
+   trk_slot_pre             in         1         it is a preamble word
+   trk_slot_end             in         1         this slot ends the previous burst
+   trk_delta                in         16        Δ of the slot's burst
+   trk_ramp_base            in         16        this lane's ramp base for the slot
+   trk_bsum_valid           out        1         a block sum is presented
+   trk_bsum_first           out        1         it belongs to a burst's first word
+   trk_bsum_end             out        1         a burst ended (with or without a block sum)
+   trk_bsum                 out        44        X.I, X.Q, Y.I, Y.Q block sums, 11 bits each
+   trk_win_valid            in         1         neighbours of the pending word are presented
+   trk_bsum_left            in         44        the left neighbour's block sums
+   trk_bsum_right           in         44        the right neighbour's block sums
+   trk_phi_valid            out        1         block phases are presented
+   trk_phi_first            out        1         they belong to a burst's first word
+   trk_phi                  out        16        X and Y block phases, 8 bits each
+   trk_phi_prev             in         16        the previous block's phases
+   trk_jump_valid           out        1         quadrant jumps are presented
+   trk_jump_first           out        1         they belong to a burst's first word
+   trk_jump                 out        4         X and Y jumps, 2-bit two's complement
+   trk_qoffset              in         4         X and Y quadrant offsets (combinational in the top)
+   trk_qlast_valid          out        1         last quadrants are presented
+   trk_qlast_first          out        1         they belong to a burst's first word
+   trk_qlast                out        4         X and Y quadrant of the word's last symbol
+   trk_qprev                in         4         the previous symbol's quadrants for symbol 0
+   fec_valid, fec_first     out        1, 1      as at the top, for this lane
+   fec_xi .. fec_yq         out        S x 6     derotated samples of this lane
+   fec_xbits, fec_ybits     out        S x 2     decoded bit pairs of this lane
+   scan_en, test_mode       in         1, 1      test
+   scan_in, scan_out        in/out 6             chains 0 and 1 on lane_clk, 2 to 5 on core_clk
+   =======================  =========  ========  =====================================================
 
 Bit fields of the 44-bit block sum bus, from bit 0: X.I, X.Q, Y.I, Y.Q. Of the
 16-bit phase bus: X in bits 7 to 0, Y in 15 to 8. Of 4-bit quadrant buses: X

@@ -103,7 +103,7 @@ Angle lookup
 The angle θ of a sample (I, Q), both in -16 to 15, is an 8-bit angle found by
 folding to one octant:
 
-1. Take a = |I| and b = |Q| (0 to 16). If b > a, swap them and note the swap.
+1. Take a = abs(I) and b = abs(Q) (0 to 16). If b > a, swap them and note the swap.
 2. Look up c = OCTANT[b][a] = round(atan2(b, a) · 256 / 2π), which is 0 to 32;
    OCTANT[0][0] = 0. Rounding is half away from zero.
 3. Unfold: if swapped, c = 64 - c. If I < 0, c = 128 - c. If Q < 0,
@@ -294,19 +294,19 @@ Latency
 
 .. table:: Frequency estimate deadline (core cycles)
 
-   ==============================================================  ======
-   stage                                                           cycles
-   ==============================================================  ======
-   lane pins, input register and FIFO write                        2
-   Gray pointer crossing and first read                            4
-   deskew margin and read register                                 3
+   ==================================================================  ======
+   stage                                                               cycles
+   ==================================================================  ======
+   lane pins, input register and FIFO write                            2
+   Gray pointer crossing and first read                                4
+   deskew margin and read register                                     3
    angle lookup, differential product, accumulate, output register 6
-   four-lane sum                                                   2
-   arctangent and scaling                                          10
-   to the partitions                                               2
-   total from the latest lane                                      29
-   total from the earliest lane, seven words earlier               36
-   ==============================================================  ======
+   four-lane sum                                                       2
+   arctangent and scaling                                              10
+   to the partitions                                                   2
+   total from the latest lane                                          29
+   total from the earliest lane, seven words earlier                   36
+   ==================================================================  ======
 
 The deadline is 40 cycles from the last preamble word at the earliest lane's
 pins. No stage may be added to this path. The look-ahead delay D = 112 leaves

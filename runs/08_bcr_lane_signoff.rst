@@ -7,13 +7,13 @@ command whole, in both modes at every corner, twice:
 
 .. table:: Verdicts
 
-   =====  ============================  ==========================================================
-   run    inputs                        verdict
-   =====  ============================  ==========================================================
-   first  RTL and bench of 639ba14      FAIL: gatesim (24 of 24 runs), record; 25 checks passed
-   second RTL and bench of 494a505,     SIGNOFF PASS: 26 checks passed, 7 not applicable
-          with ``--record``
-   =====  ============================  ==========================================================
+   =================================  ============================  ==========================================================
+   run                                inputs                        verdict
+   =================================  ============================  ==========================================================
+   first                              RTL and bench of 639ba14      FAIL: gatesim (24 of 24 runs), record; 25 checks passed
+   second RTL and bench of 494a505,                                 SIGNOFF PASS: 26 checks passed, 7 not applicable
+                                      with ``--record``
+   =================================  ============================  ==========================================================
 
 In the first run, gate simulation started from random states, and the
 lockstep assertions of ``window_xchg`` (the RTL of the other three lanes and

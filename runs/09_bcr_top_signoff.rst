@@ -8,19 +8,19 @@ its signed-off GDS (run 08): ``signoff run signoff/bcr_top.toml -j 6
 
 .. table:: Runs
 
-   =====  ==============================  ====================================================================
-   run    layout                          result
-   =====  ==============================  ====================================================================
-   first  run 07 (commit bfa9ce0)         FAIL: electrical (port buffer of ``scan_in[2]``), slack (shift mode:
-                                          hold -81.8 ps into the partitions' ``lane_rst_n``, removal -25.6 ps
-                                          at the APB reset synchronizer), ir (2.94% VDD, 2.38% VSS); stopped
-                                          before drc and mutants to rebuild
-   second rebuilt with the two fixes      SIGNOFF FAIL: 27 passed (slack, clocks, electrical, gatesim, drc,
-          (commit 35699a1 and the scan    lvs, mutants, levels, goals with full_rate = 1 among them); failed
-          stitch fix), 28 minutes         crossings and ir. Crossings passed in a run of its own (``--only
-                                          crossings``) once the entry that the shift-mode case analysis had
-                                          made obsolete was removed; ir stays open
-   =====  ==============================  ====================================================================
+   ==================================  ==============================  ====================================================================
+   run                                 layout                          result
+   ==================================  ==============================  ====================================================================
+   first                               run 07 (commit bfa9ce0)         FAIL: electrical (port buffer of ``scan_in[2]``), slack (shift mode:
+                                                                       hold -81.8 ps into the partitions' ``lane_rst_n``, removal -25.6 ps
+                                                                       at the APB reset synchronizer), ir (2.94% VDD, 2.38% VSS); stopped
+                                                                       before drc and mutants to rebuild
+   second rebuilt with the two fixes                                   SIGNOFF FAIL: 27 passed (slack, clocks, electrical, gatesim, drc,
+                                       (commit 35699a1 and the scan    lvs, mutants, levels, goals with full_rate = 1 among them); failed
+                                       stitch fix), 28 minutes         crossings and ir. Crossings passed in a run of its own (``--only
+                                                                       crossings``) once the entry that the shift-mode case analysis had
+                                                                       made obsolete was removed; ir stays open
+   ==================================  ==============================  ====================================================================
 
 The shift-mode misses came from the reset pins being timed against the 10 ns
 shift clocks. The tester holds every reset still while it shifts, so the

@@ -7,22 +7,22 @@ are not measured before routing.
 
 .. table:: Runs
 
-   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
-   run  level     stage                commit       WNS (ps)    TNS (ps)    hold  overflow  DRC    area (um2)   cells
-   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
-   00   both      synthesis, S = 4-6   f57213e      -           -           -     -         -      4,216        27,763
-                                                                                                   3,821        11,561
-   01   bcr_lane  detailed placement   (S = 6)      -48.5       -1,493.3    -     -         -      6,668        38,748
-   02   bcr_top   detailed placement   (S = 6)      -59.9       -452        -     -         -      -            13,418
-   03   bcr_lane  detailed placement   f57213e      -19.2       -100.3      -     -         -      4,930        29,506
-   04   bcr_top   detailed placement   f57213e      -62.8       -340.2      -     -         -      2,572        17,559
-   05   bcr_lane  detailed placement   d6de276      -19.2       -100.3      -     -         -      4,930        29,506
-   05   bcr_top   detailed placement   d6de276      -14.9       -67.5       -     -         -      2,564        17,448
-   06   bcr_lane  routed, extracted    4423c36      +31.7       0           +6.2  0         0      5,128        31,443
-   07   bcr_top   routed, extracted    4423c36      +51.2       0           +10.1 soft (8)  0      2,730        18,533
-   08   bcr_lane  sign-off (PASS)      494a505      +37.4       0           +7.9  -         0      5,081        -
-   09   bcr_top   sign-off (FAIL)      35699a1+     +87.7       0           +0.4  -         0      2,478        11,773
-   ===  ========  ===================  ===========  ==========  ==========  ====  ========  =====  ===========  ==========
+   ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
+   run  level     stage                commit       WNS (ps)    TNS (ps)    hold             overflow  DRC    area (um2)   cells
+   ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
+   00   both      synthesis, S = 4-6   f57213e      -           -           -                -         -      4,216        27,763
+                                                                                                              3,821        11,561
+   01   bcr_lane  detailed placement   (S = 6)      -48.5       -1,493.3    -                -         -      6,668        38,748
+   02   bcr_top   detailed placement   (S = 6)      -59.9       -452        -                -         -      -            13,418
+   03   bcr_lane  detailed placement   f57213e      -19.2       -100.3      -                -         -      4,930        29,506
+   04   bcr_top   detailed placement   f57213e      -62.8       -340.2      -                -         -      2,572        17,559
+   05   bcr_lane  detailed placement   d6de276      -19.2       -100.3      -                -         -      4,930        29,506
+   05   bcr_top   detailed placement   d6de276      -14.9       -67.5       -                -         -      2,564        17,448
+   06   bcr_lane  routed, extracted    4423c36      +31.7       0           +6.2             0         0      5,128        31,443
+   07   bcr_top   routed, extracted    4423c36      +51.2       0           +10.1 soft (8)             0      2,730        18,533
+   08   bcr_lane  sign-off (PASS)      494a505      +37.4       0           +7.9             -         0      5,081        -
+   09   bcr_top   sign-off (FAIL)      35699a1+     +87.7       0           +0.4             -         0      2,478        11,773
+   ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
 after routing and extraction (flow runs) or at sign-off (runs 08 and 09).
