@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.025]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Outline at RTL freeze: 50.112 x 178.200 um, the partition at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8940

@@ -79,3 +79,15 @@ load_ff = 4.0
 figure = "full_rate"
 value = "bench_symbols_per_cycle / (4 * bench_symbols_per_word)"
 min = 1.0
+
+# Outline at RTL freeze: 249.264 x 226.530 um, from four partitions at 56% utilization with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 56500
+
+# The outline is about 1.1 times as wide as tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.05
+max = 1.15
