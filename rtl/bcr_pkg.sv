@@ -23,7 +23,10 @@ package bcr_pkg;
   localparam int FIFO_ENTRY_BITS = PAYLOAD_BITS + 3;
   localparam int PARK_MIN_RUN = 32;
   localparam int PARK_TIMEOUT = 16;
-  localparam int DROP_HIGH_MARK = 4;
+  // An idle is dropped once every lane shows DROP_HIGH_MARK words above
+  // the steady fill of the lagging lane, which is the read in flight plus
+  // one entry (the synchronizer hides the rest), so one gained word drops.
+  localparam int DROP_HIGH_MARK = 1;
 
   // framing
   localparam int PREAMBLE_MIN = 16;

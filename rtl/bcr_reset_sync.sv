@@ -9,6 +9,7 @@ module bcr_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -20,7 +21,21 @@ module bcr_reset_sync (
     end
   end
 
-  // hand reset to the pin in test mode so that capture controls it
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Hand the reset to the pin in test mode, so that capture controls it.
+  // The choice is built from fixed cells, kept as they stand like the clock
+  // gate, so that with test_mode low the output depends on stage2 alone and
+  // the pin reaches the flops' resets only through the synchronizer.
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_test_mux (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst_n_out)
+  );
 
 endmodule

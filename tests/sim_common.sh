@@ -11,7 +11,7 @@ need() {
   fi
 }
 
-# write a file list: the design's RTL and macro models, the cell model, the
+# write a file list: the design's RTL and macro models, the cell models, the
 # bench's own files and the given top file. The design files come from
 # design.json where it exists.
 write_file_list() {
@@ -33,7 +33,7 @@ else:
     packages = ["rtl/bcr_pkg.sv", "rtl/bcr_tables_pkg.sv"]
     files = packages + sorted(set(glob.glob("rtl/*.sv")) - set(packages))
     files.append("model/fakeregfile_128x64.sv")
-files.append("tb/cells/ICGx1_ASAP7_75t_R.sv")
+files += sorted(glob.glob("tb/cells/*.sv"))
 
 print("+incdir+" + os.path.abspath("tb"))
 seen = set()
