@@ -244,10 +244,28 @@ idle words.
 Once aligned, the aligner reads all four lanes whenever every lane holds at
 least one entry, and stalls (no word that cycle) otherwise, so the FIFOs drain
 completely when writes stop. When every lane holds at least
-``DROP_HIGH_MARK`` + 1 = 5 entries and all four heads are idle words, the
-aligner drops: it reads the idle and the word after it in the same cycle, so
-the fill falls by one. A drop needs at least two entries in every lane.
-Data words are never dropped.
+the read in flight plus ``DROP_HIGH_MARK`` + 1 entries and all four heads are
+idle words, the aligner drops: it reads the idle and the word after it in the
+same cycle, so the fill falls by one. A drop needs at least two entries in
+every lane. Data words are never dropped.
+
+The mark is set from the fill that alignment leaves in the lagging lane.
+While the four lanes are read every cycle, the lagging lane's level register
+shows the read in flight plus one entry. The words still in its write-pointer
+synchronizer (two ``core_clk`` stages and the level register) are not counted,
+so they stay as a reserve that the level never shows. A lane that runs faster
+than the core adds to that level one word at a time, so ``DROP_HIGH_MARK`` = 1
+drops the next common idle once every lane shows one word above its steady
+fill. At +60 ppm, the slowest offset of the soak's first seed, a word is
+gained every 16,700 cycles, so a 40,000-cycle run sees two drops.
+
+A lane that sends a gap (no word in a slot) makes the read stall once its
+FIFO runs empty, and every other lane is then one word fuller. The next
+common idle is dropped, so drops less stalls equal the words gained. The
+buffer still covers the worst case: a lane seven words ahead of the lagging
+one holds at most 7 + 2 + 1 words above the synchronizer's reserve, well
+inside the 32 entries. The soak's highest fill was 14 (Testbench, Longer
+benches).
 
 Alignment is lost when the heads read together disagree on ``idle``, on an
 overflow, on a lane leaving ``aln_ready`` (a lane reset), or on a core reset.
@@ -445,6 +463,22 @@ The RTL is frozen at commit 494a505. The first whole sign-off runs of both
 levels called for no RTL change: their misses lie in the scan stitching, the
 power grid and the shift-mode constraints. A later RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
+
+Two changes were made after the freeze, in commit 1fa1cc3, each for a
+finding named below.
+
+.. table:: RTL changes after freeze
+
+   ==========================  =============================================  ==============================================
+   change                      finding                                        effect
+   ==========================  =============================================  ==============================================
+   ``DROP_HIGH_MARK`` 4 to 1   the 40,000-cycle soak could not show an idle   about one drop per word gained, two or more
+                               drop, since four words of gain took about      in 40,000 cycles at +60 ppm (Deskew)
+                               38,000 cycles at +100 ppm
+   test-mode reset choice as   synthesis built the choice with a consensus    ``apb_rst_n`` is a reset crossing like
+   fixed cells                 term that kept ``apb_rst_n`` wired to the      ``core_rst_n``, and the synchronizer is the
+                               APB flops' resets                              only path from the pin in functional mode
+   ==========================  =============================================  ==============================================
 
 .. table:: Outline at RTL freeze
 

@@ -9,6 +9,8 @@ module soak_tb;
   import bcr_model_pkg::*;
   import bcr_tb_pkg::*;
 
+  localparam int TAIL_IDLES = 8;
+
   logic                                 core_clk;
   logic                                 core_rst_n;
   logic                                 lane_clk0;
@@ -50,74 +52,302 @@ module soak_tb;
 
   bcr_tb_harness u_harness (.*);
 
-  // +test=soak: each lane at its own offset within +-100 ppm, with pauses
-  // between bursts. +test=drift: every lane at +100 ppm with bursts back to
-  // back, the only way to gain words and so have idles dropped.
+  // aligner probes, read only
+  wire aligned = dut.u_burst_ctrl.u_aligner.sts_aligned;
+  wire aligner_can_read = dut.u_burst_ctrl.u_aligner.can_read;
+  wire aligner_loss = dut.u_burst_ctrl.u_aligner.slot_loss;
+  wire aligner_drop = dut.u_burst_ctrl.u_aligner.aln_drop;
+  wire [LANES-1:0] lane_can_read = dut.u_burst_ctrl.u_aligner.lane_can_read;
+
+  // run record
+  bit watching = 1'b0;
+  bit feeding = 1'b0;
+  longint aligned_fs = -1;
+  longint lost_cycle = -1;
+  longint fed_end_fs = -1;
+  int stalls = 0;
+  string stall_places = "";
+  longint drop_cycles [$];
+  int fill_max [LANES] = '{default: 0};
+  bit source_dry = 1'b0;
+
+  // alignment, stalls and drops
+  always @(negedge core_clk) begin
+    if (watching && aligned === 1'b1 && aligned_fs < 0) begin
+      aligned_fs = $time;
+      note("aligned");
+    end
+    if (aligned_fs >= 0 && aligned !== 1'b1 && lost_cycle < 0) begin
+      lost_cycle = core_cycle;
+      fail("alignment lost");
+    end
+    if (feeding && aligned === 1'b1 && aligner_loss !== 1'b1 && aligner_can_read !== 1'b1) begin
+      stalls++;
+      if (stalls <= 20)
+        stall_places = {stall_places, $sformatf(" %0d (lane %s)", core_cycle, empty_lanes())};
+    end
+    if (aligner_drop === 1'b1)
+      drop_cycles.push_back(core_cycle);
+  end
+
+  function automatic string empty_lanes();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      if (lane_can_read[k] !== 1'b1)
+        text = {text, text.len() > 0 ? "," : "", $sformatf("%0d", k)};
+    return text;
+  endfunction
+
+  // Take the fill that the write side's full test compares, its own pointer
+  // less the synchronized read pointer, so the figure errs on the full side.
+  function automatic void note_fill(int lane, logic [FIFO_PTR_BITS-1:0] write_ptr,
+                                    logic [FIFO_PTR_BITS-1:0] read_gray);
+    logic [FIFO_PTR_BITS-1:0] read_ptr;
+    int fill;
+    if (!watching)
+      return;
+    for (int i = 0; i < FIFO_PTR_BITS; i++)
+      read_ptr[i] = ^(read_gray >> i);
+    fill = int'(FIFO_PTR_BITS'(write_ptr - read_ptr));
+    if (fill > fill_max[lane])
+      fill_max[lane] = fill;
+  endfunction
+
+  always @(negedge lane_clk0)
+    note_fill(0, dut.u_lane0.u_lane_rx.write_ptr, dut.u_lane0.u_lane_rx.read_gray_sync);
+  always @(negedge lane_clk1)
+    note_fill(1, dut.u_lane1.u_lane_rx.write_ptr, dut.u_lane1.u_lane_rx.read_gray_sync);
+  always @(negedge lane_clk2)
+    note_fill(2, dut.u_lane2.u_lane_rx.write_ptr, dut.u_lane2.u_lane_rx.read_gray_sync);
+  always @(negedge lane_clk3)
+    note_fill(3, dut.u_lane3.u_lane_rx.write_ptr, dut.u_lane3.u_lane_rx.read_gray_sync);
+
+  // +test=soak_fast: every lane between +60 and +100 ppm, bursts back to back.
+  // +test=soak_mixed: every lane within +-100 ppm, both signs present.
+  // +test=drift: every lane at +100 ppm for 130,000 cycles.
+  // +ppm_low, +ppm_high, +cycles, +fill_limit and +gain_bias override the
+  // run's offset range, length, fill bound and expected gain.
   initial begin
     string name;
-    longint cycles;
+    longint unsigned seed;
+    longint cycles = 40000;
+    real ppm_low = -100.0;
+    real ppm_high = 100.0;
     if (!$value$plusargs("test=%s", name))
-      name = "soak";
+      name = "soak_fast";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_seed(name);
     u_harness.setup(name);
-    if (name == "soak") begin
-      if (!$value$plusargs("cycles=%d", cycles))
-        cycles = 40000;
-      u_harness.lanes_within_ppm(100.0);
-      run_traffic(cycles, 1'b0);
+    if (name == "soak_fast") begin
+      ppm_low = 60.0;
     end else if (name == "drift") begin
-      if (!$value$plusargs("cycles=%d", cycles))
-        cycles = 130000;
-      for (int k = 0; k < LANES; k++)
-        u_harness.set_lane_period(k, longint'($ceil(real'(core_period_fs) / (1.0 + 100.0e-6))));
-      run_traffic(cycles, 1'b1);
-    end else
+      cycles = 130000;
+      ppm_low = 100.0;
+    end
+    void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("ppm_low=%f", ppm_low));
+    void'($value$plusargs("ppm_high=%f", ppm_high));
+
+    if (name == "soak_fast" || name == "soak_mixed" || name == "drift") begin
+      set_offsets(ppm_low, ppm_high);
+      set_skews();
+      $display("SOAK test=%s seed=%0d offsets_ppm=%s phases_ps=%s skews=%s", name, seed, offset_list(),
+               phase_list(), skew_list());
+      run_traffic(cycles);
+      judge(name, seed);
+    end else begin
       fail($sformatf("unknown test %s", name));
+    end
     u_harness.finish();
   end
 
-  // bursts of random length, offset and gap until the cycle budget is spent;
-  // every word checked, then no word lost and no loss of alignment
-  task automatic run_traffic(input longint cycles, input bit drops_expected);
-    int pause_max = drops_expected ? 0 : 40;
-    logic [31:0] drops;
-    logic [31:0] last_drops = 0;
-    longint next_poll = 0;
-    logic error;
+  // draw the offsets, again until both signs appear if the range spans zero
+  task automatic set_offsets(input real low, input real high);
+    real offsets [LANES];
+    bit both_signs;
+    do begin
+      bit above = 1'b0;
+      bit below = 1'b0;
+      foreach (offsets[k]) begin
+        offsets[k] = random_between(low, high);
+        above |= offsets[k] > 0.0;
+        below |= offsets[k] < 0.0;
+      end
+      both_signs = above && below;
+    end while (low < 0.0 && high > 0.0 && !both_signs);
+    foreach (offsets[k])
+      u_harness.set_lane_period(k, longint'($ceil(real'(core_period_fs) / (1.0 + offsets[k] * 1.0e-6))));
+  endtask
+
+  // one lane 7 words behind another, the other two anywhere between
+  task automatic set_skews();
+    int late = random_range(0, LANES - 1);
+    int early = (late + random_range(1, LANES - 1)) % LANES;
     for (int k = 0; k < LANES; k++)
       lane_skew[k] = random_range(0, 7);
+    lane_skew[late] = 7;
+    lane_skew[early] = 0;
+  endtask
+
+  function automatic real offset_ppm(int lane);
+    return (real'(core_period_fs) / real'(lane_period_fs[lane]) - 1.0) * 1.0e6;
+  endfunction
+
+  // words a lane writes beyond the core's reads over the aligned span
+  function automatic real gain_words(int lane);
+    real span = real'(fed_end_fs - aligned_fs);
+    return span / real'(lane_period_fs[lane]) - span / real'(core_period_fs);
+  endfunction
+
+  function automatic int slowest_lane();
+    int slowest = 0;
+    for (int k = 1; k < LANES; k++)
+      if (lane_period_fs[k] > lane_period_fs[slowest])
+        slowest = k;
+    return slowest;
+  endfunction
+
+  function automatic string offset_list();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      text = {text, k > 0 ? "," : "", offset_ppm(k) >= 0.0 ? "+" : "", $sformatf("%0.1f", offset_ppm(k))};
+    return text;
+  endfunction
+
+  function automatic string phase_list();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      text = {text, k > 0 ? "," : "", $sformatf("%0.1f", real'(lane_phase_fs[k]) / 1000.0)};
+    return text;
+  endfunction
+
+  function automatic string skew_list();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      text = {text, k > 0 ? "," : "", $sformatf("%0d", lane_skew[k])};
+    return text;
+  endfunction
+
+  function automatic string gain_list();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      text = {text, k > 0 ? "," : "", $sformatf("%0.2f", gain_words(k))};
+    return text;
+  endfunction
+
+  function automatic string fill_list();
+    string text = "";
+    for (int k = 0; k < LANES; k++)
+      text = {text, k > 0 ? "," : "", $sformatf("%0d", fill_max[k])};
+    return text;
+  endfunction
+
+  // fail if the source fell behind the lanes, which then sent gaps
+  function automatic void check_fed();
+    if (source_next_fs < $time && !source_dry) begin
+      source_dry = 1'b1;
+      fail("the source ran dry, so the lanes sent gaps and gained no words");
+    end
+  endfunction
+
+  // bursts back to back with idle words inside, every word checked
+  task automatic run_traffic(input longint cycles);
     u_harness.watchdog_cycles = cycles + 20000;
     u_harness.start();
     u_harness.wait_searching();
+    watching = 1'b1;
+    feeding = 1'b1;
     u_harness.train();
 
     while (core_cycle < cycles) begin
       int length = random_range(PREAMBLE_DEFAULT + SHORT_MARGIN, 1500);
+      check_fed();
       send_burst(random_burst(PREAMBLE_DEFAULT, length, 0.2), 200, 1900);
-      send_pause(random_range(0, pause_max));
-
-      // keep the lanes fed a few hundred words ahead, and note each drop
-      while (tx_word[0].size() > 400) begin
+      while (tx_word[0].size() > 400)
         u_harness.wait_cycles(50);
-        if (core_cycle >= next_poll) begin
-          u_harness.apb_read(ADDR_DROP_COUNT, drops, error);
-          if (drops != last_drops)
-            note($sformatf("DROP_COUNT %0d", drops));
-          last_drops = drops;
-          next_poll = core_cycle + 2000;
-        end
-      end
-      if (drops_expected && lanes_drained())
-        fail("the source ran dry, so the lanes sent gaps and gained no words");
       if (bursts.size() % 10 == 0)
         note($sformatf("%0d bursts sent", bursts.size()));
     end
 
+    // End the traffic with idle words, so that a word gained after the last
+    // idle inside the bursts is dropped too and every gain is counted.
+    check_fed();
+    for (int i = 0; i < TAIL_IDLES; i++)
+      send_idle();
+    u_harness.wait_drained();
+    fed_end_fs = $time;
+    feeding = 1'b0;
+    note($sformatf("lanes fed until here, %0d bursts sent", bursts.size()));
+
     u_harness.wait_delivered(5000);
     u_harness.check_counters();
+  endtask
+
+  // counters, gain against drops and stalls, highest fills
+  task automatic judge(input string name, input longint unsigned seed);
+    logic [31:0] drops;
+    logic [31:0] losses;
+    logic error;
+    int gain_bias = 0;
+    int fill_limit = FIFO_DEPTH;
+    real gain;
+    void'($value$plusargs("gain_bias=%d", gain_bias));
+    void'($value$plusargs("fill_limit=%d", fill_limit));
+
     u_harness.apb_read(ADDR_DROP_COUNT, drops, error);
-    note($sformatf("DROP_COUNT %0d over %0d cycles", drops, core_cycle));
-    if (drops_expected && drops < 5)
-      fail($sformatf("only %0d idle words dropped, so alignment across drops went unchecked", drops));
+    if (error !== 1'b0)
+      fail("DROP_COUNT read: pslverr");
+    u_harness.apb_read(ADDR_LOSS_COUNT, losses, error);
+    if (error !== 1'b0)
+      fail("LOSS_COUNT read: pslverr");
+    if (aligned_fs < 0) begin
+      fail("the lanes never aligned");
+      return;
+    end
+    gain = gain_words(slowest_lane()) + real'(gain_bias);
+
+    $display("SOAK test=%s seed=%0d aligned_cycles=%0d drops=%0d losses=%0d stalls=%0d gain_words=%0.2f lane_gain_words=%s",
+             name, seed, (fed_end_fs - aligned_fs) / core_period_fs, drops, losses, stalls, gain, gain_list());
+    $display("SOAK test=%s seed=%0d fill_max=%s depth=%0d words_checked=%0d", name, seed, fill_list(), FIFO_DEPTH,
+             u_harness.u_monitor.words_seen);
+    if (drop_cycles.size() > 0) begin
+      string text = "";
+      foreach (drop_cycles[i])
+        text = {text, $sformatf(" %0d", drop_cycles[i])};
+      note($sformatf("idle drops at cycles%s", text));
+    end
+    if (stalls > 20)
+      note($sformatf("stalls at cycles%s and %0d more", stall_places, stalls - 20));
+    else if (stalls > 0)
+      note($sformatf("stalls at cycles%s", stall_places));
+
+    // counts seen by the probe and by the APB counter
+    if (drop_cycles.size() != int'(drops))
+      fail($sformatf("%0d drops seen at the aligner, DROP_COUNT %0d", drop_cycles.size(), drops));
+
+    // fills against the depth
+    for (int k = 0; k < LANES; k++)
+      if (fill_max[k] >= fill_limit)
+        fail($sformatf("lane %0d: FIFO fill reached %0d of %0d", k, fill_max[k], fill_limit));
+
+    // Net each drop against a stall: the fill of the lagging lane stays
+    // within a word, so drops less stalls must come to the slowest lane's gain.
+    if (real'(drops) - real'(stalls) - gain > 1.0 || gain - real'(drops) + real'(stalls) > 1.0)
+      fail($sformatf("%0d drops less %0d stalls for a gain of %0.2f words, more than one word apart", drops, stalls,
+                     gain));
+
+    // Drops against the words gained. A lane that sends a gap stalls the
+    // read, which leaves every other lane a word fuller, so the next common
+    // idle is dropped; such a drop is netted by its stall above.
+    if (name == "soak_fast" || name == "drift") begin
+      int least = name == "drift" ? 10 : 2;
+      if (int'(drops) < least)
+        fail($sformatf("%0d idle drops, at least %0d expected, so alignment across drops went unchecked",
+                       drops, least));
+    end else begin
+      if (stalls < 1)
+        fail("no stall, so the slow lanes were never seen to run empty");
+    end
   endtask
 
 endmodule

@@ -8,18 +8,27 @@ source "$root/tests/sim_common.sh"
 mkdir -p "$out/logs"
 period="+period_ns=$(core_period)"
 
+# Build with four jobs at most, to leave room for other runs on the machine
+nproc() { echo 4; }
+
 write_file_list "$out/files.f" tb/soak_tb.sv
 verilator_build soak_tb "$out/files.f" "$out/verilator"
 
-for seed in 1 2; do
-  echo "soak: 40,000 cycles, each lane at its own offset within +-100 ppm and a random phase (seed $seed)"
-  run_verilator "soak_seed$seed" "$out/verilator/soak_tb" "$out/logs/soak_seed$seed.log" +test=soak "+seed=$seed" "$period"
-  grep "DROP_COUNT [0-9]* over" "$out/logs/soak_seed$seed.log" | sed 's/^/      /'
-done
+# print a run's SOAK lines, drops and stalls
+show() {
+  grep -h "^SOAK \|idle drops at\|stalls at" "$1" | sed 's/^/      /'
+}
 
-echo "drift: every lane at +100 ppm for 130,000 cycles with bursts back to back; one word is gained every"
-echo "drift: 10,000 cycles and the first drop needs about four, so about ten idle drops"
+echo "soak_fast: 40,000 cycles, every lane between +60 and +100 ppm, bursts back to back (seed 1)"
+run_verilator soak_fast "$out/verilator/soak_tb" "$out/logs/soak_fast.log" +test=soak_fast +seed=1 "$period"
+show "$out/logs/soak_fast.log"
+
+echo "soak_mixed: 40,000 cycles, lanes on both sides of the core within +-100 ppm (seed 2)"
+run_verilator soak_mixed "$out/verilator/soak_tb" "$out/logs/soak_mixed.log" +test=soak_mixed +seed=2 "$period"
+show "$out/logs/soak_mixed.log"
+
+echo "drift: 130,000 cycles, every lane at +100 ppm, about one idle drop every 10,000 cycles"
 run_verilator drift "$out/verilator/soak_tb" "$out/logs/drift.log" +test=drift "$period"
-grep "DROP_COUNT" "$out/logs/drift.log" | sed 's/^/      /'
+show "$out/logs/drift.log"
 
 summary soak
