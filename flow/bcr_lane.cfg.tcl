@@ -52,14 +52,26 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 0
 set grid_pin_layer M5
+# The M5 straps are the partition's supply pins. They run to the outline, so
+# that the top's M5 straps land on their ends, and sit on the 9.72 um grid
+# that the top's M5 and M7 straps share across all four partitions.
 set grid_straps {
   {M3 0.090 10.80 1.35}
-  {M5 0.120 10.80 4.05}
+  {M5 0.984 9.72 2.106 boundary}
 }
+# The top's second set of M5 straps ends on the north and south edges at
+# these places (layer, width, pitch, first centre from the west edge), so
+# no pin may sit under their ends.
+set top_strap_ends {
+  {M5 0.120 9.72 0.756}
+}
+# A stack from the rails to a wide M5 strap takes two columns of cuts. Full
+# width, its landing pads on M2 to M4 under each 0.984 um strap overflowed
+# the global route on M2 along the straps.
 set grid_connects {
   {M1 M2}
   {M2 M3}
-  {M2 M5}
+  {M2 M5 2}
 }
 
 # placement
@@ -99,7 +111,6 @@ set hold_margin 10
 # routing
 set mode_ports {scan_en test_mode}
 set pin_edge_keepouts {}
-set pin_row_strap_clearances {}
 set global_route_adjustments {M2-M5 0.15}
 set global_route_iterations 100
 set repair_rounds 2

@@ -43,6 +43,10 @@ lappend pin_sides {scan_* east}
 set clock_corner_offset 1.0
 
 # macros
+# The SRAMs stand 3.24 um above the partitions' north edge. At 2.16 um the
+# global route overflowed on M2 where the SRAMs' lowest pins and the
+# partitions' buffer pins both turn into the channel between an SRAM pair.
+set sram_lift 3.24
 set sram_halo 1.08
 
 # taps and power grid
@@ -50,10 +54,18 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.08
 set grid_pin_layer M7
+# M5 and M7 straps lie over the partitions' supply pins, one pin pitch
+# apart, so that each partition pin is joined straight up at every M6 strap.
+# A second set of M5 straps halves the run of the thin M1 and M2 rails to
+# a strap; it ends on the partitions' edges where they keep no pins.
 set grid_straps {
-  {M5 0.120 5.40 0.30}
-  {M6 0.288 5.40 0.513}
-  {M7 0.544 10.88 2.00}
+  {M5 0.120 9.72 4.482}
+  {M5 0.120 9.72 6.912}
+  {M6 0.288 2.70 0.513}
+  {M7 0.544 9.72 4.482}
+}
+set sram_straps {
+  {M5 0.504 2.88 0.30}
 }
 set grid_connects {
   {M1 M2}
@@ -105,9 +117,6 @@ set hold_margin 10
 set mode_ports {scan_en test_mode}
 set pin_edge_keepouts {
   fakeregfile_128x64 M5 0.1
-}
-set pin_row_strap_clearances {
-  bcr_lane M5 1.0
 }
 # M6 and M7 carry the long wires over the partitions, with few pins and
 # vias to make room for, so they keep a smaller reserve.

@@ -14,7 +14,10 @@ set lane_channel 8.208
 set die_side_margin 12.096
 set lane_core_margin 1.08
 
+# partition outline at RTL freeze (um); the floorplan derives it from the
+# cell area only while this is unset
+set lane_outline {50.112 178.200}
+
 # top band above the partitions (um)
 set band_height 44.28
-set sram_lift 2.16
 set sram_channel 13.824

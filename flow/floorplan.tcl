@@ -41,6 +41,14 @@ if {$role eq "partition"} {
   set core_width [expr {$width - 2 * $margin}]
   set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
   set height [expr {$core_height + 2 * $margin}]
+  puts [format "outline from the cell area %.3f x %.3f um" $width $height]
+
+  # Keep the outline frozen with the RTL, once it is set
+  if {[info exists lane_outline]} {
+    lassign $lane_outline width height
+    set core_width [expr {$width - 2 * $margin}]
+    set core_height [expr {$height - 2 * $margin}]
+  }
 
   initialize_floorplan -site $site \
     -die_area [list 0 0 $width $height] \

@@ -12,26 +12,40 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
-  lassign $strap layer width pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
-}
-
-# Space the vias above M6 to the deck's cut rule, wider than the LEF's
-foreach pair $grid_connects {
-  set lower [lindex $pair 0]
-  if {[info exists grid_cut_pitch] && [lindex $grid_cut_pitch 0] eq $lower} {
-    add_pdn_connect -grid core -layers $pair -cut_pitch [lindex $grid_cut_pitch 1]
-  } else {
-    add_pdn_connect -grid core -layers $pair
+  lassign $strap layer width pitch offset reach
+  set extend {}
+  if {$reach eq "boundary"} {
+    set extend -extend_to_boundary
   }
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$extend
 }
 
-# Join the partitions' M5 pins to the M6 straps, and the SRAMs' M4 pins to M5
+# Space the vias above M6 to the deck's cut rule, wider than the LEF's, and
+# keep the stacks under wide straps to the columns that a setting gives
+foreach connect $grid_connects {
+  lassign $connect lower upper columns
+  set options {}
+  if {[info exists grid_cut_pitch] && [lindex $grid_cut_pitch 0] eq $lower} {
+    lappend options -cut_pitch [lindex $grid_cut_pitch 1]
+  }
+  if {$columns ne ""} {
+    lappend options -max_columns $columns
+  }
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
+}
+
+# Join the partitions' M5 pins to the M6 straps, and the SRAMs' M4 pins to
+# their own M5 straps and on to M6
 if {$role eq "top"} {
   define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE -halo 0
   add_pdn_connect -grid partitions -layers {M5 M6}
   define_pdn_grid -name srams -macro -cells $sram -voltage_domains CORE -halo $sram_halo
+  foreach strap $sram_straps {
+    lassign $strap layer width pitch offset
+    add_pdn_stripe -grid srams -layer $layer -width $width -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid srams -layers {M4 M5}
+  add_pdn_connect -grid srams -layers {M5 M6}
 }
 
 pdngen

@@ -47,7 +47,7 @@ proc layer_tracks {layer} {
 # layers, two tracks apart on each, are merged in order of position, and
 # the ports take evenly spaced ones among them.
 proc place_pin_row {ports edge from to layers} {
-  global width height
+  global width height strap_keepouts
   set count [llength $ports]
   if {$count == 0} {
     return
@@ -57,7 +57,16 @@ proc place_pin_row {ports edge from to layers} {
     lassign [layer_tracks $layer] origin step
     set position [expr {$origin + ceil(($from - $origin) / $step) * $step}]
     for {} {$position <= $to} {set position [expr {$position + 2 * $step}]} {
-      lappend slots [list $position $layer]
+      set free 1
+      foreach {keepout_layer low high} $strap_keepouts {
+        if {$keepout_layer eq $layer && $position > $low && $position < $high} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend slots [list $position $layer]
+      }
     }
   }
   set slots [lsort -real -index 0 $slots]
@@ -77,6 +86,33 @@ proc place_pin_row {ports edge from to layers} {
     incr index
   }
   puts [format "%-5s %4d pins from %.2f to %.2f um" $edge $count $from $to]
+}
+
+# Keep pins off the supply straps that run to the outline, and off the ends
+# of the top's straps, two tracks clear of their edges, on the north and
+# south edges
+set strap_keepouts {}
+set core_west [microns [[$block getCoreArea] xMin]]
+foreach strap $grid_straps {
+  lassign $strap layer strap_width pitch offset reach
+  if {$reach ne "boundary"} {
+    continue
+  }
+  lassign [layer_tracks $layer] origin step
+  set clearance [expr {$strap_width / 2 + 2 * $step}]
+  for {set center [expr {$core_west + $offset}]} {$center < $width} {set center [expr {$center + $pitch / 2}]} {
+    lappend strap_keepouts $layer [expr {$center - $clearance}] [expr {$center + $clearance}]
+  }
+}
+if {[info exists top_strap_ends]} {
+  foreach strap $top_strap_ends {
+    lassign $strap layer strap_width pitch first
+    lassign [layer_tracks $layer] origin step
+    set clearance [expr {$strap_width / 2 + 2 * $step}]
+    for {set center $first} {$center < $width} {set center [expr {$center + $pitch / 2}]} {
+      lappend strap_keepouts $layer [expr {$center - $clearance}] [expr {$center + $clearance}]
+    }
+  }
 }
 
 if {$role eq "partition"} {
