@@ -45,17 +45,31 @@ def main():
     # Fill the placeholders from the cell libraries. A cell that an earlier
     # file already gave is kept as it is, so both must draw it alike: a
     # partition's GDS repeats the kit's cells and the vias of its own DEF.
+    # A via of the partition's DEF may share its name with a different via
+    # of this DEF, since both take their names from the via's rows and
+    # columns, so such a via is renamed after the partition.
     for path in args.gds:
         other = db.Layout()
         other.read(path)
-        for cell in other.each_cell():
+        source = path
+        renamed = 0
+        for cell in list(other.each_cell()):
             if layout.has_cell(cell.name) and not layout.cell(cell.name).is_ghost_cell():
                 if drawing(layout, layout.cell(cell.name)) != drawing(other, cell):
-                    print(f"{path} draws {cell.name} unlike an earlier file", file=sys.stderr)
-                    return 1
+                    if not cell.name.startswith("VIA"):
+                        print(f"{path} draws {cell.name} unlike an earlier file", file=sys.stderr)
+                        return 1
+                    cell.name = f"{other.top_cell().name}_{cell.name}"
+                    renamed += 1
+        if renamed:
+            source = f"{args.out}.{os.path.basename(path)}"
+            other.write(source)
+            print(f"{path}: {renamed} vias renamed after {other.top_cell().name}")
         merge = db.LoadLayoutOptions()
         merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
-        layout.read(path, merge)
+        layout.read(source, merge)
+        if source != path:
+            os.remove(source)
         print(f"merged {path}")
 
     # Stop on a used cell without layout, other than the allowed ones
