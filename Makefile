@@ -23,7 +23,10 @@ BUILD ?= build
 BUILD_ROOT = $(abspath $(BUILD))
 FLOW_COMMON := flow/settings.tcl flow/die_plan.cfg.tcl
 netlist = $(BUILD)/synth/$(1)/synth.v
-sdc = $(or $(SDC_$(1)),flow/constraints/$(1).func.sdc)
+sdc = flow/constraints/$(1).func.sdc
+# The top's layout is repaired against both modes' hold budgets
+flow_sdc = $(or $(FLOW_SDC_$(1)),$(call sdc,$(1)))
+FLOW_SDC_bcr_top := flow/constraints/bcr_top.flow.sdc
 
 VIEW_DIR := $(BUILD)/$(PARTITION)/abstract
 VIEW_LEF := $(VIEW_DIR)/$(PARTITION).lef
@@ -52,7 +55,7 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call sdc,$(1)) \
+	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call flow_sdc,$(1)) \
 	  $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
@@ -60,7 +63,7 @@ endef
 # constraints, the previous stage's database or the netlist, and at the
 # top the partition's views
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(call sdc,$(1)) \
+$(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(sort $(call sdc,$(1)) $(call flow_sdc,$(1))) \
     $(if $(3),$(BUILD)/$(1)/$(3).odb,$(call netlist,$(1))) \
     $(if $(filter scan_%,$(2)),flow/scan_trace.tcl) \
     $(if $(filter $(ROUTE_STAGES),$(2)),flow/corners.tcl) \
@@ -223,10 +226,11 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 # Every level from the sources to GDS, then the whole sign-off run of each
 # level and the own checks. The partition's run must come first, because the
 # top's run reads its verdict.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
 signoff: gds-lane views-lane gds-top
 	status=0; \
-	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-lane checks-top || status=1; \
 	exit $$status
 
@@ -311,9 +315,15 @@ check-ir:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) 2>&1 | tee $(CHECKS_DIR)/ir.log
 
+# Four-state run of the RTL: no control output unknown after reset
+check-xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	TB_BUILD=$(abspath $(CHECKS_DIR))/tb tests/run_xcheck.sh 2>&1 | tee $(CHECKS_DIR)/xcheck.log
+
 # Run every check of a level, then list those that failed
 LANE_CHECKS := check-gray-lane check-layout-lane check-scan-lane check-clocks-lane
-TOP_CHECKS := check-gray-top check-layout-top check-scan-top check-clocks-top check-flat-ss check-flat-ff check-ir
+TOP_CHECKS := check-gray-top check-layout-top check-scan-top check-clocks-top check-flat-ss check-flat-ff check-ir \
+  check-xcheck
 
 define run_checks
 	@failed=""; \
@@ -388,4 +398,111 @@ check-bad:
 	$(call run_checks,$(BAD_CHECKS))
 
 .PHONY: check-layout-lane check-layout-top check-scan-lane check-scan-top check-clocks-lane check-clocks-top \
-  check-ir checks-lane checks-top check-bad $(BAD_CHECKS)
+  check-ir check-xcheck checks-lane checks-top check-bad $(BAD_CHECKS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels for the chip, from the signed-off databases.
+# The IR drop is read from each level's last sign-off run.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_WORK := $(CHECKS_DIR)/handoff
+HANDOFF_SDC := $(wildcard flow/constraints/*.sdc)
+MODES := func shift
+handoff_env = LEVEL=$(1) NETLIST=$(call netlist,$(1)) HANDOFF_DIR=$(abspath $(HANDOFF))
+handoff_netlists = LANE_NETLIST=$(HANDOFF)/netlist/$(PARTITION).v TOP_NETLIST=$(HANDOFF)/netlist/$(TOP).v
+handoff_spefs = LANE_SPEF=$(HANDOFF)/spef/$(PARTITION)_$(1).spef TOP_SPEF=$(HANDOFF)/spef/$(TOP)_$(1).spef
+top_views = $(if $(filter $(TOP),$(1)),$(VIEW_LEF) $(VIEW_LIBS))
+
+# Parasitics of a level at one corner, and in the same session the top's
+# model, with its abstract at the slow corner
+define handoff_level_rules
+$(HANDOFF)/spef/$(1)_$(2).spef $(if $(filter $(TOP),$(1)),$(HANDOFF)/lib/$(1)_$(2).lib) \
+    $(if $(filter $(TOP)-ss,$(1)-$(2)),$(HANDOFF)/lef/$(1).lef) &: flow/handoff_views.tcl $(FLOW_COMMON) \
+    flow/$(1).cfg.tcl $(HANDOFF_SDC) $(BUILD)/$(1)/final.odb $(call top_views,$(1))
+	$(call handoff_env,$(1)) SDC=$(call sdc,$(1)) CORNER=$(2) \
+	  $(PNR) $(PNR_FLAGS) flow/handoff_views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/handoff_views_$(2).log
+
+$(foreach mode,$(MODES),$(HANDOFF_REPORTS)/timing_$(1)_$(mode)_$(2).rpt): $(HANDOFF_REPORTS)/timing_$(1)_%_$(2).rpt: \
+    flow/handoff_timing.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(HANDOFF_SDC) $(HANDOFF)/spef/$(1)_$(2).spef $(call top_views,$(1))
+	$(call handoff_env,$(1)) SDC=flow/constraints/$(1).$$*.sdc MODE=$$* CORNER=$(2) \
+	  $(PNR) $(PNR_FLAGS) flow/handoff_timing.tcl 2>&1 | tee $(BUILD)/$(1)/logs/handoff_timing_$$*_$(2).log
+
+# The own checks keep their log when they miss a limit, for the summary to
+# list. One that cannot run leaves no verdict, and the summary then fails.
+$(HANDOFF_REPORTS)/clocks_$(1)_$(2).log: scripts/check_clock_tree.tcl $(HANDOFF_SDC) \
+    $(HANDOFF)/netlist/$(PARTITION).v $(HANDOFF)/spef/$(PARTITION)_$(2).spef \
+    $(if $(filter $(TOP),$(1)),$(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/spef/$(TOP)_$(2).spef)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	LEVEL=$(1) CORNER=$(2) CHECK_DIR=$(abspath $(HANDOFF_WORK)) $(handoff_netlists) $(call handoff_spefs,$(2)) \
+	  $(PNR) $(PNR_FLAGS) scripts/check_clock_tree.tcl 2>&1 | tee $$@ || true
+
+$(HANDOFF_REPORTS)/gray_$(1)_$(2).log: scripts/check_gray_skew.tcl $(HANDOFF_SDC) $(BUILD)/$(1)/final.def \
+    $(HANDOFF)/spef/$(1)_$(2).spef $(call top_views,$(1))
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$(2) DEF=$(BUILD)/$(1)/final.def SDC=$(call sdc,$(1)) SPEF=$(HANDOFF)/spef/$(1)_$(2).spef \
+	  $(PNR) $(PNR_FLAGS) scripts/check_gray_skew.tcl 2>&1 | tee $$@ || true
+endef
+
+# Flat timing of the top in one mode at one corner
+define handoff_flat_rules
+$(HANDOFF_REPORTS)/flat_$(1)_$(2).log: scripts/check_flat_timing.tcl $(HANDOFF_SDC) \
+    $(foreach level,$(LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/spef/$(level)_$(2).spef)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	MODE=$(1) CORNER=$(2) CHECK_DIR=$(abspath $(HANDOFF_WORK)) REPORT=$(abspath $(HANDOFF_REPORTS))/flat_$(1)_$(2).rpt \
+	  $(handoff_netlists) $(call handoff_spefs,$(2)) \
+	  $(PNR) $(PNR_FLAGS) scripts/check_flat_timing.tcl 2>&1 | tee $$@ || true
+
+$(HANDOFF_REPORTS)/flat_$(1)_$(2).rpt: $(HANDOFF_REPORTS)/flat_$(1)_$(2).log ;
+endef
+
+$(foreach corner,$(CORNERS),\
+  $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level),$(corner))))\
+  $(foreach mode,$(MODES),$(eval $(call handoff_flat_rules,$(mode),$(corner)))))
+
+# Layouts, netlists and the partition's own views, as built
+$(HANDOFF)/gds/%.gds: $(BUILD)/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/netlist/%.v: $(BUILD)/%/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/final.v $@
+
+$(HANDOFF)/lef/$(PARTITION).lef: $(VIEW_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lib/$(PARTITION)_%.lib: $(VIEW_DIR)/$(PARTITION)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sdc/%.sdc: flow/constraints/%.sdc $(HANDOFF_SDC) scripts/handoff_reports.py
+	python3 scripts/handoff_reports.py constraints $< $@
+
+# Scan chain tables, the partition's first
+$(HANDOFF)/scan/$(PARTITION)_scan_chains.tsv: $(BUILD)/$(PARTITION)/final.odb
+$(HANDOFF)/scan/$(TOP)_scan_chains.tsv: $(BUILD)/$(TOP)/final.odb $(HANDOFF)/scan/$(PARTITION)_scan_chains.tsv
+$(HANDOFF)/scan/%_scan_chains.tsv: flow/handoff_scan.tcl flow/scan_trace.tcl $(FLOW_COMMON)
+	$(call handoff_env,$*) SDC=$(call sdc,$*) \
+	  $(PNR) $(PNR_FLAGS) flow/handoff_scan.tcl 2>&1 | tee $(BUILD)/$*/logs/handoff_scan.log
+
+$(HANDOFF_REPORTS)/ir.log: scripts/check_ir.py $(wildcard $(LANE_SIGNOFF)/ir/*.csv $(TOP_SIGNOFF)/ir/*.csv)
+	@mkdir -p $(@D)
+	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) 2>&1 | tee $@ || true
+
+HANDOFF_FILES := $(HANDOFF_REPORTS)/ir.log \
+  $(foreach level,$(LEVELS),$(HANDOFF)/gds/$(level).gds $(HANDOFF)/lef/$(level).lef $(HANDOFF)/netlist/$(level).v \
+    $(HANDOFF)/scan/$(level)_scan_chains.tsv $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level).$(mode).sdc) \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)_$(corner).spef \
+      $(HANDOFF_REPORTS)/clocks_$(level)_$(corner).log $(HANDOFF_REPORTS)/gray_$(level)_$(corner).log \
+      $(foreach mode,$(MODES),$(HANDOFF_REPORTS)/timing_$(level)_$(mode)_$(corner).rpt))) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/flat_$(mode)_$(corner).log \
+    $(HANDOFF_REPORTS)/flat_$(mode)_$(corner).rpt))
+
+# One session at a time, each at four threads
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff_reports.py finish --dir $(HANDOFF) $(HANDOFF_FILES) --corners $(CORNERS) --modes $(MODES)
+
+.NOTPARALLEL: handoff
+.PHONY: handoff
