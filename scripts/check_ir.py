@@ -94,6 +94,48 @@ def worst_drop(folder, rail, ground, supply):
     return worst, rows
 
 
+# Current that the chip must bring in at each feed point of one rail. The
+# analysis makes each point a square of the M7 strap's width, so the current
+# of a point is the sum over the segments that leave its square.
+def feed_currents(folder, rail, points, half=0.272):
+    path = Path(folder) / "ir" / f"{rail}.current.csv"
+    if not path.is_file():
+        raise CannotRun(f"cannot read {path}")
+    squares = {}
+    for layer, x, y in points:
+        squares.setdefault(layer, []).append((float(x), float(y)))
+    currents = {(layer, x, y): 0.0 for layer, spots in squares.items() for x, y in spots}
+
+    def inside(layer, x, y):
+        for spot_x, spot_y in squares.get(layer, ()):
+            if abs(x - spot_x) <= half + 1e-6 and abs(y - spot_y) <= half + 1e-6:
+                return (layer, spot_x, spot_y)
+        return None
+
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if not header or len(header) != 7:
+            raise CannotRun(f"{path} has no header of seven columns")
+        for number, row in enumerate(reader, start=2):
+            try:
+                current = abs(float(row[6]))
+                first = (row[0], float(row[1]), float(row[2]))
+                second = (row[3], float(row[4]), float(row[5]))
+            except (IndexError, ValueError):
+                raise CannotRun(f"{path} line {number}: cannot read {row}")
+            if first[0] not in squares and second[0] not in squares:
+                continue
+            near, far = inside(*first), inside(*second)
+            if near != far:
+                for spot in (near, far):
+                    if spot:
+                        currents[spot] += current
+    if not any(currents.values()):
+        raise CannotRun(f"{path}: no current leaves any feed point of {rail}")
+    return {(x, y): value for (layer, x, y), value in currents.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Add the static IR drop of the partition and the top on each rail.")
     parser.add_argument("--lane", required=True, help="the partition's sign-off output folder")
@@ -134,6 +176,11 @@ def main():
                         f"over {rows} pins, at most {LEVEL_LIMIT_PCT}%")
             total = sum(shares)
             verdict(total <= TOTAL_LIMIT_PCT, f"{rail} both levels: {total:.2f}%, at most {TOTAL_LIMIT_PCT}%")
+            currents = feed_currents(arguments.top, rail, sources[rail])
+            peak = max(currents, key=currents.get)
+            print(f"      {rail} feed points: {len(currents)}, {1e3 * sum(currents.values()):.1f} mA in all, "
+                  f"{1e3 * sum(currents.values()) / len(currents):.3f} mA on average, "
+                  f"{1e3 * currents[peak]:.3f} mA at most at ({peak[0]}, {peak[1]})")
     except (CannotRun, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  {error}")
         print("FAIL  IR drop of both levels was not checked")
