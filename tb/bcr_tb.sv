@@ -461,11 +461,11 @@ module bcr_tb;
     logic [31:0] data;
     logic error;
     longint start;
-    int filler = 108;
+    int filler = 16428;
     int refill = 40;
     bcr_burst last;
     u_harness.lanes_within_ppm(100.0);
-    u_harness.watchdog_cycles = 12000;
+    u_harness.watchdog_cycles = 28000;
 
     // while the core is in reset: counters refused, configuration accepted
     u_harness.start(1'b1);
@@ -504,8 +504,10 @@ module bcr_tb;
     u_harness.read_expect(ADDR_PREAMBLE_LEN, 16, "PREAMBLE_LEN");
 
     // With ENABLE low nothing reads the FIFOs, so every word past 32 is lost.
-    // Each lane loses 76 words, which leaves its 4-bit Gray count of lost
-    // words with the top bit set, where a wrong bit changes the total.
+    // Each lane loses 16,396 words, so that OVERFLOW_COUNT (65,584) carries
+    // into its upper half. The loss leaves each lane's 4-bit Gray count of
+    // lost words at 12, with the top bit set, where a wrong bit changes the
+    // total.
     send_filler(filler);
     u_harness.wait_drained();
     u_harness.wait_cycles(50);
@@ -535,8 +537,8 @@ module bcr_tb;
                             LANES * (filler + refill - 2 * FIFO_DEPTH));
 
     // reset lane 3 for two cycles; no counter may move
-    // The read side's copy of the lane's lost-word count, 84 or 4 in four
-    // bits, would take 12 cycles to count on to zero if the reset did not
+    // The read side's copy of the lane's lost-word count, 16,404 or 4 in
+    // four bits, would take 12 cycles to count on to zero if the reset did not
     // clear it, so a copy left standing shows as lost words after the reset.
     lane_reset_cycles[3] = 2;
     u_harness.wait_cycles(20);
