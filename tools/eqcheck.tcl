@@ -42,7 +42,11 @@ foreach flavour {RVT LVT SLVT} {
 # The chains are stitched after synthesis, so scan_out is compared in neither.
 set reference [file join $work in ref.v]
 puts "eqcheck: writing the reference"
+# The RTL instantiates the clock gate, and the reset synchronizer's
+# inverter and AO22 cell, so their libraries come with it.
 exec gatesyn ref --top $top --lib $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    --lib $kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    --lib $kit/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
     --remove-port scan_out --findings $reference.found -o $reference {*}$files >@stdout 2>@stderr
 
 # Copy the netlist without the scan outputs
