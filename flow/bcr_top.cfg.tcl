@@ -110,8 +110,10 @@ set clock_groups {
 }
 
 # repair after the tree
+# Sign-off read the scan input ports' hold 5 ps worse than the flow's
+# final timing at a 10 ps margin, so the top repairs to 15 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # routing
 set mode_ports {scan_en test_mode}

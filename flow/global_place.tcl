@@ -12,6 +12,25 @@ check_constrained {*/SI}
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 
+# Keep each port's net as it is, port and buffer alone. Repair otherwise
+# drops an input buffer on a late path and hangs the logic on the port
+# (aln_drop and aln_read of the partition at b796f18), which sign-off fails.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getName] ne ""
+      && [[[[lindex $iterms 0] getInst] getMaster] getType] eq "CORE"
+      && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "$kept port nets kept with their buffers"
+
 global_placement -timing_driven -density $placement_density
 
 check_supplies -floorplanning

@@ -128,6 +128,6 @@ reason = "the lane side's reset holds the read side's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["lane_rst_n", "core_reset_n", "u_lane_rx.u_reset_sync.stage2*"]
+from = ["lane_rst_n", "core_reset_n"]
 modes = ["shift"]
 reason = "test_mode hands the reset pins straight to the flops of both clocks, and the tester holds them still while it shifts"
