@@ -55,8 +55,12 @@ set grid_pin_layer M5
 # The M5 straps are the partition's supply pins. They run to the outline, so
 # that the top's M5 straps land on their ends, and sit on the 9.72 um grid
 # that the top's M5 and M7 straps share across all four partitions.
+#
+# The M3 straps start with VDD, so that the west edge, where the first M5
+# strap is VSS, has a VDD strap within 1.4 um (the worst drop at b796f18
+# was a hold buffer at x = 2.1 um, 5.7 um along its rail from VDD).
 set grid_straps {
-  {M3 0.090 10.80 1.35}
+  {M3 0.090 10.80 1.35 power_first}
   {M5 0.984 9.72 2.106 boundary}
 }
 # The top's second set of M5 straps ends on the north and south edges at

@@ -12,12 +12,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $grid_straps {
-  lassign $strap layer width pitch offset reach
-  set extend {}
-  if {$reach eq "boundary"} {
-    set extend -extend_to_boundary
+  lassign $strap layer width pitch offset
+  set options {}
+  foreach flag [lrange $strap 4 end] {
+    switch $flag {
+      boundary { lappend options -extend_to_boundary }
+      power_first { lappend options -starts_with POWER }
+      default { error "unknown strap option $flag" }
+    }
   }
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$extend
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$options
 }
 
 # Space the vias above M6 to the deck's cut rule, wider than the LEF's, and
