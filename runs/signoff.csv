@@ -2,33 +2,34 @@ name,figure,value
 bcr_lane,bench_cycles,2501
 bcr_lane,bench_symbols_per_cycle,16
 bcr_lane,bench_symbols_per_word,4
-bcr_lane,cell_area_um2,5080.93
+bcr_lane,cell_area_um2,5127.07
 bcr_lane,core_area_um2,8441.47
 bcr_lane,die_area_um2,8929.96
-bcr_lane,excepted_endpoints,500
+bcr_lane,excepted_endpoints,496
 bcr_lane,exceptions,18
-bcr_lane,hold_slack_ns,0.007889
+bcr_lane,hold_slack_ns,0.000322
 bcr_lane,max_delays_ns,0.7
 bcr_lane,period_ns,0.8889
-bcr_lane,power_mw,17.648
-bcr_lane,setup_slack_ns,0.037438
-bcr_lane,synth_cells,27763
+bcr_lane,power_mw,18.1344
+bcr_lane,setup_slack_ns,0.029827
+bcr_lane,synth_cells,27347
 bcr_lane,timed_endpoints,28522
-bcr_lane,wire_length_um,161398
+bcr_lane,wire_length_um,159821
 bcr_top,bench_cycles,2501
 bcr_top,bench_symbols_per_cycle,16
 bcr_top,bench_symbols_per_word,4
-bcr_top,cell_area_um2,2477.52
+bcr_top,cell_area_um2,2465.62
 bcr_top,core_area_um2,55442.7
 bcr_top,die_area_um2,56465.8
+bcr_top,die_aspect,1.10036
 bcr_top,excepted_endpoints,216
 bcr_top,exceptions,17
 bcr_top,full_rate,1
-bcr_top,hold_slack_ns,0.00037
+bcr_top,hold_slack_ns,0.013349
 bcr_top,max_delays_ns,0.7
 bcr_top,period_ns,0.8889
-bcr_top,power_mw,178.049
-bcr_top,setup_slack_ns,0.08767
-bcr_top,synth_cells,11773
+bcr_top,power_mw,180.611
+bcr_top,setup_slack_ns,0.05738
+bcr_top,synth_cells,11349
 bcr_top,timed_endpoints,14751
-bcr_top,wire_length_um,233177
+bcr_top,wire_length_um,255055
