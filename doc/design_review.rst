@@ -46,7 +46,7 @@ run or flow run that covers each one.
      - medium
      - An idle drop that takes a read cycle of its own removes nothing, so a fast lane still overflows.
      - A drop reads the idle and the next word in one cycle, only with two entries in every lane.
-     - drift run at +100 ppm (``tests/run_soak.sh``)
+     - soak ``soak_fast`` (three drops in 40,000 cycles at +60 to +77 ppm) and drift run at +99 ppm (``tests/run_soak.sh``)
    * - R7
      - medium
      - Changing P, or an APB reset, moves a P-dependent read address, so slots are skipped or repeated.

@@ -339,6 +339,9 @@ with channels of at most 12 µm. The top band above them holds the eight SRAMs
 and the top logic. Above each partition the lane's two SRAMs stand side by
 side, the west one mirrored, so that their pin edges (M4) face a channel
 between them, and the partition's ``buf_`` pins sit under that channel. The
+SRAMs stand 3.24 µm above the partitions, so that the routes from their
+lowest pins and from the ``buf_`` pins have room to turn into the channel
+(run 10). The
 estimate combiner, window exchange and quadrant adder sit at the middle of
 the band, the burst controller next to them, the APB registers at the west
 end, and the FEC output registers along the north edge.
@@ -346,7 +349,8 @@ end, and the FEC output registers along the north edge.
 Inside a partition, the lane pins are on the south edge and the FIFO is
 placed by it; the tracking path is placed by the north edge, under the top's
 window exchange. The north pins are on M3 and M5, in the order of the top's
-units above them. The partition routes on M1 to M5; the top routes over the
+units above them, and keep clear of the supply straps that reach the edge
+(Power). The partition routes on M1 to M5; the top routes over the
 partitions on M6 and M7.
 
 The exact outline is set from the first synthesis and recorded in the run
@@ -406,11 +410,57 @@ The quadrant loop is the tightest path and is read first at every placement.
 Power
 -----
 
-The partition grid uses M1 and M2 rails with M3 and M5 straps and has its
-supply pins on M5. The top joins the partitions with M6 straps and runs M7
-straps across the die, fed by the chip grid above M7 at the points given to
-the IR analysis. Each level may drop 1.5% of the supply, so the two together
-stay within 3%. Each SRAM counts 6 mW.
+The supply is 0.7 V. Each level may drop 1.5% of it (10.5 mV) on each rail,
+so the two together stay within 3%. The static analysis counts each
+partition at its own run's power, each SRAM at its Liberty power plus the
+6 mW that the limits add, and the top's cells at the workload's activity.
+
+.. table:: Power by part, at the workload
+
+   ==================  ============  =========  ==================  ==============
+   part                area          power      density             current
+   ==================  ============  =========  ==================  ==============
+   partition, each     8,930 um2     18.1 mW    2.0 W/mm2           25.9 mA
+   SRAM, each          281 um2       12.2 mW    43 W/mm2            17.5 mA
+   the top's cells     18,500 um2    10.1 mW    0.5 W/mm2           14.4 mA
+   block               56,466 um2    181 mW     3.2 W/mm2           258 mA
+   ==================  ============  =========  ==================  ==============
+
+The analysis loads a partition at mid-height on each of its supply pins.
+The current of a pin therefore runs along the pin from its middle to the
+nearest M6 strap of the top, and that stub sets the pins' width. Five pins
+a net share a partition's 25.9 mA, so each takes 5.2 mA. With M6 straps
+2.7 um apart the stub is at most 1.35 um long each way, and a 0.984 um pin
+(0.47 ohm a square) drops about 1.7 mV along it. The top's M7 straps stand
+over the pins, so each pin rises straight through M6 to M7 with no current
+sideways in M6. The chip feeds the M7 straps every 10.8 um, which leaves at
+most 5.4 um of M7 (0.74 ohm/um) between a pin's middle and a feed point.
+
+.. table:: Grid by layer
+
+   ======  =======================================  ==================================================
+   layer   partition                                top
+   ======  =======================================  ==================================================
+   M1, M2  rails on every row                       rails on every row
+   M3      0.090 um every 10.8 um                   none
+   M5      0.984 um every 9.72 um, to the           0.120 um every 9.72 um over the partitions' pins
+           outline; the supply pins                 and landing on their ends, a second set 2.43 um
+                                                    over, and 0.504 um every 2.88 um over each SRAM
+   M6      none                                     0.288 um every 2.7 um
+   M7      none                                     0.544 um every 9.72 um over the partitions' pins;
+                                                    the block's supply pins
+   ======  =======================================  ==================================================
+
+Pitches are from one strap of a net to the next of the same net. The
+partitions sit 58.32 um apart, six times the 9.72 um grid, so the grid of
+the top meets the pins of all four. The drop measured before and after
+this grid, and its split by layer, is in runs 10 and 11: 0.92% on VDD and
+1.22% on VSS at the top, 1.20% and 0.83% in the partition.
+
+The block is fed where the chip's M8 straps cross its M7 straps, every
+10.8 um along each strap: 525 points on each rail, about 0.5 mA each on
+average. The integration notes give the positions and the largest current
+at a point.
 
 
 Clocks

@@ -22,10 +22,15 @@ are not measured before routing.
    07   bcr_top   routed, extracted    4423c36      +51.2       0           +10.1 soft (8)             0      2,730        18,533
    08   bcr_lane  sign-off (PASS)      494a505      +37.4       0           +7.9             -         0      5,081        -
    09   bcr_top   sign-off (FAIL)      35699a1+     +87.7       0           +0.4             -         0      2,478        11,773
+   10   bcr_lane  routed, extracted    b796f18      +26.4       0           +6.4             0         0      -            -
+   10   bcr_top   routed, extracted    b796f18      +20.8       0           +7.0             0         0      -            -
+   11   bcr_lane  sign-off (PASS)      be6081a      +29.8       0           +0.3             0         0      5,127        27,347
+   11   bcr_top   sign-off (PASS)      be6081a      +57.4       0           +13.3            0         0      2,466        11,349
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
-after routing and extraction (flow runs) or at sign-off (runs 08 and 09).
+after routing and extraction (flow runs) or at sign-off (runs 08, 09 and
+11). Run 12, the soak at the release, has no layout figures.
 The top's soft overflow is eight global-route edges one track over the
 reserve, which the detailed router cleared. Run 00 has two rows of figures: the partition above, the top (without its
 partitions) below. Areas are the cells' own, with scan flops and taps where

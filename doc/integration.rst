@@ -1,0 +1,549 @@
+Pianola-BCR integration notes
+=============================
+
+Pianola-BCR is delivered as one hard block, ``bcr_top``. It holds four
+hardened lane partitions (``bcr_lane``, instances ``u_lane0`` to ``u_lane3``,
+lane 0 at the west), the eight look-ahead SRAMs and the top's own logic. You
+place it as a single macro and connect its clocks, resets, supplies and
+ports as these notes describe. The signal path is given in the
+specification (Signal path), and the function of each port and register in
+the interface description (Top ports, APB registers).
+
+Each measured figure names the run that gave it (see Runs cited).
+
+Outline and layers
+------------------
+
+The block is a rectangle. The four partitions sit in a row along the south
+edge, and the SRAMs and the top's logic fill the band above them.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - value
+   * - die
+     - 249.264 x 226.530 um (aspect 1.10)
+   * - core
+     - 247.104 x 224.370 um, 1.08 um inside each die edge
+   * - partitions
+     - 50.112 x 178.200 um each, lower left corners at y = 4.050 um and
+       x = 12.096, 70.416, 128.736 and 187.056 um
+   * - layers used
+     - M1 to M7. The partitions route on M1 to M5, and the top routes over
+       them on M6 and M7.
+   * - layers left free
+     - M8 and M9, which hold no shape of the block
+
+You can run your grid and your own wires over the block on M8 and M9. The
+block's GDS holds the partition's layout four times and the SRAMs as empty
+cells (see Look-ahead SRAMs).
+
+Pins
+----
+
+Every signal pin is placed on the die edge. The lane ports are placed
+straight under the partition pins that they feed, so they take the
+partition's pin layers.
+
+.. list-table:: Pin sides and layers
+   :header-rows: 1
+   :widths: 10 38 12 40
+
+   * - edge
+     - ports
+     - layers
+     - position
+   * - north
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - northeast corner, x = 248.076 and 247.884 um
+   * - north
+     - ``fec_valid``, ``fec_first``
+     - M5
+     - middle of the edge, x = 124.140 and 125.100 um
+   * - north
+     - ``fec_xi``, ``fec_xq``, ``fec_yi``, ``fec_yq``, ``fec_xbits``,
+       ``fec_ybits``
+     - M5, M7
+     - each lane's slice above its partition, x = 12.3 to 236.9 um
+   * - south
+     - ``lane_wordN``, ``lane_clkN``, ``lane_rst_nN``
+     - M3, M5
+     - under partition N. ``lane_clkN`` is on M3 at x = 36.945 + 58.32N um
+       and ``lane_rst_nN`` on M3 at x = 37.377 + 58.32N um.
+   * - west
+     - ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+       bits 0 to 11 and 26
+     - M4, M6
+     - along the band, y = 182.4 to 224.4 um. ``apb_clk`` is on M4 at
+       y = 193.116 um.
+   * - east
+     - ``scan_in`` and ``scan_out`` bits 12 to 25
+     - M4, M6
+     - along the band, y = 182.9 to 223.8 um
+   * - die
+     - ``VDD``, ``VSS``
+     - M7
+     - 25 straps of each rail across the core (see Power)
+
+Clocks
+------
+
+``core_clk`` enters at the northeast corner and runs along the top band to
+a tap near the middle, from which balanced branches reach the top's
+registers, the SRAMs and the four partition pins. Each ``lane_clkN`` enters
+on the south edge under partition N and reaches the partition's pin through
+one buffer on about 4 um of wire. ``apb_clk`` enters on the west edge.
+
+The port budgets of ``core_clk`` and ``apb_clk`` count from the mean
+arrival of the clock at the top's registers. Balance your tree as if each
+of these clock pins were a single sink with the mean insertion given below.
+The lane clocks reach no register of the top, and the lane word budgets
+count from the edge at the block's ``lane_clkN`` pin, so the lane clock
+insertion is given for information only.
+
+.. list-table:: Clock insertion delay (ps), run 11
+   :header-rows: 1
+   :widths: 11 9 32 16 16 16
+
+   * - clock
+     - period
+     - measured to
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 888.9 ps
+     - the top's registers, mean
+     - 267.8
+     - 207.9
+     - 176.0
+   * - ``core_clk``
+     - 888.9 ps
+     - every register and SRAM clock pin of the top and the partitions
+     - 229.2 to 298.5
+     - 178.7 to 230.0
+     - 152.6 to 192.9
+   * - ``core_clk``
+     - 888.9 ps
+     - the FEC output registers
+     - 253.0 to 265.7
+     - 195.2 to 206.2
+     - 164.3 to 174.1
+   * - ``lane_clkN``
+     - 888.8 ps
+     - the lane registers of partition N, from the block's pin
+     - 192.9 to 205.4
+     - 146.4 to 156.4
+     - 120.4 to 129.6
+   * - ``lane_clkN``
+     - 888.8 ps
+     - the lane registers, from the partition's own pin, mean
+     - 177.7
+     - 134.0
+     - 110.3
+   * - ``apb_clk``
+     - 5 ns
+     - the APB registers, mean
+     - 60.9
+     - 46.0
+     - 37.7
+
+A range is the late arrival at the register clock pins with the
+constraints' derates, from the hand-off's clock reports. A mean lies midway
+between the early and the late arrival, as the sign-off command takes it
+for the port budgets. At SS the ``core_clk`` skew across the top and the
+partitions is 69.3 ps and the skew of each lane clock is 12.5 ps.
+
+Resets
+------
+
+Every reset pin is asynchronous and active low, and is synchronized inside
+the block by two flops of its own clock. You can assert a reset at any time
+and reset each domain alone (the specification, Reset). The functional flops have synchronous resets
+behind the synchronizer, so keep the domain's clock running while its reset
+is low. The testbench holds the core and lane resets low for 12 cycles of
+their clocks and the APB reset for 4 cycles, and it also applies a lane reset
+of 2 cycles.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 15 12 33 40
+
+   * - reset
+     - clock
+     - what restarts
+     - what you see
+   * - ``core_rst_n``
+     - ``core_clk``
+     - The core logic of the top and of all partitions, and both sides of
+       every lane FIFO.
+     - Bursts in flight are lost. Reads of ``STATUS``, ``DELTA`` and the
+       counters complete with ``apb_pslverr`` until the core is back. The aligner searches again
+       once the APB side has resent the configuration.
+   * - ``lane_rst_nN``
+     - ``lane_clkN``
+     - Both sides of lane N's FIFO.
+     - Alignment is lost and the current burst ends, truncated or aborted.
+       ``LOSS_COUNT`` counts one, and the search restarts when the lane is
+       back.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - The APB registers, which then reload the configuration from the core
+       copy.
+     - ``apb_pready`` stays low until the reload. The core keeps running.
+
+The core reset passes three register stages after its synchronizer, so the
+top and the four partitions leave reset in the same ``core_clk`` cycle. It
+also holds the reset synchronizer of every lane, so a lane cannot leave
+reset before the core.
+
+No order of release is required for correct operation, because the aligner
+searches only when all four lanes are out of reset, ``CTRL.ENABLE`` is set
+and the core copy of the configuration is loaded. For a clean start, use
+this order:
+
+1. Start every clock with every reset low.
+2. Release ``apb_rst_n`` and ``core_rst_n``, in either order.
+3. Write ``PREAMBLE_LEN`` and ``CTRL`` if the defaults (P = 32, enabled) do
+   not suit.
+4. Release ``lane_rst_n0`` to ``lane_rst_n3`` once the PHY sends valid
+   words.
+
+Writing the configuration before the lanes leave reset keeps the first
+bursts from using the default P.
+
+``test_mode`` changes how the resets reach the flops. With ``test_mode``
+high, every reset synchronizer passes its pin straight through to the flops
+of its domain (the core reset still through its three stages), so the tester
+controls each domain's reset from its pin during capture. In functional
+operation tie ``test_mode`` low, and each pin then reaches the flops only
+through its synchronizer.
+
+Power
+-----
+
+The block is fed from your chip grid above M7 through its own M7 straps.
+It has 25 ``VDD`` and 25 ``VSS`` straps, each 0.544 um wide and running the
+core height from y = 1.071 to 225.459 um. Each rail repeats every 9.72 um,
+with the ``VDD`` straps at x = 10.422 + 9.72k um and the ``VSS`` straps at
+x = 5.562 + 9.72k um (k = 0 to 24). The straps stand over the partitions'
+M5 supply pins, and inside the block each strap reaches the partitions and
+the top's cells through M6 straps every 2.7 um. Connect every strap of both
+rails to your grid.
+
+The supply is 0.7 V. The figures below are averages at TT over the workload
+bench run, and the current is the same on ``VDD`` and ``VSS``.
+
+.. list-table:: Power and current per rail
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - part
+     - count
+     - each
+     - total
+     - source
+   * - lane partition
+     - 4
+     - 18.1 mW
+     - 72.5 mW
+     - run 11
+   * - look-ahead SRAM
+     - 8
+     - 12.2 mW
+     - 98.0 mW
+     - run 11
+   * - the top's own cells
+     - 1
+     - 10.1 mW
+     - 10.1 mW
+     - run 11
+   * - block
+     -
+     -
+     - 180.6 mW, 258 mA per rail
+     - run 11
+
+An SRAM counts its Liberty power at the workload (6.2 mW) plus the 6 mW
+that the sign-off limits add to each, since its model is not the memory's
+own. Size your grid for the 258 mA.
+
+The block's static drop is limited to 3% of the supply (21 mV) on each
+rail, counted from your feed points on its M7 straps. The drop in your own
+grid down to those points is your share and lies outside the 3%.
+
+.. list-table:: Static drop on each rail, run 11
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - level
+     - share
+     - counted over
+     - measured, VDD and VSS
+   * - top
+     - 1.5%, 10.5 mV
+     - from your feed points to the partitions' pins and the top's cells
+     - 0.92% and 1.22%
+   * - partition
+     - 1.5%, 10.5 mV
+     - from its M5 supply pins to its cells
+     - 1.20% and 0.83%
+   * - both
+     - 3%, 21 mV
+     - from your feed points to the partitions' cells
+     - 2.12% and 2.05%
+
+The analysis assumes that your grid reaches the block at the feed points
+below and adds no drop of its own up to them. Provide at least these
+points, each with the current given.
+
+.. list-table:: Feed points, run 11
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - where
+     - every crossing of your M8 straps with the block's M7 straps of the
+       same rail
+   * - pitch along each M7 strap
+     - 10.8 um at most, at y = 2.943 + 10.8k um (``VDD``) and the
+       matching M6 rows of ``VSS``, as the sign-off configuration lists
+   * - points on each rail
+     - 525 (25 straps, 21 points each)
+   * - current per point
+     - 0.49 mA on average; 3.76 mA at most on ``VDD`` and 4.39 mA at most
+       on ``VSS``, over the SRAMs
+
+Port budgets
+------------
+
+The constraints assume that every input is driven by a
+``BUFx4_ASAP7_75t_R`` and that every output drives 4 fF, in both modes. If
+your driver is weaker or your load larger, buffer the port on your side.
+
+An input budget gives the latest (max) and the earliest (min) time after
+the clock edge at which the data may change at the pin. An output budget is
+the time left to you after the pin, up to your capturing register with its
+setup (max). With a min of 0, your path from the pin must cover your
+register's hold and your skew.
+
+.. list-table:: Functional mode (ps)
+   :header-rows: 1
+   :widths: 36 14 25 25
+
+   * - ports
+     - clock
+     - input max, min
+     - output max, min
+   * - ``lane_wordN``
+     - ``lane_clkN``
+     - 355, 40
+     -
+   * - ``fec_*``
+     - ``core_clk``
+     -
+     - 445, 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``apb_clk``
+     - 2,500, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     -
+     - 2,500, 0
+   * - ``scan_in`` and ``scan_out`` bits 6N and 6N + 1
+     - ``lane_clkN``
+     - 300, 0
+     - 300, 0
+   * - ``scan_in`` and ``scan_out`` bits 6N + 2 to 6N + 5, 24 and 25
+     - ``core_clk``
+     - 300, 0
+     - 300, 0
+   * - ``scan_in`` and ``scan_out`` bit 26
+     - ``apb_clk``
+     - 2,500, 0
+     - 2,500, 0
+   * - ``core_rst_n``, ``apb_rst_n``
+     - none
+     - at most 700 to the reset synchronizer, no removal check
+     -
+   * - ``lane_rst_nN``
+     - none
+     - at most 700 to partition N's pin, no removal check
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     -
+
+In scan shift mode every clock runs at 10 ns, ``scan_en`` and
+``test_mode`` are held at 1 and every reset pin at 1. Every other input and
+output then has a budget of 4,000 ps (max) and 0 (min) on the clock of its
+domain or chain.
+
+.. list-table:: Other timing assumptions
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - clock uncertainty, setup
+     - 25 ps on ``core_clk`` and the lane clocks, 150 ps on ``apb_clk``
+   * - clock uncertainty, hold
+     - 8 ps on every clock
+   * - derates
+     - 0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the
+       SRAMs
+   * - corners
+     - SS, TT and FF, all with the parasitics of one extraction corner
+
+Scan
+----
+
+The block has 27 scan chains, reached through ``scan_in[26:0]`` and
+``scan_out[26:0]``. Each partition has six chains, which the top passes
+through its own port buffers, and the top has three chains of its own.
+Chain c of partition N is bit 6N + c. Only the reset synchronizer flops,
+which have an asynchronous reset, stay out of the chains.
+
+.. list-table:: Scan chains (run 11, hand-off scan tables)
+   :header-rows: 1
+   :widths: 22 30 16 14 18
+
+   * - bits
+     - chains
+     - clock
+     - flops
+     - inverting
+   * - 6N and 6N + 1
+     - partition N, chains 0 and 1
+     - ``lane_clkN``
+     - 1,386 each
+     - no
+   * - 6N + 2 and 6N + 4
+     - partition N, chains 2 and 4
+     - ``core_clk``
+     - 1,036 each
+     - no
+   * - 6N + 3 and 6N + 5
+     - partition N, chains 3 and 5
+     - ``core_clk``
+     - 1,037 each
+     - yes
+   * - 24 and 25
+     - the top's core chains
+     - ``core_clk``
+     - 1,195 each
+     - yes
+   * - 26
+     - the top's APB chain
+     - ``apb_clk``
+     - 98
+     - no
+
+The chains hold 30,160 scan flops in all. In functional operation tie
+``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high
+throughout, which opens every clock gate and hands each domain's reset to
+its pin. Raise ``scan_en`` to shift, when every flop of a chain loads from
+its scan input, and lower it to capture. Shift at 100 MHz (10 ns) on every
+clock, and hold every reset pin high while you shift, because the shift
+constraints assume it. A full load takes 1,386 shifts (the longest chain),
+or 13.9 us.
+
+Look-ahead SRAMs
+----------------
+
+The look-ahead buffer uses eight ``fakeregfile_128x64`` macros of the ASAP7
+kit, two per lane. They are stand-ins with three gaps:
+
+- Their timing view is typical only, so every corner times them with a
+  derate of 10% instead of slow and fast views of their own.
+- Their simulation model is the project's own behavioral model.
+- The GDS holds them as empty cells, so DRC and LVS see only their LEF pins
+  and nothing inside.
+
+Every figure that rests on them is therefore an estimate. This covers the
+timing of the SRAM write and read paths, the power and current, the static
+drop and the physical checks near the macros. When real macros replace
+them, the timing, power, drop and physical checks of the top must be run
+again.
+
+Open items
+----------
+
+Both levels are signed off (run 11). Some checks cannot be run with this
+kit or were not run, and a few margins are thin.
+
+.. list-table:: Not checked, estimated or thin
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - item
+     - state
+     - reason
+   * - look-ahead SRAMs
+     - Estimates
+     - See Look-ahead SRAMs.
+   * - static drop
+     - Measured with the partitions loaded at their middle
+     - The top's analysis puts each partition's current on its supply pins
+       at mid-height, which is harsher at the pins than the partition's
+       spread load. The partition's own run covers its inside.
+   * - LVS
+     - Metal and vias traced to the cells' pins
+     - The kit has no LVS deck, so no device was extracted. At the top the
+       partitions were traced to their pins only.
+   * - DRC
+     - No violation in the rules judged
+     - The sign-off's deck judges a share of the windows, and markers in
+       rules that stock blocks also break are not judged.
+   * - antenna
+     - Not checked
+     - The kit's LEF has no antenna rules.
+   * - timing corners
+     - One extraction corner
+     - The kit's extraction rules have a single corner, so SS, TT and FF
+       use the same parasitics.
+   * - power
+     - Average at TT, without glitch power
+     - The activity comes from a simulation without cell delays.
+   * - scan test
+     - The chains shift in simulation. No test pattern was made, and the
+       fault coverage is not known.
+     - The sign-off configuration lists no fault model, and the project
+       makes no test patterns.
+   * - reset removal in shift mode
+     - +0.3 ps inside the partition at FF (run 11)
+     - The partition's shift constraints time ``lane_rst_n`` into its reset
+       synchronizer, while the top's hold every reset pin inactive during
+       shift, as your tester must.
+   * - idle drops
+     - A drop can be followed by a stall
+     - A lane that carries the data of a slower lane sends gaps, and each
+       gap stalls the read once and lets the next common idle be dropped.
+       No word is lost, but the FEC output moves by a cycle each time
+       (specification, Deskew).
+
+Runs cited
+----------
+
+The runs are numbered as in the run table.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - record
+   * - 10
+     - Power grid of the top, global route and hold
+   * - 11
+     - Closing sign-off of both levels, with the hand-off reports of its
+       layouts
+   * - 12
+     - Soak at the release
