@@ -127,7 +127,7 @@ All lanes work in lockstep, so the top takes its strobes from lane 0. Below,
    link            timing
    ==============  ========================================================================================
    aligner         A command registered in the top at edge n is carried out by the partition at edge n+1,
-                   which also updates ``buf_w*`` and the ``aln_*`` outputs. The top may issue a read at
+                   which also updates ``buf_w*`` and the ``aln_*`` outputs. The top may send a read at
                    edge n only if every lane's ``aln_level`` minus the entries of the command registered at
                    edge n-1 is at least 1 (2 for a drop). After a read command, the next head is described
                    by ``aln_next_idle``. A drop never directly follows a drop.
