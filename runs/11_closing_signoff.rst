@@ -101,6 +101,16 @@ run again afterwards (above).
    four-state check                             pass
    ===========================================  ==========================================
 
+Release runs
+------------
+
+After the record was committed (86a5383), both levels were run again on the
+same build with ``signoff run signoff/NAME.toml -j 4 --release``, which
+also compares the main figures with the record::
+
+   SIGNOFF PASS bcr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Hand-off
 --------
 
