@@ -171,19 +171,36 @@ writes. An access to an unmapped address completes with ``pslverr``.
    0x020    DROP_COUNT        RO    idle drops
    0x024    OVERFLOW_COUNT    RO    words lost at full FIFOs, all lanes
    0x028    DELTA             RO    bits 15:0 Δ of the last estimate
+   0x034    DROP_MARK         RW    bits 2:0 M, 1 to 5 (default 1); other values: pslverr
    =======  ================  ====  ==========================================================
 
 Counters are 32 bits, saturate, and clear when their register is written (any
 value). Reading or clearing a counter, and reading STATUS or DELTA, needs the
 core domain: while it is in reset such an access completes with ``pslverr``.
-CTRL and PREAMBLE_LEN writes are accepted in any case; the APB side keeps them
-and sends them to the core copy through a handshake, again after every core
-reset, before the aligner may search. A new burst latches P at its first word,
-so a write under traffic takes effect at the next burst.
 
-Reading CTRL or PREAMBLE_LEN returns the APB copy. After an APB reset the APB
-copy is reloaded from the core copy before ``apb_pready`` is given to any
-access; if the core is in reset at that time it takes the defaults.
+CTRL, PREAMBLE_LEN and DROP_MARK are configuration registers. Writes to them
+are accepted in any case, also during a core reset. The APB side keeps them
+and sends them to the core copy through a handshake, again after every core
+reset, before the aligner may search. DROP_MARK goes by a command of its own,
+ahead of the others, and only when it was written or when a core reset has
+cleared a value other than 1. A new burst latches P
+at its first word, so a PREAMBLE_LEN write under traffic takes effect at the
+next burst.
+
+DROP_MARK sets the idle-drop mark M of the aligner (specification, Deskew).
+Only bits 2:0 are checked and kept, so a write of 0x9 sets M = 1, while a
+write of 0, 6 or 7 in bits 2:0 completes with ``pslverr`` and leaves the
+register unchanged. A new value takes effect a few APB cycles after
+``apb_pready``, when the core copy is loaded, and reaches the aligner's
+thresholds one core cycle later. You can change it while the lanes are
+aligned. Alignment is kept and no data word is dropped. DROP_MARK exists in
+release 1.1 and later. In release 1.0, 0x034 is unmapped, so an access to it
+completes with ``pslverr``.
+
+Reading CTRL, PREAMBLE_LEN or DROP_MARK returns the APB copy. After an APB
+reset the APB copy is reloaded from the core copy before ``apb_pready`` is
+given to any access; if the core is in reset at that time it takes the
+defaults.
 
 Where requests meet
 -------------------
@@ -198,7 +215,13 @@ Where requests meet
    burst start inside a preamble           the earlier burst is aborted and counted; the new one proceeds
    APB access during core reset            status and counters: ``pslverr``; configuration: accepted, sent
                                            after the reset
-   configuration write under traffic       takes effect at the next burst start
+   PREAMBLE_LEN write under traffic        takes effect at the next burst start
+   DROP_MARK write under traffic           takes effect once the core copy is loaded, a few APB cycles after
+                                           ``apb_pready``, and one core cycle later at the aligner; alignment
+                                           is kept, and a lower mark drops the next common idles
+   DROP_MARK write during core reset       accepted and kept on the APB side, sent after the reset
+   drop mark change against a drop in      the drop in flight completes; the new thresholds apply to the next
+   flight                                  decision
    lane reset during a burst               the burst ends (truncated, or aborted if short); words are
                                            discarded until the first burst start after realignment
    two APB writes to one register          applied in order; the core copy takes the last

@@ -13,6 +13,9 @@ bit, clocking, reset, floorplan and budgets. The ports and registers are in
 the interface description. Both are the source for the reference model in
 ``model/`` and the testbench in ``tb/``.
 
+Release 1.1 differs from release 1.0 only in the idle-drop mark, which
+becomes the register ``DROP_MARK`` (Deskew, RTL freeze).
+
 Sizing
 ------
 
@@ -243,29 +246,79 @@ idle words.
 
 Once aligned, the aligner reads all four lanes whenever every lane holds at
 least one entry, and stalls (no word that cycle) otherwise, so the FIFOs drain
-completely when writes stop. When every lane holds at least
-the read in flight plus ``DROP_HIGH_MARK`` + 1 entries and all four heads are
-idle words, the aligner drops: it reads the idle and the word after it in the
-same cycle, so the fill falls by one. A drop needs at least two entries in
-every lane. Data words are never dropped.
+completely when writes stop. When the data outrun the core, the aligner drops
+a common idle word: it reads the idle and the word after it in the same
+cycle, so the fill falls by one. How full the lanes may get before a drop is
+set by the drop mark M, the core copy of the register ``DROP_MARK`` (1 to 5,
+reset value 1). With in_flight = 1 while a read or a release is in flight and
+0 otherwise, the aligner drops when all of these hold:
 
-The mark is set from the fill that alignment leaves in the lagging lane.
+- every lane's ``aln_level`` is at least in_flight + M + 1,
+- all four heads are idle words (the entries after the heads, while a read is
+  in flight),
+- no drop is in flight.
+
+The aligner keeps the two thresholds in registers, ``drop_level_idle`` =
+M + 1 and ``drop_level_busy`` = M + 2, and compares each level with one of
+them, which keeps an adder off the decision path. Both registers follow the
+core copy of the mark one core cycle later. Data words are never dropped.
+Release 1.0 has the constant ``DROP_HIGH_MARK`` = 1 in place of the register,
+and release 1.1 at M = 1 behaves exactly as release 1.0.
+
+The mark counts from the fill that alignment leaves in the lagging lane.
 While the four lanes are read every cycle, the lagging lane's level register
 shows the read in flight plus one entry. The words still in its write-pointer
 synchronizer (two ``core_clk`` stages and the level register) are not counted,
 so they stay as a reserve that the level never shows. A lane that runs faster
-than the core adds to that level one word at a time, so ``DROP_HIGH_MARK`` = 1
-drops the next common idle once every lane shows one word above its steady
-fill. At +60 ppm, the slowest offset of the soak's first seed, a word is
-gained every 16,700 cycles, so a 40,000-cycle run sees two drops.
+than the core adds to that level one word at a time, and the next common idle
+is dropped once every lane shows M words above its steady fill. The first
+M - 1 words of gain therefore fill the lanes without a drop, and from then on
+each gained word gives one drop. At +60 ppm, the slowest offset of the soak's
+first seed, a word is gained every 16,700 cycles, so a 40,000-cycle run at
+M = 1 sees two drops.
 
 A lane that sends a gap (no word in a slot) makes the read stall once its
-FIFO runs empty, and every other lane is then one word fuller. The next
-common idle is dropped, so drops less stalls equal the words gained. The
-buffer still covers the worst case: a lane seven words ahead of the lagging
-one holds at most 7 + 2 + 1 words above the synchronizer's reserve, well
-inside the 32 entries. The soak's highest fill was 14 (Testbench, Longer
-benches).
+FIFO runs empty, and every other lane is then one word fuller. Once the fill
+has reached the mark, drops less stalls equal the words gained less M - 1,
+within one word. At M = 1 this is the gain itself, as in release 1.0. Where
+the gain never lifts the fill to the mark, no idle is dropped, and drops less
+stalls equal the gain less the words still held above the steady fill at the
+end.
+
+The buffer covers the worst case. A lane seven words ahead of the lagging one
+holds at most 7 + 2 + M words above the synchronizer's reserve of 3 words,
+and 3 more words wait in the read pointer's return crossing. At M = 5 that is
+20 of the 32 entries. The soak's highest fill, at M = 1, was 14 (Testbench,
+Longer benches).
+
+.. table:: Bounds of the drop mark
+
+   ===========  ========  ===================================================================
+   bound        limit     derivation
+   ===========  ========  ===================================================================
+   drop read    M >= 1    a drop reads two entries, so every level must be at least
+                          in_flight + 2: M + 1 >= 2
+   FIFO depth   M <= 17   skew 7, synchronizer reserve 3, return crossing 3, read in flight
+                          and steady entry 2, and the mark: 7 + 3 + 3 + 2 + M <= 32
+   deadline     M <= 5    each step of the mark can add a cycle to the estimate path:
+                          36 + (M - 1) <= 40 (Latency)
+   ===========  ========  ===================================================================
+
+The deadline is the tighter of the two upper bounds, so ``DROP_MARK`` accepts
+1 to 5 and refuses other values.
+
+A new mark takes effect a few APB cycles after the write completes, when the
+core has served the mark's own command on the configuration handshake, and
+the thresholds follow one core cycle later. After a core reset the core copy
+is 1 again, and the APB side sends its value ahead of the rest of the
+configuration, so the aligner never searches with a mark that differs from
+the register. A change while aligned, even in mid-burst, flushes
+nothing and keeps alignment. A drop in flight completes, and the new
+thresholds apply from the next decision. After a lower mark, the next common
+idles are dropped until every lane is back within M words of its steady
+fill. After a higher mark, no idle is dropped until the lanes have gained
+M - 1 words above their steady fill. No data word is dropped at any legal
+value, because a drop needs an idle word at all four heads.
 
 Alignment is lost when the heads read together disagree on ``idle``, on an
 overflow, on a lane leaving ``aln_ready`` (a lane reset), or on a core reset.
@@ -329,6 +382,14 @@ Latency
 The deadline is 40 cycles from the last preamble word at the earliest lane's
 pins. No stage may be added to this path. The look-ahead delay D = 112 leaves
 the estimate ready before a burst's first word is read, for every P up to 64.
+
+The deskew margin in the table holds at M = 1. Each step of the drop mark
+above 1 can leave one more word ahead of the last preamble word in the
+lagging lane, and so adds up to one cycle. The total from the earliest lane
+is then 36 + (M - 1) cycles, at most 40 at M = 5. Run 12 measured at most
+28.5 cycles at M = 1, and 27.7 cycles with lanes 2% fast so that the FIFOs
+stand at the mark. At M = 5 the four steps would bring the worst case to
+about 32.5 cycles, which has not been measured.
 
 Floorplan
 ---------
@@ -514,21 +575,40 @@ levels called for no RTL change: their misses lie in the scan stitching, the
 power grid and the shift-mode constraints. A later RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
-Two changes were made after the freeze, in commit 1fa1cc3, each for a
-finding named below.
+Two changes were made to the RTL after the freeze, in commit 1fa1cc3, and
+release 1.1 adds a third as an ECO, each for a finding named below.
 
-.. table:: RTL changes after freeze
+Release 1.1 replaces the constant ``DROP_HIGH_MARK`` by the register
+``DROP_MARK`` (Deskew). It is a functional ECO on the routed top of release
+1.0, not a change of the frozen RTL, which stays as release 1.0. The build
+applies the RTL change as a patch in the ECO folder to a copy of the sources,
+and a scripted ECO stage changes the routed top database. The partition does
+not change. In the top, the APB registers keep, check and reload the mark and
+send it to the core by a command of its own on the configuration handshake,
+ahead of the command that loads the rest of the configuration, and the aligner
+gains its two threshold registers. The command bus keeps its width, so the
+ECO adds no synchronizer flop. The mark's command is sent only after a write
+to ``DROP_MARK`` or after a core reset has cleared a value other than the
+default, so a block whose ``DROP_MARK`` is never written loads its
+configuration in exactly the cycles of release 1.0. In ``bcr_pkg``,
+``DROP_MARK_MIN`` = 1, ``DROP_MARK_MAX`` = 5, ``DROP_MARK_DEFAULT`` = 1 and
+``DROP_MARK_BITS`` = 3 replace ``DROP_HIGH_MARK``.
 
-   ==========================  =============================================  ==============================================
-   change                      finding                                        effect
-   ==========================  =============================================  ==============================================
-   ``DROP_HIGH_MARK`` 4 to 1   the 40,000-cycle soak could not show an idle   about one drop per word gained, two or more
-                               drop, since four words of gain took about      in 40,000 cycles at +60 ppm (Deskew)
-                               38,000 cycles at +100 ppm
-   test-mode reset choice as   synthesis built the choice with a consensus    ``apb_rst_n`` is a reset crossing like
-   fixed cells                 term that kept ``apb_rst_n`` wired to the      ``core_rst_n``, and the synchronizer is the
-                               APB flops' resets                              only path from the pin in functional mode
-   ==========================  =============================================  ==============================================
+.. table:: Changes after freeze
+
+   ================================  =============================================  ==============================================
+   change                            finding                                        effect
+   ================================  =============================================  ==============================================
+   ``DROP_HIGH_MARK`` 4 to 1         the 40,000-cycle soak could not show an idle   about one drop per word gained, two or more
+                                     drop, since four words of gain took about      in 40,000 cycles at +60 ppm (Deskew)
+                                     38,000 cycles at +100 ppm
+   test-mode reset choice as         synthesis built the choice with a consensus    ``apb_rst_n`` is a reset crossing like
+   fixed cells                       term that kept ``apb_rst_n`` wired to the      ``core_rst_n``, and the synchronizer is the
+                                     APB flops' resets                              only path from the pin in functional mode
+   ``DROP_MARK`` register replaces   the mark's best value depends on the gaps      the chip sets the mark without a new layout,
+   ``DROP_HIGH_MARK`` (release 1.1,  each PHY sends, which only the chip knows,     and at the reset value the block behaves as
+   ECO)                              and it had already moved once after freeze     release 1.0
+   ================================  =============================================  ==============================================
 
 .. table:: Outline at RTL freeze
 
