@@ -170,9 +170,14 @@ doc/images/%_placed.png: $(BUILD)/%/detail_place.odb flow/image.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image.log
 
 # Routed pictures
+# The partition at about 12 pixels a micron, so that its cells can be told
+# apart, and the top at five
+RESOLUTION_bcr_lane := 0.08
+RESOLUTION_bcr_top := 0.2
+
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* STAGE=final IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image_routed.log
 
 # Floorplan and scan check on a placed level
@@ -226,12 +231,16 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 # Every level from the sources to GDS, then the whole sign-off run of each
 # level and the own checks. The partition's run must come first, because the
 # top's run reads its verdict.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
-signoff: gds-lane views-lane gds-top
+# SIGNOFF_FLAGS passes --record or --release to every run.
+# Release 1.1's ECO is rebuilt on the 1.0 top and signed off after it.
+signoff: gds-lane views-lane gds-top eco
 	status=0; \
+	$(MAKE) eco-config-check || status=1; \
 	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-lane checks-top || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # The test command: what CI runs on every landing
@@ -251,18 +260,24 @@ STA ?= sta
 # placement with parasitics estimated from placement and with its stitched
 # netlist. ASAP7 has one set of extraction rules, so one SPEF serves every
 # corner. The IR drop comes from each level's sign-off run.
-LAYOUT_STAGE_lane ?= $(if $(wildcard $(BUILD)/$(PARTITION)/final.def),final,detail_place)
-LAYOUT_STAGE_top ?= $(if $(wildcard $(BUILD)/$(TOP)/final.def),final,detail_place)
-FINAL_NETLIST_lane ?= $(BUILD)/$(PARTITION)/final.v
-FINAL_NETLIST_top ?= $(BUILD)/$(TOP)/final.v
-FINAL_SPEF_lane ?= $(BUILD)/$(PARTITION)/final.spef
-FINAL_SPEF_top ?= $(BUILD)/$(TOP)/final.spef
+# LAYOUT_DIR_top, TOP_SIGNOFF, TOP_CONFIG and XCHECK_ROOT point the top's
+# checks at the ECO's layout, its run and its patched sources.
+LAYOUT_DIR_lane ?= $(BUILD)/$(PARTITION)
+LAYOUT_DIR_top ?= $(BUILD)/$(TOP)
+LAYOUT_STAGE_lane ?= $(if $(wildcard $(LAYOUT_DIR_lane)/final.def),final,detail_place)
+LAYOUT_STAGE_top ?= $(if $(wildcard $(LAYOUT_DIR_top)/final.def),final,detail_place)
+FINAL_NETLIST_lane ?= $(LAYOUT_DIR_lane)/final.v
+FINAL_NETLIST_top ?= $(LAYOUT_DIR_top)/final.v
+FINAL_SPEF_lane ?= $(LAYOUT_DIR_lane)/final.spef
+FINAL_SPEF_top ?= $(LAYOUT_DIR_top)/final.spef
+TOP_CONFIG ?= signoff/$(TOP).toml
+XCHECK_ROOT ?= .
 LANE_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
 TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
 routed = $(filter final,$(LAYOUT_STAGE_$(1)))
-check_def = $(BUILD)/bcr_$(1)/$(LAYOUT_STAGE_$(1)).def
-check_netlist = $(if $(call routed,$(1)),$(FINAL_NETLIST_$(1)),$(BUILD)/bcr_$(1)/scan_stitch.v)
+check_def = $(LAYOUT_DIR_$(1))/$(LAYOUT_STAGE_$(1)).def
+check_netlist = $(if $(call routed,$(1)),$(FINAL_NETLIST_$(1)),$(LAYOUT_DIR_$(1))/scan_stitch.v)
 check_spef = $(if $(call routed,$(1)),$(FINAL_SPEF_$(1)))
 
 check-gray-%:
@@ -313,12 +328,13 @@ check-flat-%:
 
 check-ir:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) 2>&1 | tee $(CHECKS_DIR)/ir.log
+	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) \
+	  2>&1 | tee $(CHECKS_DIR)/ir.log
 
 # Four-state run of the RTL: no control output unknown after reset
 check-xcheck:
 	@mkdir -p $(CHECKS_DIR)
-	TB_BUILD=$(abspath $(CHECKS_DIR))/tb tests/run_xcheck.sh 2>&1 | tee $(CHECKS_DIR)/xcheck.log
+	TB_BUILD=$(abspath $(CHECKS_DIR))/tb $(XCHECK_ROOT)/tests/run_xcheck.sh 2>&1 | tee $(CHECKS_DIR)/xcheck.log
 
 # Run every check of a level, then list those that failed
 LANE_CHECKS := check-gray-lane check-layout-lane check-scan-lane check-clocks-lane
@@ -506,3 +522,118 @@ handoff: $(HANDOFF_FILES)
 
 .NOTPARALLEL: handoff
 .PHONY: handoff
+
+# ---------------------------------------------------------------------------
+# Release 1.1: the programmable drop mark, as an ECO on the routed top of
+# release 1.0. The patches in eco/ are applied to a copy of the sources;
+# the frozen sources and the 1.0 databases stay as they are. The partition
+# does not change.
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_LEVEL := bcr_top_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests model design.json
+ECO_ORIGINALS := $(sort $(shell find $(ECO_COPIED) -type f))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
+ECO_SCRIPTS := scripts/eco_patch.py flow/eco_dump.tcl
+eco_env = LEVEL=$(TOP) BUILD_ROOT=$(BUILD_ROOT) NETLIST=$(1) SDC=$(call flow_sdc,$(TOP)) ECO_LEVEL=$(ECO_LEVEL)
+
+# Copy the sources and apply the patches
+$(ECO)/src.sum: FORCE $(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py
+	$(write_sum)
+
+$(ECO_SRC)/applied: $(ECO)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO)/design.json
+	touch $@
+
+$(ECO_RTL) $(ECO)/design.json: $(ECO_SRC)/applied ;
+
+eco-sources: $(ECO_SRC)/applied
+
+# Synthesize the patched top, for the patch and the equivalence check
+$(ECO)/synth/synth.sum: FORCE tools/synth.tcl $(ECO_RTL) $(call sdc,$(TOP)) $(SYNTH_VIEW_$(TOP))
+	$(write_sum)
+
+$(ECO)/synth/synth.v: $(ECO)/synth/synth.sum
+	@echo "$(TOP): synthesis of the patched sources"
+	printf '%s\n' $(ECO_RTL) > $(ECO)/synth/sources.f
+	$(SYNTH) $(TOP) $(ECO)/synth/sources.f $(call sdc,$(TOP)) $(ECO)/synth $(SYNTH_VIEW_$(TOP)) \
+	  2>&1 | tee $(ECO)/synth/synth.log
+
+eco-synth: $(ECO)/synth/synth.v
+
+# Cells and pins of the 1.0 layout and of the patched netlist
+$(ECO)/old.tsv: flow/eco_dump.tcl $(BUILD)/$(TOP)/final.odb
+	$(call eco_env,-) DUMP_DB=$(BUILD)/$(TOP)/final.odb DUMP_OUT=$@ \
+	  $(PNR) $(PNR_FLAGS) flow/eco_dump.tcl 2>&1 | tail -n 2
+
+$(ECO)/new.tsv: flow/eco_dump.tcl $(ECO)/synth/synth.v $(VIEW_LEF)
+	$(call eco_env,$(ECO)/synth/synth.v) DUMP_OUT=$@ \
+	  $(PNR) $(PNR_FLAGS) flow/eco_dump.tcl 2>&1 | tail -n 2
+
+# The netlist change: the cones of the registers and ports whose logic
+# changed, copied from the patched netlist onto the 1.0 layout's nets
+ECO_LIBERTY := $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# The patch changes the modules of the APB registers and of the burst
+# control, and the top's wiring between them
+ECO_SCOPE := u_apb_regs. u_burst_ctrl.
+
+$(ECO)/patch.tcl: scripts/eco_patch.py $(ECO)/old.tsv $(ECO)/new.tsv
+	python3 scripts/eco_patch.py --old $(ECO)/old.tsv --new $(ECO)/new.tsv --liberty $(ECO_LIBERTY) \
+	  --scope $(ECO_SCOPE) --out $@ --summary $(ECO)/patch_summary.txt 2>&1 | tee $(ECO)/patch.log
+
+eco-patch: $(ECO)/patch.tcl
+
+# The ECO stage on the routed 1.0 top: the patch, legalized among locked
+# cells, rerouted incrementally, filled and extracted
+$(BUILD)/$(ECO_LEVEL)/eco.sum: FORCE flow/eco.tcl $(FLOW_COMMON) flow/$(TOP).cfg.tcl $(call flow_sdc,$(TOP)) \
+    flow/corners.tcl $(BUILD)/$(TOP)/final.odb $(ECO)/patch.tcl $(VIEW_LEF) $(VIEW_LIBS)
+	$(write_sum)
+
+$(BUILD)/$(ECO_LEVEL)/final.odb: $(BUILD)/$(ECO_LEVEL)/eco.sum
+	@mkdir -p $(BUILD)/$(ECO_LEVEL)/logs
+	@echo "$(ECO_LEVEL): eco"
+	$(call eco_env,$(ECO)/synth/synth.v) ECO_PATCH=$(ECO)/patch.tcl \
+	  $(PNR) $(PNR_FLAGS) flow/eco.tcl 2>&1 | tee $(BUILD)/$(ECO_LEVEL)/logs/eco.log
+
+$(BUILD)/$(ECO_LEVEL)/final.def $(BUILD)/$(ECO_LEVEL)/final.spef $(BUILD)/$(ECO_LEVEL)/final.v: \
+  $(BUILD)/$(ECO_LEVEL)/final.odb ;
+
+gds_lefs_$(ECO_LEVEL) := $(gds_lefs_$(TOP))
+gds_cells_$(ECO_LEVEL) := $(gds_cells_$(TOP))
+$(eval $(call gds_rules,$(ECO_LEVEL)))
+
+eco: $(BUILD)/$(ECO_LEVEL)/final.gds
+
+# The ECO's cells in red on the top's northern band, where all of them lie
+doc/images/$(ECO_LEVEL)_cells.png: $(BUILD)/$(ECO_LEVEL)/final.def scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/$(ECO_LEVEL)/final.def --lef $(GDS_LEFS) $(gds_lefs_$(TOP)) \
+	  --marked $(BUILD)/$(ECO_LEVEL)/eco_cells.txt --window 0 140 249.264 226.53 --out $@
+
+# The frozen table's list of removed cells and the ECO's targets follow
+# from the patch, before the ECO stage runs
+eco-config: $(ECO)/patch.tcl
+	python3 scripts/eco_config.py $(ECO)/patch_summary.txt signoff/$(ECO_LEVEL).toml
+
+eco-config-check: $(ECO)/patch.tcl
+	python3 scripts/eco_config.py --check $(ECO)/patch_summary.txt signoff/$(ECO_LEVEL).toml
+
+# The own checks on the ECO's layout, with its patched sources
+ECO_CHECKS := LAYOUT_DIR_top=$(BUILD)/$(ECO_LEVEL) TOP_SIGNOFF=$(BUILD)/signoff/$(ECO_LEVEL) \
+  TOP_CONFIG=signoff/$(ECO_LEVEL).toml XCHECK_ROOT=$(ECO_SRC) CHECKS_DIR=$(BUILD)/checks-eco
+
+checks-eco: $(ECO_SRC)/applied
+	$(MAKE) checks-top $(ECO_CHECKS)
+
+.PHONY: eco-sources eco-synth eco-patch eco eco-config eco-config-check checks-eco

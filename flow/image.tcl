@@ -20,7 +20,8 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "detail_place"}]
 read_def $build_root/$level/$stage.def
 
 # Draw cells, macros and pins without the supply wiring
-save_image -resolution 0.2 \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)
