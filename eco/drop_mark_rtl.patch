@@ -1,5 +1,5 @@
 diff --git a/rtl/apb_core_if.sv b/rtl/apb_core_if.sv
-index 46743fa..1912c3a 100644
+index 46743fa..d77b9c4 100644
 --- a/rtl/apb_core_if.sv
 +++ b/rtl/apb_core_if.sv
 @@ -23,6 +23,7 @@ module apb_core_if
@@ -18,7 +18,21 @@ index 46743fa..1912c3a 100644
    localparam int COUNTERS = 5;
    localparam int COMMAND_BITS = 14;
  
-@@ -167,7 +169,7 @@ module apb_core_if
+@@ -158,8 +160,13 @@ module apb_core_if
+   end
+ 
+   // serve one command per request
++  // A configuration command is answered with the core's mark, so that the
++  // APB side can send the mark again where a core reset cleared it.
+   logic        refused;
+   logic [31:0] read_data;
++  logic [31:0] write_reply;
++
++  assign write_reply = command_index == INDEX_CTRL ? {(24-DROP_MARK_BITS)'(0), cfg_drop_mark, 8'd0} : '0;
+ 
+   always_comb begin
+     refused = ~cfg_loaded;
+@@ -167,7 +174,7 @@ module apb_core_if
      case (command_index)
        INDEX_CTRL: begin
          refused = 1'b0;
@@ -27,7 +41,7 @@ index 46743fa..1912c3a 100644
        end
        INDEX_STATUS: read_data = status_q;
        INDEX_BURST: read_data = count[0];
-@@ -196,6 +198,7 @@ module apb_core_if
+@@ -196,16 +203,20 @@ module apb_core_if
        link_rdata <= '0;
        cfg_enable <= 1'b1;
        cfg_preamble_len <= 7'(PREAMBLE_DEFAULT);
@@ -35,7 +49,11 @@ index 46743fa..1912c3a 100644
        cfg_loaded <= 1'b0;
      end else if (serve) begin
        link_ack <= 1'b1;
-@@ -206,6 +209,9 @@ module apb_core_if
+       link_err <= refused;
+-      link_rdata <= command_write ? '0 : read_data;
++      link_rdata <= command_write ? write_reply : read_data;
+       if (command_write && command_index == INDEX_CTRL) begin
+         cfg_enable <= command_data[0];
          cfg_preamble_len <= command_data[7:1];
          cfg_loaded <= 1'b1;
        end
@@ -46,7 +64,7 @@ index 46743fa..1912c3a 100644
        link_ack <= 1'b0;
      end
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index a42119b..9559dec 100644
+index a42119b..519ca6a 100644
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
 @@ -24,6 +24,7 @@ module apb_regs
@@ -96,22 +114,32 @@ index a42119b..9559dec 100644
        INDEX_STATUS, INDEX_DELTA: core_access = ~apb_pwrite;
        default: begin
          mapped = mapped & (index >= INDEX_BURST) & (index <= INDEX_OVERFLOW);
-@@ -157,6 +164,14 @@ module apb_regs
+@@ -157,6 +164,24 @@ module apb_regs
    logic       config_dirty;
    logic       reloaded;
  
 +  // The drop mark goes to the core by a command of its own, ahead of the
-+  // configuration, and only when written or when a core reset has lost a
-+  // value other than the default. A block whose mark is never written
++  // configuration, and only when written, when a core reset has lost a
++  // value other than the default, or when the core shows another mark. A
++  // core reset too short for the APB side to see can serve a held
++  // configuration command again with the core's mark back at its default,
++  // so after each configuration command the core's mark is read back while
++  // the register holds another value. A block whose mark is never written
 +  // then loads its configuration exactly as release 1.0 does.
 +  logic [DROP_MARK_BITS-1:0] drop_mark;
 +  logic       mark_pending;
++  logic       mark_check;
 +  logic       core_loaded_seen;
++  logic       mark_lost;
++  logic       mark_due;
++
++  assign mark_lost = core_loaded_seen & ~core_loaded & (drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT));
++  assign mark_due = mark_pending | mark_lost;
 +
    // track the link
    typedef enum logic [1:0] {
      LINK_IDLE,
-@@ -169,6 +184,7 @@ module apb_regs
+@@ -169,6 +194,7 @@ module apb_regs
    logic        link_free;
    logic        link_reload;
    logic        link_config;
@@ -119,7 +147,7 @@ index a42119b..9559dec 100644
    logic        bus_waiting;
    logic        bus_issued;
  
-@@ -177,6 +193,7 @@ module apb_regs
+@@ -177,6 +203,7 @@ module apb_regs
    assign link_free = link_state == LINK_IDLE && drain_count == 2'd3;
    assign link_reload = ~link_write & (link_index == INDEX_CTRL);
    assign link_config = link_write & (link_index == INDEX_CTRL);
@@ -127,37 +155,38 @@ index a42119b..9559dec 100644
  
    always_ff @(posedge apb_clk) begin
      if (!apb_rst_n) begin
-@@ -188,6 +205,9 @@ module apb_regs
+@@ -188,6 +215,10 @@ module apb_regs
        preamble_len <= 7'(PREAMBLE_DEFAULT);
        config_dirty <= 1'b0;
        reloaded <= 1'b0;
 +      drop_mark <= DROP_MARK_BITS'(DROP_MARK_DEFAULT);
 +      mark_pending <= 1'b0;
++      mark_check <= 1'b0;
 +      core_loaded_seen <= 1'b0;
        link_state <= LINK_IDLE;
        drain_count <= '0;
        link_req <= 1'b0;
-@@ -198,6 +218,7 @@ module apb_regs
+@@ -198,6 +229,10 @@ module apb_regs
        bus_issued <= 1'b0;
      end else begin
        response_prev <= response_sync;
 +      core_loaded_seen <= core_loaded;
++      if (mark_lost) begin
++        mark_pending <= 1'b1;
++      end
        apb_pready <= 1'b0;
        apb_pslverr <= 1'b0;
  
-@@ -228,13 +249,19 @@ module apb_regs
+@@ -228,13 +263,25 @@ module apb_regs
                end else begin
                  reloaded <= 1'b1;
                end
 -            end else if ((config_dirty || !core_loaded) && core_up) begin
-+            end else if ((config_dirty || mark_pending || !core_loaded) && core_up) begin
++            end else if ((config_dirty || mark_due || !core_loaded) && core_up) begin
                link_req <= 1'b1;
                link_write <= 1'b1;
--              link_index <= INDEX_CTRL;
--              link_data <= {preamble_len, ctrl_enable};
-               link_state <= LINK_WAIT;
--              config_dirty <= 1'b0;
-+              if (mark_pending) begin
++              link_state <= LINK_WAIT;
++              if (mark_due) begin
 +                link_index <= INDEX_DROP_MARK;
 +                link_data <= 8'(drop_mark);
 +                mark_pending <= 1'b0;
@@ -166,17 +195,39 @@ index a42119b..9559dec 100644
 +                link_data <= {preamble_len, ctrl_enable};
 +                config_dirty <= 1'b0;
 +              end
++            end else if (mark_check && core_ready) begin
++              link_req <= 1'b1;
++              link_write <= 1'b0;
+               link_index <= INDEX_CTRL;
+-              link_data <= {preamble_len, ctrl_enable};
++              link_data <= '0;
+               link_state <= LINK_WAIT;
+-              config_dirty <= 1'b0;
              end else if (bus_waiting && !bus_issued) begin
                link_req <= 1'b1;
                link_write <= apb_pwrite;
-@@ -253,15 +280,16 @@ module apb_regs
-             if (link_reload) begin
+@@ -250,26 +297,41 @@ module apb_regs
+           if (response_ready) begin
+             link_req <= 1'b0;
+             link_state <= LINK_CLOSE;
+-            if (link_reload) begin
++            if (link_reload && mark_check) begin
++              mark_check <= 1'b0;
++              if (rdata_sync[8+:DROP_MARK_BITS] != drop_mark) begin
++                mark_pending <= 1'b1;
++              end
++            end else if (link_reload) begin
                ctrl_enable <= rdata_sync[0];
                preamble_len <= rdata_sync[7:1];
 +              drop_mark <= rdata_sync[8+:DROP_MARK_BITS];
                reloaded <= 1'b1;
 -            end else if (!link_config) begin
-+            end else if (!link_config && !link_mark) begin
++            end else if (link_config) begin
++              mark_check <= drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT);
++              if (rdata_sync[8+:DROP_MARK_BITS] != drop_mark) begin
++                mark_pending <= 1'b1;
++              end
++            end else if (!link_mark) begin
                bus_waiting <= 1'b0;
                bus_issued <= 1'b0;
                apb_pready <= 1'b1;
@@ -188,8 +239,12 @@ index a42119b..9559dec 100644
              // abort when the core goes into reset
              link_req <= 1'b0;
              link_state <= LINK_IDLE;
-@@ -270,6 +298,8 @@ module apb_regs
-               reloaded <= 1'b1;
+             drain_count <= '0;
+             if (link_reload) begin
+-              reloaded <= 1'b1;
++              if (!mark_check) begin
++                reloaded <= 1'b1;
++              end
              end else if (link_config) begin
                config_dirty <= 1'b1;
 +            end else if (link_mark) begin
@@ -197,19 +252,7 @@ index a42119b..9559dec 100644
              end else begin
                bus_waiting <= 1'b0;
                bus_issued <= 1'b0;
-@@ -289,6 +319,11 @@ module apb_regs
-         default: link_state <= LINK_IDLE;
-       endcase
- 
-+      // send the mark again once a core reset has cleared the core copy
-+      if (core_loaded_seen && !core_loaded && drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT)) begin
-+        mark_pending <= 1'b1;
-+      end
-+
-       // start an access once the configuration is reloaded
-       // This comes after the link so that a write landing in the cycle the
-       // configuration is sent keeps it marked for another send.
-@@ -320,6 +355,14 @@ module apb_regs
+@@ -320,6 +382,14 @@ module apb_regs
                  apb_prdata <= {25'd0, preamble_len};
                end
              end

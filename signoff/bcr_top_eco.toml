@@ -19,26 +19,12 @@ reason = "release 1.0's routed top, changed only by the patch"
 # whose old cone it belonged to
 except = [
   "_21735_",  # old cone of u_burst_ctrl.u_aligner.aln_read
-  "_21734_",  # old cone of u_burst_ctrl.u_aligner.aln_read
-  "_21733_",  # old cone of u_burst_ctrl.u_aligner.aln_read
-  "_21732_",  # old cone of u_burst_ctrl.u_aligner.aln_read
-  "_21731_",  # old cone of u_burst_ctrl.u_aligner.aln_read
   "_21727_",  # old cone of u_burst_ctrl.u_aligner.aln_read
   "_21644_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
   "_21643_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
   "_21631_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
   "_21627_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "_21628_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
   "_21635_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "_21634_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "rebuffer7723",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "rebuffer7722",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "_21629_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "rebuffer7702",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "rebuffer7701",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "rebuffer3271",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "_21633_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
-  "_21632_",  # old cone of u_burst_ctrl.u_aligner.aln_drop
   "_14832_",  # old cone of u_apb_regs.u_core_if.link_rdata\[9\]
   "_14831_",  # old cone of u_apb_regs.u_core_if.link_rdata\[9\]
   "_14829_",  # old cone of u_apb_regs.u_core_if.link_rdata\[9\]
@@ -51,6 +37,27 @@ except = [
   "_14835_",  # old cone of u_apb_regs.u_core_if.link_rdata\[10\]
   "_14833_",  # old cone of u_apb_regs.u_core_if.link_rdata\[10\]
   "_14834_",  # old cone of u_apb_regs.u_core_if.link_rdata\[10\]
+  "_21598_",  # old cone of u_apb_regs.reloaded
+  "_21597_",  # old cone of u_apb_regs.reloaded
+  "hold7658",  # old cone of u_apb_regs.preamble_len\[6\]
+  "_14647_",  # old cone of u_apb_regs.preamble_len\[6\]
+  "_14646_",  # old cone of u_apb_regs.preamble_len\[5\]
+  "_14645_",  # old cone of u_apb_regs.preamble_len\[5\]
+  "hold7648",  # old cone of u_apb_regs.preamble_len\[4\]
+  "_14643_",  # old cone of u_apb_regs.preamble_len\[4\]
+  "hold7614",  # old cone of u_apb_regs.preamble_len\[3\]
+  "_14642_",  # old cone of u_apb_regs.preamble_len\[3\]
+  "hold7613",  # old cone of u_apb_regs.preamble_len\[2\]
+  "_14641_",  # old cone of u_apb_regs.preamble_len\[2\]
+  "hold7609",  # old cone of u_apb_regs.preamble_len\[1\]
+  "_14639_",  # old cone of u_apb_regs.preamble_len\[1\]
+  "hold7637",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14638_",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14636_",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14635_",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14634_",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14633_",  # old cone of u_apb_regs.preamble_len\[0\]
+  "_14631_",  # old cone of u_apb_regs.preamble_len\[0\]
   "_21596_",  # old cone of u_apb_regs.link_write
   "_21595_",  # old cone of u_apb_regs.link_write
   "_21562_",  # old cone of u_apb_regs.link_state\[0\]
@@ -82,13 +89,20 @@ except = [
   "_21564_",  # old cone of u_apb_regs.drain_count\[0\]
   "_15943_",  # old cone of u_apb_regs.drain_count\[0\]
   "_15942_",  # old cone of u_apb_regs.drain_count\[0\]
+  "_21608_",  # old cone of u_apb_regs.ctrl_enable
+  "_21607_",  # old cone of u_apb_regs.ctrl_enable
+  "_21606_",  # old cone of u_apb_regs.ctrl_enable
+  "_14632_",  # old cone of u_apb_regs.ctrl_enable
   "_21716_",  # old cone of u_apb_regs.config_dirty
   "_21714_",  # old cone of u_apb_regs.config_dirty
   "_21712_",  # old cone of u_apb_regs.config_dirty
   "_21711_",  # old cone of u_apb_regs.config_dirty
+  "_14630_",  # old cone of u_apb_regs.config_dirty
   "_14499_",  # old cone of u_apb_regs.config_dirty
   "_15731_",  # old cone of u_apb_regs.config_dirty
   "_15730_",  # old cone of u_apb_regs.config_dirty
+  "_21713_",  # old cone of u_apb_regs.config_dirty
+  "_14629_",  # old cone of u_apb_regs.config_dirty
   "_21594_",  # old cone of u_apb_regs.bus_waiting
   "_15153_",  # old cone of u_apb_regs.bus_waiting
   "_21592_",  # old cone of u_apb_regs.bus_issued
@@ -96,10 +110,12 @@ except = [
   "_21590_",  # old cone of u_apb_regs.bus_issued
   "_21589_",  # old cone of u_apb_regs.bus_issued
   "_15729_",  # old cone of u_apb_regs.bus_issued
+  "_15727_",  # old cone of u_apb_regs.bus_issued
   "_21804_",  # old cone of u_apb_regs.apb_pslverr
   "_21803_",  # old cone of u_apb_regs.apb_pslverr
   "_21802_",  # old cone of u_apb_regs.apb_pslverr
   "_21801_",  # old cone of u_apb_regs.apb_pslverr
+  "_21800_",  # old cone of u_apb_regs.apb_pslverr
   "_21600_",  # old cone of u_apb_regs.apb_pready
   "_21599_",  # old cone of u_apb_regs.apb_pready
   "_14571_",  # old cone of u_apb_regs.apb_prdata\[9\]
@@ -148,24 +164,28 @@ except = [
   "_14543_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14542_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14540_",  # old cone of u_apb_regs.apb_prdata\[0\]
-  "_14539_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14534_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14533_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14536_",  # old cone of u_apb_regs.apb_prdata\[0\]
+  "_14535_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14541_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14532_",  # old cone of u_apb_regs.apb_prdata\[0\]
   "_14507_",  # old cone of u_apb_regs.apb_prdata\[0\]
+  "_14506_",  # old cone of u_apb_regs.apb_prdata\[0\]
+  "_14505_",  # old cone of u_apb_regs.apb_prdata\[0\]
+  "_14373_",  # old cone of u_apb_regs.apb_prdata\[0\]
+  "_14372_",  # old cone of u_apb_regs.apb_prdata\[0\]
 ]
 
-# 260 logic cells and 16 registers of the patch, and at most 28 buffers of its repair
+# 282 logic cells and 17 registers of the patch, and at most 30 buffers of its repair
 [[goal]]
 figure = "cells_added"
-max = 304
+max = 329
 
 # the patch's removed cells, and no other
 [[goal]]
 figure = "cells_removed"
-max = 137
+max = 157
 
 # every cell of the start stays where it stands and keeps its size
 [[goal]]
@@ -176,8 +196,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 564 nets that the patch touches and two for each repair buffer, with one neighbour each that the router may reroute
+# 604 nets that the patch touches and two for each repair buffer, with one neighbour each that the router may reroute
 [[goal]]
 figure = "nets_rerouted"
-max = 1240
+max = 1328
 # End of the patch's entries
