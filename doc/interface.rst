@@ -182,8 +182,9 @@ CTRL, PREAMBLE_LEN and DROP_MARK are configuration registers. Writes to them
 are accepted in any case, also during a core reset. The APB side keeps them
 and sends them to the core copy through a handshake, again after every core
 reset, before the aligner may search. DROP_MARK goes by a command of its own,
-ahead of the others, and only when it was written or when a core reset has
-cleared a value other than 1. A new burst latches P
+ahead of the others, and only when it was written, when a core reset has
+cleared a value other than 1, or when the core shows a mark other than the
+register's (specification, Deskew). A new burst latches P
 at its first word, so a PREAMBLE_LEN write under traffic takes effect at the
 next burst.
 
@@ -199,8 +200,9 @@ completes with ``pslverr``.
 
 Reading CTRL, PREAMBLE_LEN or DROP_MARK returns the APB copy. After an APB
 reset the APB copy is reloaded from the core copy before ``apb_pready`` is
-given to any access; if the core is in reset at that time it takes the
-defaults.
+given to any access. If the core is in reset or not yet loaded at that
+time, the APB copy takes the defaults, and the next configuration commands
+give them to the core copy too, the mark included.
 
 Where requests meet
 -------------------

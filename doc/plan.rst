@@ -311,8 +311,17 @@ A new mark takes effect a few APB cycles after the write completes, when the
 core has served the mark's own command on the configuration handshake, and
 the thresholds follow one core cycle later. After a core reset the core copy
 is 1 again, and the APB side sends its value ahead of the rest of the
-configuration, so the aligner never searches with a mark that differs from
-the register. A change while aligned, even in mid-burst, flushes
+configuration, so that the aligner does not search with a mark that differs
+from the register. A core reset shorter than an APB cycle can pass unseen by
+the APB side while a configuration command is held, and the core then serves
+that command again with its mark back at 1. The core therefore answers every
+configuration command with its mark, and while the register holds a value
+other than 1 the APB side reads the core's mark back after each
+configuration command. Where either shows another mark, the APB side sends
+its own again, so that after such a reset the aligner can run at M = 1 for
+the time of two more commands (about 20 APB cycles). The same answer makes
+the core take the APB copy when an APB reset has left the register at its
+default while the core held another mark. A change while aligned, even in mid-burst, flushes
 nothing and keeps alignment. A drop in flight completes, and the new
 thresholds apply from the next decision. After a lower mark, the next common
 idles are dropped until every lane is back within M words of its steady
