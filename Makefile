@@ -232,23 +232,35 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 # level and the own checks. The partition's run must come first, because the
 # top's run reads its verdict.
 # SIGNOFF_FLAGS passes --record or --release to every run.
-# Release 1.1's ECO is rebuilt on the 1.0 top and signed off after it.
+# Release 1.1's ECO is rebuilt on the 1.0 top. Once the partition's run
+# has passed, the runs of the 1.0 top and of the ECO go side by side, each
+# with its output in a log that is shown when both have ended.
 signoff: gds-lane views-lane gds-top eco
 	status=0; \
 	$(MAKE) eco-config-check || status=1; \
 	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bcr_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(ECO_LEVEL).log 2>&1 & eco=$$!; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/bcr_top.log $(BUILD)/signoff/$(ECO_LEVEL).log; \
 	$(MAKE) -k checks-lane checks-top || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
+# The patched sources of release 1.1 with their bench, on the RTL
+ECO_DESIGN_CHECKS ?= lock,design,bench
+
+design-checks-eco: eco-sources
+	$(SIGNOFF) run signoff/bcr_top_eco.toml --only $(ECO_DESIGN_CHECKS) --out $(BUILD)/signoff-eco-design
+
 # The test command: what CI runs on every landing
-ci: design-checks-lane design-checks-top ci-flow equiv-lane early-lane early-top check-bad
+ci: design-checks-lane design-checks-top design-checks-eco ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
-.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top ci FORCE
+.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco ci FORCE
 
 # ---------------------------------------------------------------------------
 # Own checks of the targets that sign-off does not measure
@@ -505,7 +517,7 @@ $(HANDOFF)/scan/%_scan_chains.tsv: flow/handoff_scan.tcl flow/scan_trace.tcl $(F
 
 $(HANDOFF_REPORTS)/ir.log: scripts/check_ir.py $(wildcard $(LANE_SIGNOFF)/ir/*.csv $(TOP_SIGNOFF)/ir/*.csv)
 	@mkdir -p $(@D)
-	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) 2>&1 | tee $@ || true
+	python3 scripts/check_ir.py --lane $(LANE_SIGNOFF) --top $(TOP_SIGNOFF) --top-config $(TOP_CONFIG) 2>&1 | tee $@ || true
 
 HANDOFF_FILES := $(HANDOFF_REPORTS)/ir.log \
   $(foreach level,$(LEVELS),$(HANDOFF)/gds/$(level).gds $(HANDOFF)/lef/$(level).lef $(HANDOFF)/netlist/$(level).v \
@@ -533,7 +545,7 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_LEVEL := bcr_top_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests model design.json
+ECO_COPIED := rtl tb tests model tools design.json
 ECO_ORIGINALS := $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
 ECO_SCRIPTS := scripts/eco_patch.py flow/eco_dump.tcl
@@ -630,10 +642,35 @@ eco-config-check: $(ECO)/patch.tcl
 	python3 scripts/eco_config.py --check $(ECO)/patch_summary.txt signoff/$(ECO_LEVEL).toml
 
 # The own checks on the ECO's layout, with its patched sources
+# The flat timing also shows the slack of the drop decision, which must
+# close in one core cycle.
 ECO_CHECKS := LAYOUT_DIR_top=$(BUILD)/$(ECO_LEVEL) TOP_SIGNOFF=$(BUILD)/signoff/$(ECO_LEVEL) \
-  TOP_CONFIG=signoff/$(ECO_LEVEL).toml XCHECK_ROOT=$(ECO_SRC) CHECKS_DIR=$(BUILD)/checks-eco
+  TOP_CONFIG=signoff/$(ECO_LEVEL).toml XCHECK_ROOT=$(ECO_SRC) CHECKS_DIR=$(BUILD)/checks-eco \
+  WATCH_ENDS="u_burst_ctrl.u_aligner.aln_drop*/D u_burst_ctrl.u_aligner.aln_read*/D"
 
 checks-eco: $(ECO_SRC)/applied
 	$(MAKE) checks-top $(ECO_CHECKS)
 
-.PHONY: eco-sources eco-synth eco-patch eco eco-config eco-config-check checks-eco
+# Release 1.1's hand-off: the same views, from the partition and the ECO's
+# top, through a build folder that links them under the levels' names. The
+# built layouts are taken as they are, and a list names the files that
+# differ from release 1.0's hand-off.
+RELEASE_1_1 := $(BUILD)/release-1.1
+HANDOFF_1_1 := $(BUILD)/handoff-1.1
+release_1_1_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.spef final.gds,\
+  $(RELEASE_1_1)/$(level)/$(file))) $(RELEASE_1_1)/$(PARTITION)/abstract/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),$(RELEASE_1_1)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
+
+handoff-eco: eco views-lane
+	mkdir -p $(RELEASE_1_1)
+	ln -sfn $(BUILD_ROOT)/$(PARTITION) $(RELEASE_1_1)/$(PARTITION)
+	ln -sfn $(BUILD_ROOT)/$(ECO_LEVEL) $(RELEASE_1_1)/$(TOP)
+	$(MAKE) handoff BUILD=$(RELEASE_1_1) HANDOFF=$(abspath $(HANDOFF_1_1)) CHECKS_DIR=$(BUILD)/checks-eco \
+	  LANE_SIGNOFF=$(BUILD)/signoff/$(PARTITION) TOP_SIGNOFF=$(BUILD)/signoff/$(ECO_LEVEL) \
+	  TOP_CONFIG=signoff/$(ECO_LEVEL).toml $(addprefix -o ,$(release_1_1_built))
+	cd $(HANDOFF_1_1) && for file in $$(find . -type f ! -name CHANGED.txt | sort); do \
+	  if cmp -s $$file $(abspath $(HANDOFF))/$$file; then echo "same     $$file"; else echo "changed  $$file"; fi; \
+	done > CHANGED.txt
+	grep -c "^changed" $(HANDOFF_1_1)/CHANGED.txt
+
+.PHONY: eco-sources eco-synth eco-patch eco eco-config eco-config-check checks-eco handoff-eco

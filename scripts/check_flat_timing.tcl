@@ -157,6 +157,27 @@ foreach lane $lanes {
   lappend loop [list $lane $slack]
 }
 
+# Slack at the endpoints that WATCH_ENDS names, such as a decision that
+# must close in one cycle
+set watched {}
+if {[info exists ::env(WATCH_ENDS)]} {
+  foreach pattern $::env(WATCH_ENDS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      stop "no pin matches $pattern"
+    }
+    set slacks {}
+    foreach side {max min} {
+      set ends [find_timing_paths -to $pins -path_delay $side]
+      if {[llength $ends] == 0} {
+        stop "no timed path ends at $pattern"
+      }
+      lappend slacks [sta::time_sta_ui [[lindex $ends 0] slack]]
+    }
+    lappend watched [list $pattern {*}$slacks]
+  }
+}
+
 # Write the paths
 sta::redirect_file_begin $report
 puts "Flat timing, $mode at $corner"
@@ -166,6 +187,12 @@ puts "Quadrant-offset loop"
 foreach lane $lanes {
   report_checks -path_delay max -through [get_pins u_lane*/trk_jump*] -through [get_pins $lane/trk_qoffset*] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+foreach entry $watched {
+  puts ""
+  puts "Watched endpoint [lindex $entry 0]"
+  report_checks -path_delay max -to [get_pins [lindex $entry 0]] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
 }
 puts ""
 puts "Worst setup paths"
@@ -179,6 +206,10 @@ puts "paths in $report"
 foreach entry $loop {
   lassign $entry lane slack
   verdict [expr {$slack >= 0}] [format "quadrant-offset loop into %s: slack %.1f ps" $lane $slack]
+}
+foreach entry $watched {
+  lassign $entry pattern setup hold
+  verdict [expr {$setup >= 0 && $hold >= 0}] [format "%s: setup slack %.1f ps, hold slack %.1f ps" $pattern $setup $hold]
 }
 verdict [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 verdict [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
