@@ -407,6 +407,15 @@ check-bad-flat: $(BAD_INPUTS)/written
 	  SDC=tests/cases/flat_slow_loop.sdc LANE_SDC=tests/cases/flat_slow_loop_lane.sdc \
 	  $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl,quadrant-offset loop into u_lane3)
 
+# The same bad loop, seen at an endpoint that the flat check is told to watch
+check-bad-watch: $(BAD_INPUTS)/written
+	$(call expect_failure,watch,CORNER=ss CHECK_DIR=$(BAD_DIR) \
+	  TOP_NETLIST=$(BAD_INPUTS)/flat_slow_loop_top.v TOP_SPEF=$(BAD_INPUTS)/flat_slow_loop_top.spef \
+	  LANE_NETLIST=$(BAD_INPUTS)/flat_slow_loop_lane.v LANE_SPEF=$(BAD_INPUTS)/flat_slow_loop_lane.spef \
+	  SDC=tests/cases/flat_slow_loop.sdc LANE_SDC=tests/cases/flat_slow_loop_lane.sdc \
+	  WATCH_ENDS='u_lane3/u_track.offset_j1*/D' \
+	  $(STA) -no_init -no_splash -exit scripts/check_flat_timing.tcl,u_lane3/u_track.offset_j1)
+
 check-bad-layout: $(BAD_INPUTS)/written
 	$(call expect_failure,layout,python3 scripts/check_layout_targets.py --level $(TOP) \
 	  --def tests/cases/channel_wide.def --partition-def tests/cases/channel_lane_outline.def \
@@ -420,7 +429,7 @@ check-bad-scan: $(BAD_INPUTS)/written
 	$(call expect_failure,scan,OUT_DIR=$(BAD_DIR)/scan scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_gate_tied_low.v,chain 1:)
 
-BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-flat check-bad-layout check-bad-ir check-bad-scan
+BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan
 
 check-bad:
 	$(call run_checks,$(BAD_CHECKS))
