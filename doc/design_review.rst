@@ -8,6 +8,16 @@ requirements found cases C1 to C5, which were also fixed in the
 specification and the reference model. The last column names the testbench
 run or flow run that covers each one.
 
+The change of release 1.1, the register ``DROP_MARK``, was read in the same
+way against the specification, the interface description and the RTL patch,
+and its findings are R1.1-1 onward. R1.1-1 to R1.1-5 come from a first
+reading of the request and are fixed in the specification and the patch.
+R1.1-6 onward were found by working the resets and the configuration
+handshake cycle by cycle, also in short simulations of the APB registers.
+Each was then fixed in the RTL or bench patch, and the unit bench of the
+configuration link fails 76 of its 433 cases on the RTL before the fix of
+R1.1-6 to R1.1-8 and none after it.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -92,3 +102,48 @@ run or flow run that covers each one.
      - A core reset alone returns the core copy of P to its default while the APB register still reads the old value.
      - The APB side resends its configuration after every core reset before the aligner may search; an APB reset reloads the APB copy from the core copy.
      - bench ``reset_core``, ``reset_apb``
+   * - R1.1-1
+     - high
+     - A mark kept in CTRL breaks the CTRL writes of release 1.0 and the bench's CTRL runs, which write 0xFFFF_FFFE and expect no error.
+     - The mark has a register of its own at 0x034.
+     - every release 1.0 bench run, unchanged, passing on the patched RTL
+   * - R1.1-2
+     - high
+     - A bound from the FIFO depth alone allows marks that miss the 40-cycle deadline (about 28.5 + (M - 1) cycles with the FIFOs held full) or overflow the write side (a fill of 14 measured at M = 1).
+     - The two-sided bound, M from 1 to 5.
+     - ``tests/run_drop_mark.sh``: the deadline bench's full run at M = 5 and the directed depth run at M = 5
+   * - R1.1-3
+     - medium
+     - The soak's rule (drops less stalls equal the gain) fails at any M above 1, because the first M - 1 words of gain fill the lanes before any drop.
+     - Once the fill reaches the mark, drops less stalls equal the gain less M - 1.
+     - ``tests/run_drop_mark.sh``: both soak seeds at M = 1 and M = 5, and the depth run at M = 5, which checks the write-side fill against the depth
+   * - R1.1-4
+     - medium
+     - New synchronizer flops cannot be scan flops.
+     - The mark travels by a command of its own on the existing bus, so no synchronizer flop is added. The new functional flops are scan flops on the existing chains.
+     - scan chain tables and the shift simulation of the ECO layout
+   * - R1.1-5
+     - low
+     - The smallest mark and the default are the same value.
+     - The tests use 1, 3 (a middle value) and 5.
+     - bench ``idle_stall``, its drop-mark steps at marks 1, 3, 5 and 2
+   * - R1.1-6
+     - medium
+     - ``DROP_MARK`` = 5 is loaded and a PREAMBLE_LEN write has sent the configuration command. A ``core_rst_n`` pulse shorter than a core cycle arrives while that command is held. The core serves the held command again five core cycles after its first reset cycle, so ``cfg_loaded`` is low for 4.4 ns and ``link_up`` for 1.8 ns. When no ``apb_clk`` edge falls in those 4.4 ns (7 of 80 pulse times spread over four APB cycles), the APB side never sees the reset and never resends the mark. The aligner runs at M = 1 while ``DROP_MARK`` reads 5, until the next write or core reset. Release 1.0 loses nothing here, because its command carries all of CTRL and PREAMBLE_LEN.
+     - The core answers every configuration command with its mark, and while the register holds a value other than 1 the APB side reads the core's mark back after each configuration command. Where either differs, the APB side sends the mark again. The answer alone left 9 of the 320 pulse times failing, where the answer was taken before the reset reached the core; the read back closes them. The aligner can still run at M = 1 for about 20 APB cycles after such a reset (specification, Deskew).
+     - ``tests/run_config_link.sh``, 320 pulse times at four core clock phases
+   * - R1.1-7
+     - medium
+     - ``DROP_MARK`` = 5 and a core reset clears the core copy. After the reset the mark's command is served, and the configuration command follows 40 ns later. An APB reset arrives in between (up to 34 ns after the mark's serve). The core is up but not loaded, so the APB side skips the reload and takes the defaults. ``DROP_MARK`` then reads 1 while the aligner runs at M = 5, and since the APB copy is the default, nothing resends the mark until the next write or core reset. An APB reset must reload from the core copy unless the core is in reset (interface description, APB registers).
+     - The core's answer to the configuration command that follows shows its mark, and the APB side then sends its own, so that both end at the register's value (the default after the APB reset). Reloading while the core is not yet loaded was not taken, because it would change release 1.0's cycles after an APB reset.
+     - ``tests/run_config_link.sh``, 31 reset times
+   * - R1.1-8
+     - low
+     - ``DROP_MARK`` = 5 and the link is idle. A ``core_rst_n`` pulse shorter than a core cycle holds ``link_up`` low for 1.8 ns only, so the APB side often first sees ``cfg_loaded`` low with ``link_up`` already high (24 of 40 pulse times across one APB cycle). In that cycle ``mark_pending`` is not yet set, so the configuration command goes first and the mark after it. The aligner is loaded with M = 1 for 45 core cycles and may search with it (specification, Deskew).
+     - The next command is chosen from the condition that sets ``mark_pending`` as well as from the register, so that the mark goes first.
+     - ``tests/run_config_link.sh``, 80 pulse times
+   * - R1.1-9
+     - medium
+     - No run can set the mark. The patch changes no bench file, and no bench, soak or deadline run accesses 0x034, so the runs named for R1.1-2, R1.1-3 and R1.1-5 and the refusal of 0, 6 and 7 are never run. With the package default set to 5 in a copy of the sources, ``soak_fast`` gives no drop for a gain of 2.43 words and ``drift`` 9 drops for 13.04, as R1.1-3 expects, so both fail the release 1.0 rule. The highest fill is then 17, within the 20 of the specification, and the deadline run with full FIFOs gives 31.06 cycles against 27.74 at M = 1.
+     - The bench patch gives the soak and deadline benches a mark setting and adds the drop-mark steps of ``idle_stall``: marks 1, 3, 5 and 2, the refused values, values with reserved bits, and a mark across a core, APB and lane reset.
+     - bench ``idle_stall``; ``tests/run_drop_mark.sh``
