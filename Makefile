@@ -255,12 +255,24 @@ ECO_DESIGN_CHECKS ?= lock,design,bench
 design-checks-eco: eco-sources
 	$(SIGNOFF) run signoff/bcr_top_eco.toml --only $(ECO_DESIGN_CHECKS) --out $(BUILD)/signoff-eco-design
 
+# The unit bench of the configuration link against short resets, on the
+# patched sources
+eco-link: eco-sources
+	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_config_link.sh
+
+# The longer benches of release 1.1: the soak, depth and deadline runs at
+# marks 1 and 5, and the output against release 1.0's sources word for word
+eco-benches: eco-sources
+	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_drop_mark.sh
+	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(CURDIR)
+
 # The test command: what CI runs on every landing
-ci: design-checks-lane design-checks-top design-checks-eco ci-flow equiv-lane early-lane early-top check-bad
+ci: design-checks-lane design-checks-top design-checks-eco eco-link ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
-.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco ci FORCE
+.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco \
+  eco-link eco-benches ci FORCE
 
 # ---------------------------------------------------------------------------
 # Own checks of the targets that sign-off does not measure
@@ -592,10 +604,12 @@ eco-synth: $(ECO)/synth/synth.v
 
 # Cells and pins of the 1.0 layout and of the patched netlist
 $(ECO)/old.tsv: flow/eco_dump.tcl $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(@D)
 	$(call eco_env,-) DUMP_DB=$(BUILD)/$(TOP)/final.odb DUMP_OUT=$@ \
 	  $(PNR) $(PNR_FLAGS) flow/eco_dump.tcl 2>&1 | tail -n 2
 
 $(ECO)/new.tsv: flow/eco_dump.tcl $(ECO)/synth/synth.v $(VIEW_LEF)
+	@mkdir -p $(@D)
 	$(call eco_env,$(ECO)/synth/synth.v) DUMP_OUT=$@ \
 	  $(PNR) $(PNR_FLAGS) flow/eco_dump.tcl 2>&1 | tail -n 2
 
