@@ -33,3 +33,21 @@ bcr_top,setup_slack_ns,0.05738
 bcr_top,synth_cells,11349
 bcr_top,timed_endpoints,14751
 bcr_top,wire_length_um,255055
+bcr_top_eco,bench_cycles,2501
+bcr_top_eco,bench_symbols_per_cycle,16
+bcr_top_eco,bench_symbols_per_word,4
+bcr_top_eco,cell_area_um2,2485.44
+bcr_top_eco,core_area_um2,55442.7
+bcr_top_eco,die_area_um2,56465.8
+bcr_top_eco,die_aspect,1.10036
+bcr_top_eco,excepted_endpoints,216
+bcr_top_eco,exceptions,17
+bcr_top_eco,full_rate,1
+bcr_top_eco,hold_slack_ns,0.014542
+bcr_top_eco,max_delays_ns,0.7
+bcr_top_eco,period_ns,0.8889
+bcr_top_eco,power_mw,180.64
+bcr_top_eco,setup_slack_ns,0.055426
+bcr_top_eco,synth_cells,11538
+bcr_top_eco,timed_endpoints,14819
+bcr_top_eco,wire_length_um,261632
