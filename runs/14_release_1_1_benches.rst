@@ -64,7 +64,9 @@ predicts (Deskew).
 
 The full run at mark 5 gives 3.95 cycles more than at mark 1, within the
 four cycles that the specification allows for the four steps of the mark
-(Latency).
+(Latency). A run given ``+mark=1`` writes the register, which moves its
+bursts a little against a run that never writes it, so the full run at
+mark 1 gives 28.21 cycles here against 27.74 in release 1.0's bench.
 
 Configuration link
 ------------------

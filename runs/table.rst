@@ -26,11 +26,18 @@ are not measured before routing.
    10   bcr_top   routed, extracted    b796f18      +20.8       0           +7.0             0         0      -            -
    11   bcr_lane  sign-off (PASS)      be6081a      +29.8       0           +0.3             0         0      5,127        27,347
    11   bcr_top   sign-off (PASS)      be6081a      +57.4       0           +13.3            0         0      2,466        11,349
+   13   bcr_lane  sign-off (PASS)      63823d5      +29.8       0           +0.3             0         0      5,127        27,347
+   13   bcr_top   sign-off (PASS)      63823d5      +57.4       0           +13.3            0         0      2,466        11,349
+   13   1.1 top   ECO sign-off (PASS)  63823d5      +55.4       0           +14.5            0         0      2,485        11,538
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
 after routing and extraction (flow runs) or at sign-off (runs 08, 09 and
-11). Run 12, the soak at the release, has no layout figures.
+11). Runs 12 and 14, the soak and the longer benches at the releases, have
+no layout figures. Run 13 rebuilt release 1.0 from a clean clone, with the
+same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
+whose cells are the patched netlist's synthesis count; its overflow is that
+of the incremental global route.
 The top's soft overflow is eight global-route edges one track over the
 reserve, which the detailed router cleared. Run 00 has two rows of figures: the partition above, the top (without its
 partitions) below. Areas are the cells' own, with scan flops and taps where
