@@ -473,6 +473,51 @@ drop and the physical checks near the macros. When real macros replace
 them, the timing, power, drop and physical checks of the top must be run
 again.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``DROP_MARK`` at 0x034 (interface
+description, APB registers), as a functional ECO on the routed top of
+release 1.0. The outline, pins, pin order, layers, supply grid and every
+cell of release 1.0 stay where they are, and the partition is release
+1.0's, so its views do not change. A block whose ``DROP_MARK`` is never
+written behaves exactly as release 1.0: its FEC output was the same word
+for word in every compared run (run 14), and its configuration goes to the
+core by the same commands, with no command for the mark
+(``tests/run_config_link.sh``).
+
+``DROP_MARK`` sets the idle-drop mark M, 1 to 5, reset value 1. At M = 1
+the aligner drops a common idle word as soon as every lane holds one word
+above its steady fill. A larger M lets each lane hold up to M - 1 words of
+gain before the first drop, which you may want where a PHY sends gaps
+(slots without a word): each gap stalls the read once, and at M = 1 the
+next common idle is then dropped, so the FEC output moves by a cycle. Each
+step of M can add a cycle to the frequency estimate, which stays within
+its 40-cycle deadline up to M = 5 (32.2 cycles measured at M = 5 with the
+FIFOs held at the mark, run 14). You can write ``DROP_MARK`` at any time,
+also while the lanes are aligned; it takes effect a few APB cycles after
+``apb_pready``, and no data word is dropped at any legal value
+(specification, Deskew).
+
+.. list-table:: Hand-off of release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 35 65
+
+   * - files
+     - change
+   * - partition: GDS, LEF, Liberty, netlist, SPEF, scan table
+     - The same files as release 1.0.
+   * - top: GDS, netlist, SPEF, Liberty, LEF, scan table
+     - Written again from the ECO's layout (``make handoff-eco``); the
+       list of changed files is ``build/handoff-1.1/CHANGED.txt``.
+   * - constraints
+     - The same constraints; the new registers need no constraint of their
+       own.
+
+The 17 new registers are scan flops on the chains of their clocks (two
+core chains and the APB chain), so those chains are longer by the number of
+new flops on them; the scan chain table gives every chain's length.
+
 Open items
 ----------
 

@@ -159,10 +159,26 @@ the mark forced on at mark 1, which ``tests/run_config_link.sh`` catches
 Own checks
 ----------
 
-``make checks-eco`` on the ECO's layout: Gray pointers, layout targets, scan
-shift through all 27 chains of the ECO netlist (the 17 new flops on the
-chains of their clocks), clocks, flat timing at SS and FF, the IR drop of
-both levels, and the four-state check of the patched RTL.
+``make checks-eco`` ran within ``make signoff`` on the ECO's layout, and all
+eight passed, as did those of release 1.0's levels (4 and 8):
+
+.. table:: Own checks of the ECO's top (run 13)
+
+   ==========================  ==============================================================
+   check                       result
+   ==========================  ==============================================================
+   scan shift                  27 chains; chain 24 (core) 1,206 flops (1,195 in 1.0), chain
+                               25 1,195 (unchanged), chain 26 (APB) 104 (98): the 17 new flops
+   clocks, SS                  ``core_clk`` 229.2 to 299.6 ps, skew 70.4 ps; FEC registers
+                               253.1 to 265.7 ps; ``lane_clk`` skew 12.5 ps
+   flat timing                 SS setup +24.5 / hold +26.3 ps, FF setup +280.8 / hold +9.6
+                               ps, as in 1.0 (the worst paths lie in the partitions)
+   drop decision, flat         ``aln_drop`` SS setup +119.7 ps, FF hold +89.1 ps
+   static drop                 top 0.92% VDD / 1.22% VSS, both levels 2.12% / 2.05%
+   SLVT share, layout          8.2% of 18,571 cells
+   Gray pointers, four-state   pass (the top has no Gray bus of its own; no control output
+                               unknown after reset on the patched RTL)
+   ==========================  ==============================================================
 
 .. image:: ../doc/images/bcr_top_eco_cells.png
    :width: 640
