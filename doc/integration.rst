@@ -507,16 +507,21 @@ also while the lanes are aligned; it takes effect a few APB cycles after
      - change
    * - partition: GDS, LEF, Liberty, netlist, SPEF, scan table
      - The same files as release 1.0.
-   * - top: GDS, netlist, SPEF, Liberty, LEF, scan table
-     - Written again from the ECO's layout (``make handoff-eco``); the
-       list of changed files is ``build/handoff-1.1/CHANGED.txt``.
+   * - top: LEF
+     - The same file: the outline, pins and supply straps do not change.
+   * - top: GDS, netlist, SPEF, Liberty, scan table
+     - Written again from the ECO's layout (``make handoff-eco``, run 13);
+       ``build/handoff-1.1/CHANGED.txt`` lists every file against release
+       1.0's hand-off.
    * - constraints
-     - The same constraints; the new registers need no constraint of their
-       own.
+     - The same four files; the new registers need no constraint of their
+       own. The mean clock arrivals in ``sdc/README.txt`` move by at most
+       0.5 ps.
 
-The 17 new registers are scan flops on the chains of their clocks (two
-core chains and the APB chain), so those chains are longer by the number of
-new flops on them; the scan chain table gives every chain's length.
+The 17 new registers are scan flops on the chains of their clocks: 11 on
+core chain 24 (1,206 flops, 1,195 in release 1.0) and 6 on the APB chain 26
+(104 flops, 98 before). The scan chain table gives every chain's length and
+inversion.
 
 Open items
 ----------

@@ -637,3 +637,12 @@ Verification plan
 The reference model (``model/``) implements the signal path above per burst.
 The self-checking testbench (``tb/``) compares every FEC output with it and
 checks that the decoded bits equal the transmitted ones.
+
+For release 1.1 the bench patch adds the checks of ``DROP_MARK`` to the
+``idle_stall`` run (the drops at marks 1, 3, 5 and 2 against a fill model
+built from the port timing, the register's values and refusals, and each
+reset in mid-traffic), runs the soak and deadline benches at a given mark,
+adds a directed depth run, a comparison of the output with release 1.0's
+sources while the register is never written, and a unit bench of the
+configuration link against short resets. The testbench description lists
+their rules.

@@ -119,6 +119,24 @@ Verdicts
    SIGNOFF PASS bcr_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The lane's and the 1.0 top's figures equal run 11's in every recorded item.
+The clean ``make signoff`` took 105 min 42 s on this machine, the top's and
+the ECO's runs side by side at four threads each.
+
+The release runs followed at commit dc146cb, which adds the record, on the
+same build: ``signoff run signoff/NAME.toml -j 4 --release --out
+build/signoff-release/NAME`` for the three configurations side by side::
+
+   SIGNOFF PASS bcr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bcr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Their record checks passed 18 of 18, 20 of 20 and 20 of 20 items. The
+top's runs read the partition's verdict from the ``--record`` run of the
+same build.
+
+``make handoff`` and ``make handoff-eco`` then wrote both releases' views
+(6 min 33 s and 8 min 1 s, 63 files each, no limit missed; README,
+Hand-off views).
 
 .. table:: Setup and hold slack of the top before and after the ECO (ps)
 
