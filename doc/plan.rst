@@ -397,8 +397,8 @@ above 1 can leave one more word ahead of the last preamble word in the
 lagging lane, and so adds up to one cycle. The total from the earliest lane
 is then 36 + (M - 1) cycles, at most 40 at M = 5. Run 12 measured at most
 28.5 cycles at M = 1, and 27.7 cycles with lanes 2% fast so that the FIFOs
-stand at the mark. At M = 5 the four steps would bring the worst case to
-about 32.5 cycles, which has not been measured.
+stand at the mark. Run 14 measured 32.16 cycles at M = 5 with the FIFOs
+held at the mark, 3.95 cycles more than the same run at M = 1.
 
 Floorplan
 ---------
