@@ -172,7 +172,7 @@ Mutants of the patched RTL: 28 of 30 caught (93.3%, at least 85%), control
 two control mutants that release 1.0 also left (Testbench), one in the
 reload branch that no reachable state can tell apart, and the read-back of
 the mark forced on at mark 1, which ``tests/run_config_link.sh`` catches
-(tb/README, drop mark).
+(Testbench, Drop mark).
 
 Own checks
 ----------
