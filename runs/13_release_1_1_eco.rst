@@ -167,6 +167,13 @@ of both levels (own check, ``WATCH_ENDS``) gave at SS:
    ``aln_read``        +202.5      +119.1
    ==================  ==========  ==========
 
+The sign-off bench's drop-mark steps (``idle_stall``, Testbench, Drop mark)
+printed::
+
+   DROP marks 1, 3, 5 and 2 under traffic: 32 drops (DROP_COUNT 32), 0 stalls, gain 33.57 words, fill 1.57 above steady at the end, 18 idles unjudged
+   DROP mark 3 after a core reset: 9 drops (DROP_COUNT 9), 0 stalls, gain 11.08 words, fill 2.08 above steady at the end, 0 idles unjudged
+   DROP mark 4 after a reset of lane 2: 8 drops (DROP_COUNT 8), 0 stalls, gain 11.06 words, fill 3.06 above steady at the end, 0 idles unjudged
+
 Mutants of the patched RTL: 28 of 30 caught (93.3%, at least 85%), control
 17 of 20 (85%, at least 70%). Survivors: the counters' full test and the
 two control mutants that release 1.0 also left (Testbench), one in the
