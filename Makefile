@@ -550,11 +550,15 @@ HANDOFF_FILES := $(HANDOFF_REPORTS)/ir.log \
     $(HANDOFF_REPORTS)/flat_$(mode)_$(corner).rpt))
 
 # One session at a time, each at four threads
-handoff: $(HANDOFF_FILES)
+handoff-1.0: $(HANDOFF_FILES)
 	python3 scripts/handoff_reports.py finish --dir $(HANDOFF) $(HANDOFF_FILES) --corners $(CORNERS) --modes $(MODES)
 
-.NOTPARALLEL: handoff
-.PHONY: handoff
+# Both releases: 1.0 in build/handoff, then 1.1 in build/handoff-1.1
+handoff: handoff-1.0
+	$(MAKE) handoff-eco
+
+.NOTPARALLEL: handoff handoff-1.0
+.PHONY: handoff handoff-1.0
 
 # ---------------------------------------------------------------------------
 # Release 1.1: the programmable drop mark, as an ECO on the routed top of
@@ -684,11 +688,12 @@ release_1_1_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.de
   $(RELEASE_1_1)/$(level)/$(file))) $(RELEASE_1_1)/$(PARTITION)/abstract/$(PARTITION).lef \
   $(foreach corner,$(CORNERS),$(RELEASE_1_1)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
 
-handoff-eco: eco views-lane
+handoff-eco: eco views-lane handoff-1.0
 	mkdir -p $(RELEASE_1_1)
 	ln -sfn $(BUILD_ROOT)/$(PARTITION) $(RELEASE_1_1)/$(PARTITION)
 	ln -sfn $(BUILD_ROOT)/$(ECO_LEVEL) $(RELEASE_1_1)/$(TOP)
-	$(MAKE) handoff BUILD=$(RELEASE_1_1) HANDOFF=$(abspath $(HANDOFF_1_1)) CHECKS_DIR=$(BUILD)/checks-eco \
+	rm -f $(HANDOFF_1_1)/CHANGED.txt
+	$(MAKE) handoff-1.0 BUILD=$(RELEASE_1_1) HANDOFF=$(abspath $(HANDOFF_1_1)) CHECKS_DIR=$(BUILD)/checks-eco \
 	  LANE_SIGNOFF=$(BUILD)/signoff/$(PARTITION) TOP_SIGNOFF=$(BUILD)/signoff/$(ECO_LEVEL) \
 	  TOP_CONFIG=signoff/$(ECO_LEVEL).toml $(addprefix -o ,$(release_1_1_built))
 	cd $(HANDOFF_1_1) && for file in $$(find . -type f ! -name CHANGED.txt | sort); do \
