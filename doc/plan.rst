@@ -289,7 +289,8 @@ The buffer covers the worst case. A lane seven words ahead of the lagging one
 holds at most 7 + 2 + M words above the synchronizer's reserve of 3 words,
 and 3 more words wait in the read pointer's return crossing. At M = 5 that is
 20 of the 32 entries. The soak's highest fill, at M = 1, was 14 (Testbench,
-Longer benches).
+Longer benches). At M = 5 it was 15 in the soak and 18 in the directed depth
+run, which holds one lane seven words ahead and then behind (run 14).
 
 .. table:: Bounds of the drop mark
 
@@ -321,8 +322,10 @@ configuration command. Where either shows another mark, the APB side sends
 its own again, so that after such a reset the aligner can run at M = 1 for
 the time of two more commands (about 20 APB cycles). The same answer makes
 the core take the APB copy when an APB reset has left the register at its
-default while the core held another mark. A change while aligned, even in mid-burst, flushes
-nothing and keeps alignment. A drop in flight completes, and the new
+default while the core held another mark.
+
+A change while aligned, even in mid-burst, flushes nothing and keeps
+alignment. A drop in flight completes, and the new
 thresholds apply from the next decision. After a lower mark, the next common
 idles are dropped until every lane is back within M words of its steady
 fill. After a higher mark, no idle is dropped until the lanes have gained
