@@ -48,10 +48,15 @@ echo "scan shift: writing cell models for ${netlists[*]}"
 python3 "$root/tests/scan/cell_models.py" --liberty "${libraries[@]}" --netlist "${netlists[@]}" \
   --defined "${defined[@]}" --output "$out_dir/cells.v" || fail "cell models could not be written"
 
+# Show the tracer's own error as the first failure, so that a bad input
+# can be told by it
 echo "scan shift: tracing the chains of $level"
 python3 "$root/tests/scan/scan_setup.py" --top "$level" --netlist "${netlists[@]}" --output-dir "$out_dir" \
-  | tee "$out_dir/chains.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "the chains of $level could not be traced"
+  2> "$out_dir/chains.err" | tee "$out_dir/chains.log"
+if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+  sed -e 's/^scan_setup: /FAIL  scan_setup: /' "$out_dir/chains.err"
+  fail "the chains of $level could not be traced"
+fi
 
 {
   echo "+incdir+$out_dir"

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-# Write the bad netlist and parasitics inputs of the own checks
+# Write the bad inputs of the own checks
 
 import pathlib
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from spare_layout import CLUSTER
 
 CASES = {
     "channel_wide.v": r"""
@@ -277,11 +280,195 @@ endmodule
 }
 
 
+# Spare-cell layouts: a strip of eight rows of the partition with three
+# whole clusters 26 and 28 um apart. Widths are in sites of 54 nm.
+SITE = 54
+ROW_HEIGHT = 270
+ROW_ORIGIN = 540
+ROWS = 8
+ROW_SITES = 1461
+WIDTHS = {
+    "INVx1": 3, "INVx4": 6, "BUFx2": 5, "BUFx4": 7, "NAND2x1": 6, "NOR2x1": 6, "AND2x2": 6, "OR2x2": 6,
+    "AOI21x1": 8, "OAI21x1": 8, "AO22x1": 9, "XOR2x1": 12, "XNOR2x1": 12, "ICGx1": 18, "SDFHx1": 25,
+    "TIEHIx1": 3, "TIELOx1": 3, "TAPCELL": 2, "DFFHQNx1": 20, "FILLERxp5": 1, "DECAPx1": 4,
+}
+INPUTS = {
+    "INVx1": ["A"], "INVx4": ["A"], "BUFx2": ["A"], "BUFx4": ["A"], "NAND2x1": ["A", "B"], "NOR2x1": ["A", "B"],
+    "AND2x2": ["A", "B"], "OR2x2": ["A", "B"], "AOI21x1": ["A1", "A2", "B"], "OAI21x1": ["A1", "A2", "B"],
+    "AO22x1": ["A1", "A2", "B1", "B2"], "XOR2x1": ["A", "B"], "XNOR2x1": ["A", "B"], "ICGx1": ["CLK", "ENA", "SE"],
+    "SDFHx1": ["CLK", "D", "SE", "SI"], "TIEHIx1": [], "TIELOx1": [],
+}
+OUTPUTS = {"ICGx1": "GCLK", "SDFHx1": "QN", "TIEHIx1": "H", "TIELOx1": "L"}
+CLUSTER_SITES = {"c00": 8.0, "c01": 34.0, "c02": 62.0}
+
+
+class Strip:
+    def __init__(self):
+        self.cells = {}
+        self.taken = {row: [] for row in range(ROWS)}
+        self.nets = {}
+
+    # Place a cell at the first free site from x (um) on its row
+    def place(self, name, master, row, x, status="PLACED"):
+        width = WIDTHS[master.split("_")[0]]
+        site = max(0, round((x * 1000 - ROW_ORIGIN) / SITE))
+        while any(site < end and start < site + width for start, end in self.taken[row]):
+            site += 1
+        if site + width > ROW_SITES:
+            raise ValueError(f"{name} does not fit on row {row}")
+        self.taken[row].append((site, site + width))
+        self.cells[name] = (master, ROW_ORIGIN + site * SITE, ROW_ORIGIN + row * ROW_HEIGHT,
+                            "N" if row % 2 == 0 else "FS", status)
+
+    def connect(self, net, cell, pin):
+        self.nets.setdefault(net, []).append((cell, pin))
+
+
+def spare_strip():
+    strip = Strip()
+
+    # Taps at both row ends and every 26 um
+    for row in range(ROWS):
+        for x in (0.54, 26.0, 52.0, 79.3):
+            strip.place(f"TAP_{row}_{round(x)}", "TAPCELL_ASAP7_75t_R", row, x, "FIXED")
+
+    # Clusters on rows 3 and 4, inputs of the and-type gates tied high
+    for cluster, x in CLUSTER_SITES.items():
+        for index, (function, base) in enumerate(CLUSTER):
+            name = f"spare_{cluster}_{function}"
+            strip.place(name, f"{base}_ASAP7_75t_R", 3 + index % 2, x)
+            for pin in INPUTS[base]:
+                tie = "high" if function in ("nand2", "and2") else "low"
+                strip.connect(f"spare_{cluster}_{tie}", name, pin)
+        strip.nets[f"spare_{cluster}_high"].insert(0, (f"spare_{cluster}_tiehi", "H"))
+        strip.nets[f"spare_{cluster}_low"].insert(0, (f"spare_{cluster}_tielo", "L"))
+
+    # Logic columns every 4 um: nand, inverter and buffer in a chain
+    strip.connect("data_in", "PIN", "data_in")
+    previous = "data_in"
+    for column, x in enumerate(range(2, 79, 4)):
+        strip.place(f"u_logic.nand_{column}", "NAND2x1_ASAP7_75t_R", 0, x)
+        strip.place(f"u_logic.inv_{column}", "INVx1_ASAP7_75t_R", 1, x)
+        strip.place(f"u_logic.buf_{column}", "BUFx2_ASAP7_75t_L", 6, x)
+        strip.connect(previous, f"u_logic.nand_{column}", "A")
+        strip.connect("data_in", f"u_logic.nand_{column}", "B")
+        strip.connect(f"u_logic.n{column}_0", f"u_logic.nand_{column}", "Y")
+        strip.connect(f"u_logic.n{column}_0", f"u_logic.inv_{column}", "A")
+        strip.connect(f"u_logic.n{column}_1", f"u_logic.inv_{column}", "Y")
+        strip.connect(f"u_logic.n{column}_1", f"u_logic.buf_{column}", "A")
+        previous = f"u_logic.n{column}_2"
+        strip.connect(previous, f"u_logic.buf_{column}", "Y")
+    strip.connect(previous, "PIN", "data_out")
+
+    # core_clk: one buffer to an ungated leaf of flops and a clock gate,
+    # whose gated leaf sits next to c00
+    strip.connect("core_clk", "PIN", "core_clk")
+    strip.place("clkbuf_core", "BUFx4_ASAP7_75t_R", 2, 40)
+    strip.connect("core_clk", "clkbuf_core", "A")
+    strip.connect("core_clk_leaf", "clkbuf_core", "Y")
+    for index, x in enumerate(range(30, 79, 12)):
+        strip.place(f"u_core.flop_{index}", "DFFHQNx1_ASAP7_75t_R", 7, x)
+        strip.connect("core_clk_leaf", f"u_core.flop_{index}", "CLK")
+        strip.connect(f"u_logic.n{index}_1", f"u_core.flop_{index}", "D")
+    strip.place("u_core.u_icg", "ICGx1_ASAP7_75t_R", 5, 30)
+    strip.connect("core_clk_leaf", "u_core.u_icg", "CLK")
+    strip.connect("u_logic.n0_1", "u_core.u_icg", "ENA")
+    strip.connect("u_logic.n1_1", "u_core.u_icg", "SE")
+    strip.connect("gated_clk", "u_core.u_icg", "GCLK")
+    for index, x in enumerate((9.0, 13.0)):
+        strip.place(f"u_core.gated_flop_{index}", "DFFHQNx1_ASAP7_75t_R", 2, x)
+        strip.connect("gated_clk", f"u_core.gated_flop_{index}", "CLK")
+        strip.connect(f"u_logic.n{index + 2}_1", f"u_core.gated_flop_{index}", "D")
+
+    # lane_clk: the port's own net is the leaf
+    strip.connect("lane_clk", "PIN", "lane_clk")
+    for index, x in enumerate((68.0, 72.0)):
+        strip.place(f"u_lane.flop_{index}", "DFFHQNx1_ASAP7_75t_SL", 5, x)
+        strip.connect("lane_clk", f"u_lane.flop_{index}", "CLK")
+        strip.connect(f"u_logic.n{index + 4}_1", f"u_lane.flop_{index}", "D")
+
+    # Fill, which needs no spare nearby
+    for index, x in enumerate((20.0, 45.0, 75.0)):
+        strip.place(f"FILLER_{index}", "FILLERxp5_ASAP7_75t_R", 2, x, "FIXED")
+        strip.place(f"DECAP_{index}", "DECAPx1_ASAP7_75t_R", 6, x + 1, "FIXED")
+    return strip
+
+
+def write_def(strip):
+    ports = {"core_clk": ("INPUT", 10000), "lane_clk": ("INPUT", 20000), "data_in": ("INPUT", 30000),
+             "data_out": ("OUTPUT", 40000)}
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN bcr_lane ;",
+             "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {2 * ROW_ORIGIN + ROW_SITES * SITE} {2 * ROW_ORIGIN + ROWS * ROW_HEIGHT} ) ;"]
+    for row in range(ROWS):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_ORIGIN} {ROW_ORIGIN + row * ROW_HEIGHT} "
+                     f"{'N' if row % 2 == 0 else 'FS'} DO {ROW_SITES} BY 1 STEP {SITE} 0 ;")
+    lines.append(f"COMPONENTS {len(strip.cells)} ;")
+    for name, (master, x, y, orient, status) in strip.cells.items():
+        lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS", f"PINS {len(ports)} ;"]
+    for port, (direction, x) in ports.items():
+        lines.append(f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER M3 ( -9 -19 ) ( 9 19 ) + PLACED ( {x} 0 ) N ;")
+    lines += ["END PINS", f"NETS {len(strip.nets)} ;"]
+    for net, pins in strip.nets.items():
+        lines.append(f"    - {net} " + " ".join(f"( {cell} {pin} )" for cell, pin in pins) + " ;")
+    lines += ["END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def spare_layouts():
+    layouts = {"spare_good.def": write_def(spare_strip())}
+
+    # One cluster taken out with its tie nets
+    strip = spare_strip()
+    for name in [name for name in strip.cells if name.startswith("spare_c01_")]:
+        del strip.cells[name]
+    for name in ("spare_c01_high", "spare_c01_low"):
+        del strip.nets[name]
+    layouts["spare_far_cell.def"] = write_def(strip)
+
+    # One spare input left open
+    strip = spare_strip()
+    strip.nets["spare_c01_high"].remove(("spare_c01_nand2", "B"))
+    layouts["spare_open_input.def"] = write_def(strip)
+    return layouts
+
+
+# Partition with one chain of two flops and a whole spare cluster beside
+# it, whose dff0 clock is either tied or on core_clk
+def spare_netlist(live_clock):
+    lines = [f"// Partition with a spare cluster whose dff0 clock is {'on core_clk' if live_clock else 'tied'}", "",
+             "module bcr_lane (lane_clk, core_clk, scan_en, test_mode, scan_in, scan_out);",
+             " input lane_clk;", " input core_clk;", " input scan_en;", " input test_mode;",
+             " input [0:0] scan_in;", " output [0:0] scan_out;", " wire chain_0;", " wire chain_1;",
+             " wire spare_c00_high;", " wire spare_c00_low;", "",
+             " SDFHx1_ASAP7_75t_R \\u_lane_rx.data_run[0]$_DFF_P_  (.CLK(core_clk), .D(chain_1), .SE(scan_en), "
+             ".SI(scan_in[0]), .QN(chain_0));",
+             " SDFHx1_ASAP7_75t_R \\u_lane_rx.data_run[1]$_DFF_P_  (.CLK(core_clk), .D(chain_0), .SE(scan_en), "
+             ".SI(chain_0), .QN(chain_1));",
+             " BUFx2_ASAP7_75t_R scan_output_0 (.A(chain_1), .Y(scan_out[0]));", ""]
+    for function, base in CLUSTER:
+        tie = "spare_c00_high" if function in ("nand2", "and2") else "spare_c00_low"
+        pins = [f".{pin}({'core_clk' if live_clock and function == 'dff0' and pin == 'CLK' else tie})"
+                for pin in INPUTS[base]]
+        output = OUTPUTS.get(base, "Y")
+        tied = {"tiehi": "spare_c00_high", "tielo": "spare_c00_low"}
+        pins.append(f".{output}({tied.get(function, '')})")
+        lines.append(f" {base}_ASAP7_75t_R spare_c00_{function} ({', '.join(pins)});")
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
 def main():
     target = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/cases")
     target.mkdir(parents=True, exist_ok=True)
-    for name, text in CASES.items():
-        (target / name).write_text(text[1:])
+    cases = {name: text[1:] for name, text in CASES.items()}
+    cases.update(spare_layouts())
+    cases["scan_spare_tied.v"] = spare_netlist(live_clock=False)
+    cases["scan_spare_live_clock.v"] = spare_netlist(live_clock=True)
+    for name, text in cases.items():
+        (target / name).write_text(text)
         print(f"bad inputs: wrote {target / name}")
 
 

@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SCAN_FLOPS = re.compile(r"^SDF")
+TIE_OUTPUTS = ((re.compile(r"^TIEHI"), "H"), (re.compile(r"^TIELO"), "L"))
 SEARCH_DEPTH = 16
 
 
@@ -246,17 +247,44 @@ def main():
         lengths.append(length)
         inverted.append(inversions % 2)
 
-    # Every scan flop must sit in a chain
+    # Every scan flop must sit in a chain. A spare flop stays out of the
+    # count only while its clock and scan enable are on tie cells, because
+    # a live spare would shift outside every chain.
+    left_out = {}
+    counted = {}
+
+    def tie_nets(module):
+        nets = set()
+        for instance in module.instances:
+            for pattern, pin in TIE_OUTPUTS:
+                if pattern.match(instance.master) and instance.pins.get(pin):
+                    nets.add(module.root(instance.pins[pin][0]))
+        return nets
+
     def scan_flops(module):
+        if module.name in counted:
+            return counted[module.name]
+        tied = tie_nets(module)
         count = 0
         for instance in module.instances:
-            if SCAN_FLOPS.match(instance.master):
+            if SCAN_FLOPS.match(instance.master) and instance.name.lstrip("\\").startswith("spare_"):
+                for pin, role in (("CLK", "clock"), ("SE", "scan enable")):
+                    bits = instance.pins.get(pin)
+                    net = module.root(bits[0]) if bits else None
+                    if net not in tied:
+                        sys.exit(f"scan_setup: spare flop {module.name}/{instance.name}: its {role} is live "
+                                 f"({pin} {'on ' + net if net else 'is not connected'})")
+                left_out[module.name] = left_out.get(module.name, 0) + 1
+            elif SCAN_FLOPS.match(instance.master):
                 count += 1
             elif instance.master in modules:
                 count += scan_flops(modules[instance.master])
+        counted[module.name] = count
         return count
 
     total = scan_flops(top)
+    for name, count in left_out.items():
+        print(f"scan_setup: left out {count} spare flops of {name}, clock and scan enable tied")
     if total != sum(lengths):
         sys.exit(f"scan_setup: the chains hold {sum(lengths)} of the {total} scan flops")
 
