@@ -288,12 +288,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["model/fakeregfile_128x64.sv"]
 
-# Hardened lane partition
+# Hardened lane partition, with its own whole run
 [[macro]]
 name = "bcr_lane"
-lef = "build/bcr_lane/abstract/bcr_lane.lef"
-gds = "build/bcr_lane/final.gds"
-lib = { slow = "build/bcr_lane/abstract/bcr_lane_ss.lib", fast = "build/bcr_lane/abstract/bcr_lane_ff.lib", typical = "build/bcr_lane/abstract/bcr_lane_tt.lib" }
+lef = "$lane/abstract/bcr_lane.lef"
+gds = "$lane/final.gds"
+lib = { slow = "$lane/abstract/bcr_lane_ss.lib", fast = "$lane/abstract/bcr_lane_ff.lib", typical = "$lane/abstract/bcr_lane_tt.lib" }
+report = "build/signoff/$lane_run/report.json"
 
 # Scan ports in functional mode, on the clock of their chain
 [[timing.port]]

@@ -2,6 +2,8 @@ include = "signoff/bcr_top.base.toml"
 design = "design.json"
 
 [vars]
+lane = "build/bcr_lane"
+lane_run = "bcr_lane"
 layout = "build/bcr_top"
 
 [files]

@@ -3,6 +3,8 @@ include = "signoff/bcr_top.base.toml"
 design = "build/eco/design.json"
 
 [vars]
+lane = "build/bcr_lane"
+lane_run = "bcr_lane"
 layout = "build/bcr_top_eco"
 
 [files]
