@@ -228,25 +228,33 @@ early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
 early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
 
-# Every level from the sources to GDS, then the whole sign-off run of each
-# level and the own checks. The partition's run must come first, because the
-# top's run reads its verdict.
+# Every level of the three releases from the sources to GDS, then the
+# whole sign-off run of each level and the own checks. A partition's run
+# must come first, because its top's run reads its verdict: the two
+# partitions (releases 1.0 and 1.2) go side by side, then the three tops
+# (1.0, the ECO of 1.1 and the spare top of 1.2). Each run's output goes
+# to a log that is shown once the runs beside it have ended.
 # SIGNOFF_FLAGS passes --record or --release to every run.
-# Release 1.1's ECO is rebuilt on the 1.0 top. Once the partition's run
-# has passed, the runs of the 1.0 top and of the ECO go side by side, each
-# with its output in a log that is shown when both have ended.
-signoff: gds-lane views-lane gds-top eco
+SIGNOFF_LANES := $(PARTITION) $(SPARE_LANE)
+SIGNOFF_TOPS := $(TOP) $(ECO_LEVEL) $(SPARE_TOP)
+
+define signoff_runs
+	for config in $(1); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; \
+	for config in $(1); do wait -n || status=1; done; \
+	for config in $(1); do cat $(BUILD)/signoff/$$config.log; done
+endef
+
+signoff: gds-lane views-lane gds-top eco spare
 	status=0; \
-	$(MAKE) eco-config-check || status=1; \
-	$(SIGNOFF) run signoff/bcr_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run signoff/bcr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/bcr_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(ECO_LEVEL).log 2>&1 & eco=$$!; \
-	wait $$top || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/bcr_top.log $(BUILD)/signoff/$(ECO_LEVEL).log; \
+	$(MAKE) eco-config-check spare-plan-check || status=1; \
+	$(call signoff_runs,$(SIGNOFF_LANES)); \
+	$(call signoff_runs,$(SIGNOFF_TOPS)); \
 	$(MAKE) -k checks-lane checks-top || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) -k checks-spare spare-trial || status=1; \
 	exit $$status
 
 # The patched sources of release 1.1 with their bench, on the RTL
@@ -442,6 +450,50 @@ check-bad-scan: $(BAD_INPUTS)/written
 	  $(BAD_INPUTS)/scan_gate_tied_low.v,chain 1:)
 
 BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan
+
+# Spare cells of a routed level: every cluster whole and tied off, every
+# cell within reach of one, and each cluster's distance to the clock leaves
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+spare_lefs_lane := $(SPARE_LEFS)
+PARTITION_LEF ?= $(VIEW_LEF)
+spare_lefs_top := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)
+
+check-spares-lane check-spares-top: check-spares-%:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_spares.py --level bcr_$* --def $(call check_def,$*) --lef $(spare_lefs_$*) \
+	  --liberty $(SPARE_LIBERTY) --table $(CHECKS_DIR)/spares_$*.tsv 2>&1 | tee $(CHECKS_DIR)/spares_$*.log
+
+# The cluster table is read by the generator of the spare inputs
+$(BAD_INPUTS)/written: scripts/spare_layout.py
+
+# The good spare layout and netlist must pass
+check-good-spares: $(BAD_INPUTS)/written
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/check_spares.py --level $(PARTITION) --def $(BAD_INPUTS)/spare_good.def --lef $(SPARE_LEFS) \
+	  --liberty $(SPARE_LIBERTY) --table $(BAD_DIR)/spare_good.tsv 2>&1 | tee $(CHECKS_DIR)/bad/spare_good.log
+	python3 tests/scan/scan_setup.py --top $(PARTITION) --netlist $(BAD_INPUTS)/scan_spare_tied.v \
+	  --output-dir $(BAD_DIR)/scan_spare_tied 2>&1 | tee -a $(CHECKS_DIR)/bad/spare_good.log
+
+check-bad-spare-reach: $(BAD_INPUTS)/written
+	$(call expect_failure,spare_reach,python3 scripts/check_spares.py --level $(PARTITION) \
+	  --def $(BAD_INPUTS)/spare_far_cell.def --lef $(SPARE_LEFS),coverage:)
+
+check-bad-spare-tie: $(BAD_INPUTS)/written
+	$(call expect_failure,spare_tie,python3 scripts/check_spares.py --level $(PARTITION) \
+	  --def $(BAD_INPUTS)/spare_open_input.def --lef $(SPARE_LEFS),tie nets:)
+
+check-bad-spare-scan: $(BAD_INPUTS)/written
+	$(call expect_failure,spare_scan,OUT_DIR=$(BAD_DIR)/spare_scan scripts/scan_shift_sim.sh $(PARTITION) \
+	  $(BAD_INPUTS)/scan_spare_live_clock.v,scan_setup: spare flop)
+
+BAD_CHECKS += check-good-spares check-bad-spare-reach check-bad-spare-tie check-bad-spare-scan
+
+.PHONY: check-spares-lane check-spares-top check-good-spares check-bad-spare-reach check-bad-spare-tie \
+  check-bad-spare-scan
 
 check-bad:
 	$(call run_checks,$(BAD_CHECKS))
@@ -702,3 +754,158 @@ handoff-eco: eco views-lane handoff-1.0
 	grep -c "^changed" $(HANDOFF_1_1)/CHANGED.txt
 
 .PHONY: eco-sources eco-synth eco-patch eco eco-config eco-config-check checks-eco handoff-eco
+
+# ---------------------------------------------------------------------------
+# Release 1.2: spare cells in both levels, inserted into the routed
+# partition of release 1.0 and the routed top of release 1.1. The flow
+# scripts reach the spare levels under the levels' own names through the
+# links in build/release-1.2, so that the spare top reads the spare
+# partition's views.
+
+SPARE_LANE := $(PARTITION)_spare
+SPARE_TOP := $(TOP)_spare
+RELEASE_1_2 := $(BUILD)/release-1.2
+spare_dir = $(BUILD)/$(1)_spare
+spare_start_$(PARTITION) := $(BUILD)/$(PARTITION)
+spare_start_$(TOP) := $(BUILD)/$(ECO_LEVEL)
+spare_netlist_$(PARTITION) := $(call netlist,$(PARTITION))
+spare_netlist_$(TOP) := $(ECO)/synth/synth.v
+SPARE_VIEW_DIR := $(BUILD)/$(SPARE_LANE)/abstract
+SPARE_VIEW_LEF := $(SPARE_VIEW_DIR)/$(PARTITION).lef
+SPARE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(SPARE_VIEW_DIR)/$(PARTITION)_$(corner).lib)
+spare_views_$(TOP) := $(SPARE_VIEW_LEF) $(SPARE_VIEW_LIBS)
+spare_env = LEVEL=$(1) BUILD_ROOT=$(abspath $(RELEASE_1_2)) NETLIST=$(spare_netlist_$(1))
+
+$(RELEASE_1_2)/linked:
+	mkdir -p $(RELEASE_1_2) $(BUILD)/$(SPARE_LANE) $(BUILD)/$(SPARE_TOP)
+	ln -sfn $(BUILD_ROOT)/$(SPARE_LANE) $(RELEASE_1_2)/$(PARTITION)
+	ln -sfn $(BUILD_ROOT)/$(SPARE_TOP) $(RELEASE_1_2)/$(TOP)
+	touch $@
+
+# The plan: cluster sites and the frozen targets, from each start layout.
+# Clusters keep clear of the partition's lane reset synchronizer and of
+# the net from its pin, whose removal slack in shift mode is thin, and
+# stay out of the top's macro halos. The tight logic gets clusters of its
+# own: the partition's tracking, the top's quadrant adder (the cells on
+# the partitions' quadrant-offset pins) and aligner.
+spare_plan_args_$(PARTITION) := --keep-out-cells u_lane_rx.u_reset_sync. --keep-out-port lane_rst_n \
+  --tight tracking 'u_track.*'
+spare_plan_args_$(TOP) := --halo 1.08 --tight quadrant 'pins:u_lane*/trk_qoffset*' \
+  --tight aligner 'u_burst_ctrl.u_aligner.*'
+spare_plan_lefs_$(PARTITION) := $(SPARE_LEFS)
+spare_plan_lefs_$(TOP) := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_LEF)
+spare_plan = python3 scripts/spare_plan.py --level $(1) --def $(spare_start_$(1))/final.def \
+  --lef $(spare_plan_lefs_$(1)) $(spare_plan_args_$(1)) --sites flow/spare/$(1).tcl \
+  --config signoff/$(1)_spare.toml --summary $(call spare_dir,$(1))/plan.txt $(2)
+
+spare-plan: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(ECO_LEVEL)/final.def
+	$(call spare_plan,$(PARTITION))
+	$(call spare_plan,$(TOP))
+
+spare-plan-check: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(ECO_LEVEL)/final.def
+	status=0; \
+	$(call spare_plan,$(PARTITION),--check) || status=1; \
+	$(call spare_plan,$(TOP),--check) || status=1; \
+	exit $$status
+
+# The spare stage on a routed level, then the slack of both modes at every
+# corner, which must stay positive. The lane reset synchronizer's slack is
+# listed by name.
+spare_watch_$(PARTITION) := u_lane_rx.u_reset_sync.stage*/RESETN
+spare_watch_$(TOP) :=
+
+# Slack of a level's layout in one mode: level, build root for its views,
+# layout folder, report name
+spare_slack = LEVEL=$(1) BUILD_ROOT=$(2) NETLIST=$(spare_netlist_$(1)) SDC=flow/constraints/$(1).$$$$mode.sdc \
+  MODE=$$$$mode SLACK_DB=$(3)/final.odb SLACK_SPEF=$(3)/final.spef \
+  SLACK_REPORT=$(call spare_dir,$(1))/reports/slack_$(4).rpt SLACK_WATCH='$(spare_watch_$(1))' \
+  $(PNR) $(PNR_FLAGS) flow/spare_slack.tcl 2>&1 | tee $(call spare_dir,$(1))/logs/slack_$(4).log
+
+define spare_rules
+$(call spare_dir,$(1))/spare.sum: FORCE flow/spare.tcl flow/spare_slack.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl \
+    $(call flow_sdc,$(1)) $(foreach mode,$(MODES),flow/constraints/$(1).$(mode).sdc) flow/corners.tcl \
+    flow/spare/$(1).tcl $(spare_start_$(1))/final.odb $(spare_start_$(1))/final.spef $(spare_views_$(1)) \
+    | $(RELEASE_1_2)/linked
+	$$(write_sum)
+
+$(call spare_dir,$(1))/final.odb: $(call spare_dir,$(1))/spare.sum
+	@mkdir -p $(call spare_dir,$(1))/logs $(call spare_dir,$(1))/reports
+	@echo "$(1): spare cells"
+	for mode in $(MODES); do \
+	  $(call spare_slack,$(1),$(BUILD_ROOT),$(spare_start_$(1)),before_$$$$mode); \
+	done
+	$(call spare_env,$(1)) SDC=$(call flow_sdc,$(1)) SPARE_START=$(spare_start_$(1))/final.odb \
+	  SPARE_SITES=flow/spare/$(1).tcl $(PNR) $(PNR_FLAGS) flow/spare.tcl 2>&1 | tee $(call spare_dir,$(1))/logs/spare.log
+	for mode in $(MODES); do \
+	  $(call spare_slack,$(1),$(abspath $(RELEASE_1_2)),$(call spare_dir,$(1)),$$$$mode); \
+	done
+
+$(call spare_dir,$(1))/final.def $(call spare_dir,$(1))/final.spef $(call spare_dir,$(1))/final.v: \
+  $(call spare_dir,$(1))/final.odb ;
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
+
+# The spare partition's views, one session for each corner
+$(SPARE_VIEW_DIR)/views.sum: FORCE flow/abstract.tcl $(FLOW_COMMON) flow/$(PARTITION).cfg.tcl \
+    $(call sdc,$(PARTITION)) $(BUILD)/$(SPARE_LANE)/final.odb $(BUILD)/$(SPARE_LANE)/final.spef
+	$(write_sum)
+
+$(SPARE_VIEW_LEF): $(SPARE_VIEW_DIR)/views.sum
+	for corner in $(CORNERS); do \
+	  $(call spare_env,$(PARTITION)) SDC=$(call sdc,$(PARTITION)) CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(SPARE_LANE)/logs/abstract_$$corner.log; \
+	done
+
+$(SPARE_VIEW_LIBS): $(SPARE_VIEW_LEF) ;
+
+# GDS of both spare levels, the top's with the spare partition inside
+gds_lefs_$(SPARE_TOP) := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SPARE_VIEW_LEF)
+gds_cells_$(SPARE_TOP) := $(BUILD)/$(SPARE_LANE)/final.gds
+$(eval $(call gds_rules,$(SPARE_LANE)))
+$(eval $(call gds_rules,$(SPARE_TOP)))
+
+spare-lane: $(BUILD)/$(SPARE_LANE)/final.gds $(SPARE_VIEW_LEF)
+spare-top: $(BUILD)/$(SPARE_TOP)/final.gds
+spare: spare-lane spare-top
+
+# The own checks on the spare layouts: every check of both levels, with
+# the top's on its patched sources, and the spare coverage
+SPARE_CHECKS := LAYOUT_DIR_lane=$(BUILD)/$(SPARE_LANE) LAYOUT_DIR_top=$(BUILD)/$(SPARE_TOP) \
+  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) TOP_SIGNOFF=$(BUILD)/signoff/$(SPARE_TOP) \
+  TOP_CONFIG=signoff/$(SPARE_TOP).toml XCHECK_ROOT=$(ECO_SRC) CHECKS_DIR=$(BUILD)/checks-spare \
+  PARTITION_LEF=$(SPARE_VIEW_LEF) WATCH_ENDS="u_burst_ctrl.u_aligner.aln_drop*/D u_burst_ctrl.u_aligner.aln_read*/D"
+
+checks-spare: $(ECO_SRC)/applied
+	status=0; \
+	$(MAKE) -k checks-lane checks-top $(SPARE_CHECKS) || status=1; \
+	$(MAKE) -k check-spares-lane check-spares-top $(SPARE_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: spare-plan spare-plan-check spare-lane spare-top spare checks-spare
+
+# The setup cost of a spare used at the reach limit: the worst register
+# endpoint of each spare level, rewired through the spare buffer farthest
+# within 20 um of it
+$(call spare_dir,%)/reports/trial.rpt: $(call spare_dir,%)/final.odb flow/spare_trial.tcl
+	$(call spare_env,$*) SDC=$(call sdc,$*) TRIAL_REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) flow/spare_trial.tcl 2>&1 | tee $(call spare_dir,$*)/logs/trial.log
+
+spare-trial: $(foreach level,$(LEVELS),$(call spare_dir,$(level))/reports/trial.rpt)
+
+.PHONY: spare-trial
+
+# Each spare level with its spares in red
+spare_picture_width_$(PARTITION) := 500
+spare_picture_width_$(TOP) := 1600
+
+doc/images/%_spares.png: $(BUILD)/%_spare/final.def scripts/eco_picture.py
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | grep -o '^ *- spare_[^ ]*' | awk '{print $$2}' \
+	  > $(BUILD)/$*_spare/spare_cells.txt
+	$(PYTHON) scripts/eco_picture.py --def $< --lef $(GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_LEF) \
+	  --marked $(BUILD)/$*_spare/spare_cells.txt --width $(spare_picture_width_$*) --out $@
+
+spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
+
+.PHONY: spare-pictures
