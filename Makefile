@@ -235,8 +235,8 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 # (1.0, the ECO of 1.1 and the spare top of 1.2). Each run's output goes
 # to a log that is shown once the runs beside it have ended.
 # SIGNOFF_FLAGS passes --record or --release to every run.
-SIGNOFF_LANES := $(PARTITION) $(SPARE_LANE)
-SIGNOFF_TOPS := $(TOP) $(ECO_LEVEL) $(SPARE_TOP)
+SIGNOFF_LANES = $(PARTITION) $(SPARE_LANE)
+SIGNOFF_TOPS = $(TOP) $(ECO_LEVEL) $(SPARE_TOP)
 
 define signoff_runs
 	for config in $(1); do \
@@ -605,9 +605,11 @@ HANDOFF_FILES := $(HANDOFF_REPORTS)/ir.log \
 handoff-1.0: $(HANDOFF_FILES)
 	python3 scripts/handoff_reports.py finish --dir $(HANDOFF) $(HANDOFF_FILES) --corners $(CORNERS) --modes $(MODES)
 
-# Both releases: 1.0 in build/handoff, then 1.1 in build/handoff-1.1
+# Every release: 1.0 in build/handoff, 1.1 in build/handoff-1.1 and 1.2
+# in build/handoff-1.2
 handoff: handoff-1.0
 	$(MAKE) handoff-eco
+	$(MAKE) handoff-spare
 
 .NOTPARALLEL: handoff handoff-1.0
 .PHONY: handoff handoff-1.0
@@ -909,3 +911,31 @@ doc/images/%_spares.png: $(BUILD)/%_spare/final.def scripts/eco_picture.py
 spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
 
 .PHONY: spare-pictures
+
+# Release 1.2's hand-off: the same views from both spare levels, through
+# the release-1.2 folder that links them under the levels' names, with the
+# spare table of each level (name, master, level, place, cluster, distance
+# in um to the nearest ungated leaf of each clock) and a list of the files
+# that differ from release 1.1's hand-off.
+HANDOFF_1_2 := $(BUILD)/handoff-1.2
+release_1_2_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.spef final.gds final.v,\
+  $(RELEASE_1_2)/$(level)/$(file))) $(RELEASE_1_2)/$(PARTITION)/abstract/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),$(RELEASE_1_2)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
+
+handoff-spare: spare handoff-eco
+	rm -f $(HANDOFF_1_2)/CHANGED.txt
+	$(MAKE) handoff-1.0 BUILD=$(RELEASE_1_2) HANDOFF=$(abspath $(HANDOFF_1_2)) CHECKS_DIR=$(BUILD)/checks-spare \
+	  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) TOP_SIGNOFF=$(BUILD)/signoff/$(SPARE_TOP) \
+	  TOP_CONFIG=signoff/$(SPARE_TOP).toml $(addprefix -o ,$(release_1_2_built))
+	$(MAKE) check-spares-lane check-spares-top $(SPARE_CHECKS)
+	mkdir -p $(HANDOFF_1_2)/spares
+	cp $(BUILD)/checks-spare/spares_lane.tsv $(HANDOFF_1_2)/spares/$(PARTITION)_spares.tsv
+	cp $(BUILD)/checks-spare/spares_top.tsv $(HANDOFF_1_2)/spares/$(TOP)_spares.tsv
+	cd $(HANDOFF_1_2) && for file in $$(find . -type f ! -name CHANGED.txt | sort); do \
+	  if [ ! -e $(abspath $(HANDOFF_1_1))/$$file ]; then echo "new      $$file"; \
+	  elif cmp -s $$file $(abspath $(HANDOFF_1_1))/$$file; then echo "same     $$file"; \
+	  else echo "changed  $$file"; fi; \
+	done > CHANGED.txt
+	grep -c "^changed\|^new" $(HANDOFF_1_2)/CHANGED.txt
+
+.PHONY: handoff-spare
