@@ -15,6 +15,22 @@ bcr_lane,setup_slack_ns,0.029827
 bcr_lane,synth_cells,27347
 bcr_lane,timed_endpoints,28522
 bcr_lane,wire_length_um,159821
+bcr_lane_spare,bench_cycles,2501
+bcr_lane_spare,bench_symbols_per_cycle,16
+bcr_lane_spare,bench_symbols_per_word,4
+bcr_lane_spare,cell_area_um2,5217.7
+bcr_lane_spare,core_area_um2,8441.47
+bcr_lane_spare,die_area_um2,8929.96
+bcr_lane_spare,excepted_endpoints,496
+bcr_lane_spare,exceptions,18
+bcr_lane_spare,hold_slack_ns,7.9e-05
+bcr_lane_spare,max_delays_ns,0.7
+bcr_lane_spare,period_ns,0.8889
+bcr_lane_spare,power_mw,18.137
+bcr_lane_spare,setup_slack_ns,0.029763
+bcr_lane_spare,synth_cells,27347
+bcr_lane_spare,timed_endpoints,28522
+bcr_lane_spare,wire_length_um,160362
 bcr_top,bench_cycles,2501
 bcr_top,bench_symbols_per_cycle,16
 bcr_top,bench_symbols_per_word,4
@@ -51,3 +67,21 @@ bcr_top_eco,setup_slack_ns,0.055426
 bcr_top_eco,synth_cells,11538
 bcr_top_eco,timed_endpoints,14819
 bcr_top_eco,wire_length_um,261632
+bcr_top_spare,bench_cycles,2501
+bcr_top_spare,bench_symbols_per_cycle,16
+bcr_top_spare,bench_symbols_per_word,4
+bcr_top_spare,cell_area_um2,2688.74
+bcr_top_spare,core_area_um2,55442.7
+bcr_top_spare,die_area_um2,56465.8
+bcr_top_spare,die_aspect,1.10036
+bcr_top_spare,excepted_endpoints,216
+bcr_top_spare,exceptions,17
+bcr_top_spare,full_rate,1
+bcr_top_spare,hold_slack_ns,0.014543
+bcr_top_spare,max_delays_ns,0.7
+bcr_top_spare,period_ns,0.8889
+bcr_top_spare,power_mw,180.655
+bcr_top_spare,setup_slack_ns,0.05542
+bcr_top_spare,synth_cells,11538
+bcr_top_spare,timed_endpoints,14819
+bcr_top_spare,wire_length_um,262663
