@@ -420,6 +420,12 @@ check-bad-clocks: $(BAD_INPUTS)/written
 	  LANE_NETLIST=$(BAD_INPUTS)/clock_long_branch.v LANE_SPEF=$(BAD_INPUTS)/clock_long_branch.spef \
 	  SDC=tests/cases/clock_long_branch.sdc $(STA) -no_init -no_splash -exit scripts/check_clock_tree.tcl,lane_clk inside the partition: skew)
 
+# A spare flop whose clock is neither tied nor on a clock
+check-bad-clocks-spare: $(BAD_INPUTS)/written
+	$(call expect_failure,clocks_spare,LEVEL=$(PARTITION) CORNER=ss CHECK_DIR=$(BAD_DIR) \
+	  LANE_NETLIST=$(BAD_INPUTS)/clock_spare_untied.v LANE_SPEF=$(BAD_INPUTS)/clock_long_branch.spef \
+	  SDC=tests/cases/clock_long_branch.sdc $(STA) -no_init -no_splash -exit scripts/check_clock_tree.tcl,spare_c00_dff1/CLK)
+
 check-bad-flat: $(BAD_INPUTS)/written
 	$(call expect_failure,flat,CORNER=ss CHECK_DIR=$(BAD_DIR) \
 	  TOP_NETLIST=$(BAD_INPUTS)/flat_slow_loop_top.v TOP_SPEF=$(BAD_INPUTS)/flat_slow_loop_top.spef \
@@ -449,7 +455,7 @@ check-bad-scan: $(BAD_INPUTS)/written
 	$(call expect_failure,scan,OUT_DIR=$(BAD_DIR)/scan scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_gate_tied_low.v,chain 1:)
 
-BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan
+BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-clocks-spare check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan
 
 # Spare cells of a routed level: every cluster whole and tied off, every
 # cell within reach of one, and each cluster's distance to the clock leaves

@@ -118,15 +118,40 @@ set_propagated_clock [all_clocks]
 puts "$level at $corner, propagated clocks, late arrivals from the clock pins with the constraints' derates"
 report_parasitic_annotation
 
+# A spare flop (specification, Spare cells) is left out while its clock
+# pin is driven by a tie cell; one whose clock is neither tied nor on a
+# clock stops the check
+proc tie_driven {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {![string match TIE* [get_property [$driver instance] ref_name]]} {
+      return 0
+    }
+    set tied 1
+  }
+  return [info exists tied]
+}
+
 # Collect the latest rising arrival at each register's clock pin, by
 # clock, as {pin arrival cell}
 set arrivals [dict create]
+set spares_tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [$pin instance]
   if {[string match ICG* [get_property $inst ref_name]]} {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [string match spare_* [get_name $inst]]} {
+    if {![tie_driven $pin]} {
+      stop "[get_full_name $pin]: a spare flop's clock is neither on a clock nor tied"
+    }
+    incr spares_tied
+    continue
+  }
   if {[llength $clocks] != 1} {
     stop "[get_full_name $pin] is reached by [llength $clocks] clocks"
   }
@@ -136,6 +161,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
   dict lappend arrivals [get_name [lindex $clocks 0]] [list [get_full_name $pin] $arrival [get_property $inst ref_name]]
 }
+
+puts "spare flops left out with their clock tied: $spares_tied"
 
 # Range of arrivals, as {earliest latest earliest_pin latest_pin}
 proc spread {sinks} {

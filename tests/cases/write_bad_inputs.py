@@ -460,6 +460,21 @@ def spare_netlist(live_clock):
     return "\n".join(lines)
 
 
+# The long-branch partition with two spare flops: one whose clock and
+# scan enable are tied, and one whose clock hangs on a data net
+def clock_spare_untied():
+    text = CASES["clock_long_branch.v"][1:]
+    text = text.replace("// Partition with one lane_clk register behind a long branch",
+                        "// Partition with a tied spare flop and a spare flop clocked from a data net")
+    spares = """ TIELOx1_ASAP7_75t_R spare_c00_tielo (.L(spare_c00_low));
+ SDFHx1_ASAP7_75t_R spare_c00_dff0 (.CLK(spare_c00_low), .D(spare_c00_low), .SE(spare_c00_low), .SI(spare_c00_low), .QN());
+ SDFHx1_ASAP7_75t_R spare_c00_dff1 (.CLK(near_q), .D(spare_c00_low), .SE(spare_c00_low), .SI(spare_c00_low), .QN());
+endmodule
+"""
+    text = text.replace(" wire core_q;\n", " wire core_q;\n wire spare_c00_low;\n")
+    return text.replace("endmodule\n", spares)
+
+
 def main():
     target = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/cases")
     target.mkdir(parents=True, exist_ok=True)
@@ -467,6 +482,7 @@ def main():
     cases.update(spare_layouts())
     cases["scan_spare_tied.v"] = spare_netlist(live_clock=False)
     cases["scan_spare_live_clock.v"] = spare_netlist(live_clock=True)
+    cases["clock_spare_untied.v"] = clock_spare_untied()
     for name, text in cases.items():
         (target / name).write_text(text)
         print(f"bad inputs: wrote {target / name}")
