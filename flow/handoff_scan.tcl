@@ -106,16 +106,36 @@ foreach bterm [$block getBTerms] {
 }
 set rows [lsort -integer -index 0 $rows]
 
+# A spare flop stays off the chains while tie cells drive its clock and
+# scan enable (specification, Spare cells)
+proc tied_pin {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Stop on a scan flop that no chain reaches
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+      if {!([tied_pin $inst CLK] && [tied_pin $inst SE])} {
+        error "spare flop [$inst getName] is on no chain, and its clock or scan enable is live"
+      }
+      incr spares
+      continue
+    }
     incr flops
   }
 }
 if {[dict size $chained] != $flops} {
   error "[expr {$flops - [dict size $chained]}] of $flops scan flops are on no chain"
 }
+puts "$level: $spares spare flops left out, clock and scan enable tied"
 
 # Write the table
 set output [open $table w]
