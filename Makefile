@@ -930,13 +930,13 @@ release_1_2_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.de
 
 handoff-spare: spare handoff-eco
 	rm -f $(HANDOFF_1_2)/CHANGED.txt
-	$(MAKE) handoff-1.0 BUILD=$(RELEASE_1_2) HANDOFF=$(abspath $(HANDOFF_1_2)) CHECKS_DIR=$(BUILD)/checks-spare \
-	  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) TOP_SIGNOFF=$(BUILD)/signoff/$(SPARE_TOP) \
-	  TOP_CONFIG=signoff/$(SPARE_TOP).toml $(addprefix -o ,$(release_1_2_built))
 	$(MAKE) check-spares-lane check-spares-top $(SPARE_CHECKS)
 	mkdir -p $(HANDOFF_1_2)/spares
 	cp $(BUILD)/checks-spare/spares_lane.tsv $(HANDOFF_1_2)/spares/$(PARTITION)_spares.tsv
 	cp $(BUILD)/checks-spare/spares_top.tsv $(HANDOFF_1_2)/spares/$(TOP)_spares.tsv
+	$(MAKE) handoff-1.0 BUILD=$(RELEASE_1_2) HANDOFF=$(abspath $(HANDOFF_1_2)) CHECKS_DIR=$(BUILD)/checks-spare \
+	  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) TOP_SIGNOFF=$(BUILD)/signoff/$(SPARE_TOP) \
+	  TOP_CONFIG=signoff/$(SPARE_TOP).toml $(addprefix -o ,$(release_1_2_built))
 	cd $(HANDOFF_1_2) && for file in $$(find . -type f ! -name CHANGED.txt | sort); do \
 	  if [ ! -e $(abspath $(HANDOFF_1_1))/$$file ]; then echo "new      $$file"; \
 	  elif cmp -s $$file $(abspath $(HANDOFF_1_1))/$$file; then echo "same     $$file"; \
