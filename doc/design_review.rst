@@ -18,6 +18,10 @@ Each was then fixed in the RTL or bench patch, and the unit bench of the
 configuration link fails 76 of its 433 cases on the RTL before the fix of
 R1.1-6 to R1.1-8 and none after it.
 
+The review of release 1.2's spare-cell plan, by working cases through the
+insertion, gave R1.2-1 to R1.2-5. Each is fixed in the plan and the
+specification and covered by a check or run; R1.2-4's cost stays open.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -147,3 +151,28 @@ R1.1-6 to R1.1-8 and none after it.
      - No run can set the mark. The patch changes no bench file, and no bench, soak or deadline run accesses 0x034, so the runs named for R1.1-2, R1.1-3 and R1.1-5 and the refusal of 0, 6 and 7 are never run. With the package default set to 5 in a copy of the sources, ``soak_fast`` gives no drop for a gain of 2.43 words and ``drift`` 9 drops for 13.04, as R1.1-3 expects, so both fail the release 1.0 rule. The highest fill is then 17, within the 20 of the specification, and the deadline run with full FIFOs gives 31.06 cycles against 27.74 at M = 1.
      - The bench patch gives the soak and deadline benches a mark setting and adds the drop-mark steps of ``idle_stall``: marks 1, 3, 5 and 2, the refused values, values with reserved bits, and a mark across a core, APB and lane reset.
      - bench ``idle_stall``; ``tests/run_drop_mark.sh``
+   * - R1.2-1
+     - high
+     - A spare scan flop with its clock tied is on no chain, and a scan shift check that counts every scan flop of the netlist stops short of the total in the partition.
+     - Spare flops stay off the chains with D, SI, SE and clock tied (specification, Spare cells). The scan shift check leaves out a flop named ``spare_*`` only while its clock and scan enable are driven by tie cells, prints how many it left out, and fails on a spare with a live clock. The integration notes say the spares are untested.
+     - ``make checks-spare`` (scan shift through every chain of both spare levels, run 15); ``make check-bad-spare-scan``, which fails on a spare flop with a live clock
+   * - R1.2-2
+     - high
+     - The partition's lane reset synchronizer has a removal slack of a few tenths of a picosecond at FF in shift mode. A cluster or tie route beside it, with the reroute and extraction that follow, can take that away, and the stage may not move or resize a start cell to win it back.
+     - No cluster within 5 µm of the synchronizer's cells or of the cells and wires of its net from ``lane_rst_n``; the stage stops if any setup, hold or removal slack of either mode falls below zero.
+     - ``flow/spare_slack.tcl`` before and after the stage, both modes at SS, TT and FF, with the synchronizer's reset pins named (run 15)
+   * - R1.2-3
+     - high
+     - Most of the partition's lane flops sit behind the FIFO's per-entry clock gates, so the nearest leaf net to a cluster is often gated, and a spare flop hung on it loads only on that entry's writes.
+     - A spare flop is clocked from an ungated leaf of its domain or through its cluster's clock gate (specification, Spare cells); the spare check prints each cluster's distance to the nearest ungated leaf of each clock, and the hand-off's spare table carries it.
+     - ``make check-spares-lane check-spares-top`` and ``spares/LEVEL_spares.tsv`` of ``make handoff-spare`` (run 15)
+   * - R1.2-4
+     - medium
+     - With clusters 30 µm apart a used spare adds up to 60 µm of detour and a gate delay, against +29.8 ps of setup in the partition and +24.5 ps flat.
+     - Every placed cell within 20 µm of a whole cluster, on a 15 µm checkerboard, with SLVT clusters beside the tracking, quadrant and aligner logic. The specification states the setup cost measured at the reach limit: 71.7 ps in the partition and 64.3 ps in the top, more than the tightest slack, so fixes on the tightest paths take the SLVT clusters beside them; this stays an open item.
+     - ``make spare-trial`` (``flow/spare_trial.tcl``, run 15); ``make check-spares-lane check-spares-top``; ``make check-bad-spare-reach``
+   * - R1.2-5
+     - medium
+     - The frozen check fails on an except entry that matches no change, and only the spare flops change placement and clock tree, so a list of every spare fails.
+     - ``keep`` holds netlist as well as pins, pin order, outline, placement and clock tree, with the single pattern ``spare_*`` excepted, which also proves that no connection of the start changed.
+     - sign-off ``frozen`` of ``bcr_lane_spare`` and ``bcr_top_spare`` (run 15)

@@ -523,6 +523,88 @@ core chain 24 (1,206 flops, 1,195 in release 1.0) and 6 on the APB chain 26
 (104 flops, 98 before). The scan chain table gives every chain's length and
 inversion.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels for metal-only changes
+(specification, Spare cells). They were inserted into the routed partition
+of release 1.0 and the routed top of release 1.1 with every cell of those
+layouts locked, so the function, the outline, pins, pin order, supply grid,
+placement and clock trees of release 1.1 stay as they were; the sign-off's
+frozen check proves it against each start, with only the cells named
+``spare_*`` excepted (run 15). The spare partition's views replace release
+1.0's in the spare top, and the top's GDS holds the spare partition.
+
+.. list-table:: Hand-off of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 35 65
+
+   * - files
+     - change
+   * - both levels: GDS, netlist, SPEF, Liberty, timing reports
+     - Written again from the spare layouts (``make handoff-spare``, run
+       15); ``build/handoff-1.2/CHANGED.txt`` lists every file against
+       release 1.1's hand-off.
+   * - both levels: LEF, scan tables, constraints
+     - See ``CHANGED.txt``: the outline, pins and chains do not change, and
+       the spares need no constraint.
+   * - ``spares/LEVEL_spares.tsv``
+     - New: every spare with its cell, level, place (µm, lower left
+       corner), orientation, cluster and the cluster's distance in µm to
+       the nearest ungated leaf net of each clock.
+
+Metal-only changes
+------------------
+
+A metal-only change may change the metal and via layers that a level
+routes, and nothing below them: M1 to M5 with V1 to V4 in the partition,
+M1 to M7 with V1 to V6 in the top. The supply straps of both levels stay
+as they are.
+
+Using a spare
+   Cut the spare's inputs off its cluster's tie nets
+   (``spare_<cluster>_high`` and ``spare_<cluster>_low``) and connect them
+   and its output to the logic. Take cells from the nearest whole cluster:
+   every placed cell of each level is within 20 µm, Manhattan, of all 18
+   cells of one. A spare used at that distance cost 71.7 ps of setup at SS
+   in the partition and 64.3 ps in the top (run 15), more than the
+   tightest slack of either level (+29.8 ps and +55.4 ps at SS at sign-off), so a fix
+   on those paths takes the SLVT clusters placed beside the partition's
+   tracking logic and the top's quadrant adder and aligner, or a path with
+   that slack to spare. Time every change at SS and FF with the hand-off's
+   parasitics re-extracted, and mind the partition's lane reset
+   synchronizer, which no cluster approaches (its removal slack in shift
+   mode at FF is close to zero).
+
+Clocks
+   A spare flop takes its clock from an ungated leaf net of its domain, or
+   from its cluster's clock gate fed by such a net. Never hang it on a
+   gated leaf of the partition's FIFO entries, which clock only on their
+   entry's writes. The spare table gives each cluster's distance to the
+   nearest ungated leaf of each clock. Most of the partition's
+   ``lane_clk`` flops sit behind the entry gates, so its ungated
+   ``lane_clk`` leaves are few and the farthest cluster is 158.5 µm from
+   one; in the top the clusters in the channels between the partitions and
+   along the south edge, where the top holds only buffers, are 120 to
+   210 µm from an ungated ``core_clk`` leaf, and the farthest is 382.4 µm
+   from an ``apb_clk`` one (run 15). A long clock wire to a spare flop adds
+   insertion delay: time its hold at FF.
+
+Scan
+   The spare flops are scan flops whose D, SI, SE and clock are tied low,
+   so they are on no chain and untested until used. A used spare flop joins
+   a chain by taking SI from a chain flop's output and giving its QN to the
+   next flop's SI, with SE on ``scan_en``. That adds one inversion to the
+   chain, and the chain's length and inversion in the scan table must be
+   written again. The project's scan shift check leaves out a spare flop
+   only while its clock and scan enable are tied.
+
+What the spares cost
+   666 cells in each partition and 1,494 in the top, 4,158 in the block
+   (2.8% of its standard cells), with 6.9 µW of leakage at TT (run 15).
+   Their tie nets add load on no functional net. Setup, hold and removal
+   slack before and after the insertion are in run 15's record.
+
 Open items
 ----------
 
@@ -597,3 +679,11 @@ The runs are numbered as in the run table.
        layouts
    * - 12
      - Soak at the release
+   * - 13
+     - Release 1.1: a clean rebuild of release 1.0, the ECO on the routed
+       top and its sign-off run
+   * - 14
+     - Release 1.1: the longer benches of the patched sources
+   * - 15
+     - Release 1.2: spare cells in both levels, their sign-off runs, own
+       checks, slack before and after, timed trial and hand-off

@@ -15,6 +15,8 @@ the interface description. Both are the source for the reference model in
 
 Release 1.1 differs from release 1.0 only in the idle-drop mark, which
 becomes the register ``DROP_MARK`` (Deskew, RTL freeze).
+Release 1.2 adds spare cells to both levels for metal-only changes and
+changes no function (Floorplan, Spare cells).
 
 Sizing
 ------
@@ -428,6 +430,147 @@ partitions on M6 and M7.
 
 The exact outline is set from the first synthesis and recorded in the run
 records; it joins the limits at RTL freeze.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 puts spare cells into both levels, so that a fix after the base
+masks can be made in metal alone. They are inserted into the routed
+partition of release 1.0 and the routed top of release 1.1, with every cell
+of those layouts locked where it stands (``flow/spare.tcl``). The plan below
+is derived in ``scripts/spare_plan.py``, which writes the cluster sites
+(``flow/spare/LEVEL.tcl``) and the sign-off goals of each spare level from
+the start layout; ``make spare-plan-check`` keeps both up to date.
+
+.. table:: One spare cluster (18 cells)
+
+   ==========  ======================  ========  ==================================
+   function    cell                    count     inputs tied to
+   ==========  ======================  ========  ==================================
+   inv1        ``INVx1``               1         tie-high
+   inv4        ``INVx4``               1         tie-high
+   buf2        ``BUFx2``               1         tie-high
+   buf4        ``BUFx4``               1         tie-high
+   nand2       ``NAND2x1``             1         tie-high
+   nor2        ``NOR2x1``              1         tie-low
+   and2        ``AND2x2``              1         tie-high
+   or2         ``OR2x2``               1         tie-low
+   aoi21       ``AOI21x1``             1         tie-high
+   oai21       ``OAI21x1``             1         tie-high
+   ao22        ``AO22x1`` (a mux)      1         tie-low
+   xor2        ``XOR2x1``              1         tie-low
+   xnor2       ``XNOR2x1``             1         tie-low
+   icg         ``ICGx1`` clock gate    1         tie-low (CLK, ENA, SE)
+   dff0, dff1  ``SDFHx1`` scan flop    2         tie-low (CLK, D, SI, SE)
+   tiehi       ``TIEHIx1``             1         drives 14 inputs
+   tielo       ``TIELOx1``             1         drives 23 inputs
+   ==========  ======================  ========  ==================================
+
+Each cluster takes the threshold flavour that most of the standard cells
+within 10 µm of its target have (RVT where none is found), and SLVT in the
+clusters beside the tightest logic. Names are ``spare_<cluster>_<function>``,
+such as ``spare_c10_buf2``.
+
+The mix was checked on paper by mapping two small fixes onto one cluster at
+once:
+
+* A register bit with synchronous reset and enable, as every functional
+  register of the design is built: ``dff0`` holds the bit (SI from the
+  chain, SE on ``scan_en``, the clock from an ungated leaf); ``inv1`` turns
+  its QN into Q; ``inv4`` makes the inverted enable; ``ao22`` chooses
+  between the new value and Q; ``and2`` clears it while the reset is
+  active. Five cells.
+* The fix of release 1.1's short-core-reset window (Deskew): the APB side
+  sends the mark again after every configuration command while
+  ``DROP_MARK`` holds a value other than 1, without first reading the
+  core's mark back. After a core reset too short for the APB side to see,
+  the aligner then runs at M = 1 for one command instead of two. The new
+  term of ``mark_pending``'s next state is the condition that loads
+  ``mark_check`` (a configuration command answered), the compare of the mark
+  with 1 and the APB reset: ``nand2`` of the first two, ``xor2`` with one
+  input on the cluster's tie-high as the reset's inverter, ``nor2`` of both
+  results and ``or2`` with the flop's old next state. Four cells.
+
+Both fit together, and leave ``buf2``, ``buf4``, ``aoi21``, ``oai21``,
+``xnor2``, the clock gate and ``dff1`` for repair buffers or a third change.
+The mix was not changed.
+
+Density. Every placed standard cell of a level is within 20 µm, Manhattan,
+of every cell of at least one whole cluster. The clusters' targets stand on
+a checkerboard of 15 µm pitch (every other point of a 15 µm grid), where no
+point of the core is more than 15 µm from a target. A cluster's 18 cells
+spread a few microns round it, which leaves the rest of the 20 µm. A target
+is skipped where no cell is within 20 µm of it or a cluster already stands
+within 7.5 µm. Cells that the lattice leaves out of reach, where clusters
+had to move, get clusters of their own; neither level needed one. The
+tightest logic gets SLVT clusters of its own before the lattice is laid,
+one for each 400 µm² of its bounding box, at most four, at k-means centres
+of its cells: the partition's tracking (``u_track``), and the top's
+quadrant adder (the cells on the partitions' ``trk_qoffset`` pins) and
+aligner (``u_burst_ctrl.u_aligner``).
+
+The setup cost of a spare used at the reach limit was measured on the
+routed spare databases (``make spare-trial``, ``flow/spare_trial.tcl``):
+the worst register endpoint among the 50 worst of each level that has a
+spare ``buf2`` 18 to 20 µm away was rewired through that buffer, the net
+routed incrementally and extracted, and the endpoint timed at SS. The
+partition's ``u_freq_est.angle_s1[0][0][4]`` lost 71.7 ps through
+``spare_c10_buf2`` at 18.3 µm; the top's
+``u_est_combine.g_stage[2].y_q[18]`` lost 64.3 ps through
+``spare_c68_buf2`` at 19.0 µm (both RVT, run 15). Both exceed the tightest
+setup slack of their levels at SS on the same extraction (+23.9 ps in the
+partition, +51.4 ps in the top; +29.8 ps and +55.4 ps at sign-off), so a metal-only fix on those paths uses the nearer SLVT clusters
+beside them, or takes its cell from a path with that much slack to spare.
+
+Places. Clusters take free sites of the core rows, with the fill taken out
+and put back after them. They are never placed under a macro or in its
+1.08 µm halo, over a partition, or within 5 µm of the partition's lane
+reset synchronizer (``u_lane_rx.u_reset_sync``) and the cells and wires of
+its net from ``lane_rst_n``, whose shift-mode removal slack at FF is a few
+tenths of a picosecond (Reset). A cluster whose target is blocked or full
+takes the nearest free sites; the distance that it moved is written beside
+it in ``flow/spare/LEVEL.tcl``, at most 12.1 µm in the partition (``c05``
+at the south edge) and 20.9 µm in the top (``c40``). The plan does not see
+the power straps over the rows, so the detailed placer moves a spare that
+lands under one to the nearest legal site; coverage is measured after
+that.
+
+Ties. Every input of a spare is tied by its own cluster's tie cells: the
+inputs of the inverters, buffers, ``nand2``, ``and2``, ``aoi21`` and
+``oai21`` high, every other input low, the flops' D, SI, SE and clock and
+the clock gate's clock, enable and test enable among them. No spare output
+is connected. The spare flops are therefore off the scan chains and
+untested while unused. Each cluster has two tie nets,
+``spare_<cluster>_high`` and ``spare_<cluster>_low``.
+
+A metal-only change may change the metal and via layers that the level
+routes, M1 to M5 and V1 to V4 in the partition and M1 to M7 and V1 to V6 in
+the top, and none of the base layers; it cuts a spare's inputs off its tie
+net and connects its output. A spare flop takes its clock from an ungated
+leaf net of its domain, or from the cluster's clock gate fed by such a
+leaf, and never from a gated net of the partition's FIFO entries, which
+clock only on their entry's writes. It joins a scan chain by taking SI from
+a chain flop's output and giving its QN to the next flop's SI, which adds
+one inversion to that chain, with SE on ``scan_en``; the chain table is
+written again. The distance of each cluster to the nearest ungated leaf of
+each clock is in the hand-off's spare table.
+
+.. table:: Spares in each level and in the whole block (run 15, leakage at TT)
+
+   ============  ========  ======  ======================  =====  ==========
+   level         clusters  spares  cells of the level      share  leakage
+   ============  ========  ======  ======================  =====  ==========
+   partition     37        666     32,637                  2.0%   1.22 µW
+   top           83        1,494   20,065                  7.4%   2.00 µW
+   whole block   231       4,158   150,613                 2.8%   6.89 µW
+   ============  ========  ======  ======================  =====  ==========
+
+The counts of the levels are the standard cells of each spare layout,
+without fill, taps and end caps; the whole block counts four partitions and
+the top. The top's share is larger because its logic is spread thinly over
+the band above the partitions and each cluster must reach every cell in its
+20 µm. In the partition 576 spares are RVT, 18 LVT and 72 SLVT; in the top
+1,296, 90 and 108.
 
 Clock trees
 -----------

@@ -29,6 +29,13 @@ are not measured before routing.
    13   bcr_lane  sign-off (PASS)      63823d5      +29.8       0           +0.3             0         0      5,127        27,347
    13   bcr_top   sign-off (PASS)      63823d5      +57.4       0           +13.3            0         0      2,466        11,349
    13   1.1 top   ECO sign-off (PASS)  63823d5      +55.4       0           +14.5            0         0      2,485        11,538
+   15   bcr_lane  sign-off (PASS)      bd00e41      +29.8       0           +0.3             0         0      5,127        27,347
+   15   bcr_top   sign-off (PASS)      bd00e41      +57.4       0           +13.3            0         0      2,466        11,349
+   15   1.1 top   ECO sign-off (PASS)  bd00e41      +55.4       0           +14.5            0         0      2,485        11,538
+   15   1.2 lane  spares, sign-off     bd00e41      +29.8       0           +0.1             0         0      5,218        27,347
+                  (PASS)
+   15   1.2 top   spares, sign-off     bd00e41      +55.4       0           +14.5            0         0      2,689        11,538
+                  (PASS)
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
@@ -37,7 +44,10 @@ after routing and extraction (flow runs) or at sign-off (runs 08, 09 and
 no layout figures. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
-of the incremental global route.
+of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
+clean clone, with the same figures as run 13, and inserted release 1.2's
+spare cells into both levels (``1.2 lane``, ``1.2 top``); their areas
+count the spares, and their cells are the synthesis counts of the start.
 The top's soft overflow is eight global-route edges one track over the
 reserve, which the detailed router cleared. Run 00 has two rows of figures: the partition above, the top (without its
 partitions) below. Areas are the cells' own, with scan flops and taps where
