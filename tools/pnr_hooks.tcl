@@ -22,3 +22,13 @@ proc leave_out_noise_cures {} {
     set_signoff_parts -noise_cures 0
   }
 }
+
+# Keep the named nets to a range of routing layers, as far as the routers can
+proc limit_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# Count opens, dead ends and rings in the wiring
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
