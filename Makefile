@@ -236,7 +236,7 @@ early-top: $(BUILD)/synth/$(TOP)_box/synth.v
 # to a log that is shown once the runs beside it have ended.
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_LANES = $(PARTITION) $(SPARE_LANE)
-SIGNOFF_TOPS = $(TOP) $(ECO_LEVEL) $(SPARE_TOP)
+SIGNOFF_TOPS = $(TOP) $(ECO_LEVEL) $(SPARE_TOP) $(METAL_LEVEL)
 
 define signoff_runs
 	for config in $(1); do \
@@ -246,15 +246,16 @@ define signoff_runs
 	for config in $(1); do cat $(BUILD)/signoff/$$config.log; done
 endef
 
-signoff: gds-lane views-lane gds-top eco spare
+signoff: gds-lane views-lane gds-top eco spare metal
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	$(MAKE) eco-config-check spare-plan-check || status=1; \
+	$(MAKE) eco-config-check spare-plan-check metal-plan-check || status=1; \
 	$(call signoff_runs,$(SIGNOFF_LANES)); \
 	$(call signoff_runs,$(SIGNOFF_TOPS)); \
 	$(MAKE) -k checks-lane checks-top || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) -k checks-spare spare-trial || status=1; \
+	$(MAKE) -k checks-metal || status=1; \
 	exit $$status
 
 # The patched sources of release 1.1 with their bench, on the RTL
@@ -275,7 +276,8 @@ eco-benches: eco-sources
 	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(CURDIR)
 
 # The test command: what CI runs on every landing
-ci: design-checks-lane design-checks-top design-checks-eco eco-link ci-flow equiv-lane early-lane early-top check-bad
+ci: design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
+  ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
@@ -471,7 +473,8 @@ spare_lefs_top := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PAR
 check-spares-lane check-spares-top: check-spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_spares.py --level bcr_$* --def $(call check_def,$*) --lef $(spare_lefs_$*) \
-	  --liberty $(SPARE_LIBERTY) --table $(CHECKS_DIR)/spares_$*.tsv 2>&1 | tee $(CHECKS_DIR)/spares_$*.log
+	  --liberty $(SPARE_LIBERTY) --table $(CHECKS_DIR)/spares_$*.tsv $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  2>&1 | tee $(CHECKS_DIR)/spares_$*.log
 
 # The cluster table is read by the generator of the spare inputs
 $(BAD_INPUTS)/written: scripts/spare_layout.py
@@ -492,14 +495,24 @@ check-bad-spare-tie: $(BAD_INPUTS)/written
 	$(call expect_failure,spare_tie,python3 scripts/check_spares.py --level $(PARTITION) \
 	  --def $(BAD_INPUTS)/spare_open_input.def --lef $(SPARE_LEFS),tie nets:)
 
+check-good-spares-used: $(BAD_INPUTS)/written
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/check_spares.py --level $(PARTITION) --def $(BAD_INPUTS)/spare_used.def --lef $(SPARE_LEFS) \
+	  --used $(BAD_INPUTS)/spare_used.tsv 2>&1 | tee $(CHECKS_DIR)/bad/spare_used_good.log
+
+check-bad-spare-used: $(BAD_INPUTS)/written
+	$(call expect_failure,spare_used,python3 scripts/check_spares.py --level $(PARTITION) \
+	  --def $(BAD_INPUTS)/spare_used_tied.def --lef $(SPARE_LEFS) --used $(BAD_INPUTS)/spare_used.tsv,used spares:)
+
 check-bad-spare-scan: $(BAD_INPUTS)/written
 	$(call expect_failure,spare_scan,OUT_DIR=$(BAD_DIR)/spare_scan scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_spare_live_clock.v,scan_setup: spare flop)
 
-BAD_CHECKS += check-good-spares check-bad-spare-reach check-bad-spare-tie check-bad-spare-scan
+BAD_CHECKS += check-good-spares check-bad-spare-reach check-bad-spare-tie check-bad-spare-scan \
+  check-good-spares-used check-bad-spare-used
 
 .PHONY: check-spares-lane check-spares-top check-good-spares check-bad-spare-reach check-bad-spare-tie \
-  check-bad-spare-scan
+  check-bad-spare-scan check-good-spares-used check-bad-spare-used
 
 check-bad:
 	$(call run_checks,$(BAD_CHECKS))
@@ -629,7 +642,7 @@ handoff: handoff-1.0
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_LEVEL := bcr_top_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/drop_mark_*.patch))
 ECO_COPIED := rtl tb tests model tools design.json
 ECO_ORIGINALS := $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
@@ -945,3 +958,178 @@ handoff-spare: spare handoff-eco
 	grep -c "^changed\|^new" $(HANDOFF_1_2)/CHANGED.txt
 
 .PHONY: handoff-spare
+
+# ---------------------------------------------------------------------------
+# Release 1.3: the mark index change, metal-only on the routed top of
+# release 1.2. Its patches in eco/ go on a copy of release 1.1's patched
+# sources; the gates are wired from the top's spares alone. The partition
+# is release 1.2's. The flow reaches the levels under their own names
+# through the links in build/release-1.3.
+
+METAL := $(BUILD)/metal
+METAL_SRC := $(METAL)/src
+METAL_LEVEL := $(TOP)_metal
+METAL_DIR := $(BUILD)/$(METAL_LEVEL)
+METAL_PATCHES := $(sort $(wildcard eco/mark_index_*.patch))
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_$(TOP)))
+METAL_GATES := eco/mark_index_gates.txt
+METAL_EDITS := flow/metal/$(TOP).tcl
+METAL_TABLE := flow/metal/$(TOP)_gates.tsv
+METAL_NETS := flow/metal/$(TOP)_nets.txt
+METAL_TOP_LAYER := M3
+RELEASE_1_3 := $(BUILD)/release-1.3
+metal_env = LEVEL=$(TOP) BUILD_ROOT=$(abspath $(RELEASE_1_3)) NETLIST=$(METAL)/synth/synth.v
+
+$(RELEASE_1_3)/linked:
+	mkdir -p $(RELEASE_1_3) $(BUILD)/$(METAL_LEVEL)
+	ln -sfn $(BUILD_ROOT)/$(SPARE_LANE) $(RELEASE_1_3)/$(PARTITION)
+	ln -sfn $(BUILD_ROOT)/$(METAL_LEVEL) $(RELEASE_1_3)/$(TOP)
+	touch $@
+
+# Copy release 1.1's patched sources and apply the patches
+$(METAL)/src.sum: FORCE $(METAL_PATCHES) $(ECO)/src.sum scripts/eco_design.py
+	$(write_sum)
+
+$(METAL_SRC)/applied: $(METAL)/src.sum $(ECO_SRC)/applied
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) > $(METAL)/design.json
+	touch $@
+
+$(METAL_RTL) $(METAL)/design.json: $(METAL_SRC)/applied ;
+
+metal-sources: $(METAL_SRC)/applied
+
+# Synthesize the patched top, the reference of the equivalence check
+$(METAL)/synth/synth.sum: FORCE tools/synth.tcl $(METAL_RTL) $(call sdc,$(TOP)) $(SYNTH_VIEW_$(TOP))
+	$(write_sum)
+
+$(METAL)/synth/synth.v: $(METAL)/synth/synth.sum
+	@echo "$(TOP): synthesis of the release 1.3 sources"
+	printf '%s\n' $(METAL_RTL) > $(METAL)/synth/sources.f
+	$(SYNTH) $(TOP) $(METAL)/synth/sources.f $(call sdc,$(TOP)) $(METAL)/synth $(SYNTH_VIEW_$(TOP)) \
+	  2>&1 | tee $(METAL)/synth/synth.log
+
+metal-synth: $(METAL)/synth/synth.v
+
+# The plan: the nearest free spare of each gate's function, the stage's
+# edits and the frozen goals, from release 1.2's routed top. After the
+# stage, the table takes each spare's slack from the stage's reports.
+METAL_LEFS := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SPARE_VIEW_LEF)
+metal_plan = python3 scripts/metal_patch.py --patch $(METAL_GATES) --def $(BUILD)/$(SPARE_TOP)/final.def \
+  --lef $(METAL_LEFS) --tcl $(METAL_EDITS) --table $(METAL_TABLE) --nets $(METAL_NETS) \
+  --config signoff/$(METAL_LEVEL).toml $(1)
+METAL_SLACK := $(foreach mode,$(MODES),$(BUILD)/$(METAL_LEVEL)/reports/slack_$(mode).rpt)
+
+metal-plan: $(BUILD)/$(SPARE_TOP)/final.def $(SPARE_VIEW_LEF)
+	$(call metal_plan)
+
+metal-plan-check: $(BUILD)/$(SPARE_TOP)/final.def $(SPARE_VIEW_LEF)
+	$(call metal_plan,--check)
+
+metal-table: $(METAL_DIR)/final.odb
+	$(call metal_plan,--slack $(METAL_SLACK))
+
+# The metal-only stage on release 1.2's routed top: every net but the
+# changed ones frozen as special wiring in a copy, the edits routed there,
+# the changed nets spliced back into the start, and the result checked and
+# extracted. Then the slack of both modes at every corner, which must stay
+# positive, with each used spare's worst paths listed.
+metal_through = $(addsuffix /Y,$(shell sed -n 's/^  {[a-z_]* \(spare_[a-z0-9_]*\) .*/\1/p' $(METAL_EDITS)))
+metal_slack = LEVEL=$(TOP) BUILD_ROOT=$(1) NETLIST=$(METAL)/synth/synth.v SDC=flow/constraints/$(TOP).$$mode.sdc \
+  MODE=$$mode SLACK_DB=$(2)/final.odb SLACK_SPEF=$(2)/final.spef SLACK_THROUGH='$(3)' \
+  SLACK_REPORT=$(METAL_DIR)/reports/slack_$(4).rpt \
+  $(PNR) $(PNR_FLAGS) flow/spare_slack.tcl 2>&1 | tee $(METAL_DIR)/logs/slack_$(4).log
+
+$(METAL_DIR)/metal.sum: FORCE flow/metal_eco.tcl flow/metal_final.tcl flow/spare_slack.tcl scripts/metal_route.py \
+    $(FLOW_COMMON) flow/$(TOP).cfg.tcl $(call flow_sdc,$(TOP)) $(foreach mode,$(MODES),flow/constraints/$(TOP).$(mode).sdc) \
+    flow/corners.tcl $(METAL_EDITS) $(METAL_NETS) $(BUILD)/$(SPARE_TOP)/final.odb $(BUILD)/$(SPARE_TOP)/final.def \
+    $(BUILD)/$(SPARE_TOP)/final.spef $(spare_views_$(TOP)) $(METAL)/synth/synth.v | $(RELEASE_1_3)/linked
+	$(write_sum)
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/metal.sum
+	@mkdir -p $(METAL_DIR)/logs $(METAL_DIR)/reports
+	@echo "$(METAL_LEVEL): metal-only stage"
+	for mode in $(MODES); do \
+	  $(call metal_slack,$(abspath $(RELEASE_1_2)),$(BUILD)/$(SPARE_TOP),,before_$$mode); \
+	done
+	python3 scripts/metal_route.py freeze --start $(BUILD)/$(SPARE_TOP)/final.def --nets $(METAL_NETS) \
+	  --out $(METAL_DIR)/frozen.def --layers $(METAL_DIR)/net_tops.tcl
+	$(metal_env) SDC=$(call flow_sdc,$(TOP)) METAL_SCRATCH=$(METAL_DIR)/frozen.def METAL_ROUTED=$(METAL_DIR)/routed.def \
+	  METAL_PATCH=$(METAL_EDITS) METAL_NETS=$(METAL_NETS) METAL_NET_TOPS=$(METAL_DIR)/net_tops.tcl \
+	  METAL_TOP_LAYER=$(METAL_TOP_LAYER) $(PNR) $(PNR_FLAGS) flow/metal_eco.tcl 2>&1 | tee $(METAL_DIR)/logs/metal.log
+	python3 scripts/metal_route.py splice --start $(BUILD)/$(SPARE_TOP)/final.def --routed $(METAL_DIR)/routed.def \
+	  --nets $(METAL_NETS) --out $(METAL_DIR)/spliced.def
+	$(metal_env) SDC=$(call flow_sdc,$(TOP)) METAL_LAYOUT=$(METAL_DIR)/spliced.def \
+	  $(PNR) $(PNR_FLAGS) flow/metal_final.tcl 2>&1 | tee $(METAL_DIR)/logs/final.log
+	for mode in $(MODES); do \
+	  $(call metal_slack,$(abspath $(RELEASE_1_3)),$(METAL_DIR),$(metal_through),$$mode); \
+	done
+
+$(METAL_DIR)/final.def $(METAL_DIR)/final.spef $(METAL_DIR)/final.v: $(METAL_DIR)/final.odb ;
+
+gds_lefs_$(METAL_LEVEL) := $(gds_lefs_$(SPARE_TOP))
+gds_cells_$(METAL_LEVEL) := $(gds_cells_$(SPARE_TOP))
+$(eval $(call gds_rules,$(METAL_LEVEL)))
+
+metal: $(METAL_DIR)/final.gds
+
+.PHONY: metal-sources metal-synth metal-plan metal-plan-check metal-table metal
+
+# The configuration link's bench of release 1.3 on its own sources, where
+# every count of cycles loaded with another mark must be zero, and on the
+# RTL of release 1.2, where the held-command and APB-reset counts must not
+# be: the default run there must fail on them
+metal-link: metal-sources
+	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_config_link.sh
+
+metal-link-before: metal-sources eco-sources
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if (cd $(METAL_SRC) && LINK_SOURCES=$(abspath $(ECO_SRC)) TB_BUILD=$(BUILD_ROOT)/tb-metal-before \
+	    tests/run_config_link.sh) > $(CHECKS_DIR)/bad/link_release_1_2.log 2>&1; then \
+	  echo "metal-link-before: the bench passed the RTL of release 1.2"; exit 1; \
+	fi
+	grep "^config_link: \|^FAIL" $(CHECKS_DIR)/bad/link_release_1_2.log
+	@for family in held apb_reset; do for mark in 3 5; do \
+	  grep -q "^config_link: $$family mark $$mark: [1-9][0-9]* cycles" $(CHECKS_DIR)/bad/link_release_1_2.log || \
+	    { echo "metal-link-before: no $$family count at mark $$mark on release 1.2"; exit 1; }; \
+	done; done
+	@if grep -q "^config_link: idle mark [0-9]: [1-9]" $(CHECKS_DIR)/bad/link_release_1_2.log; then \
+	  echo "metal-link-before: the idle link counts on release 1.2"; exit 1; fi
+	@echo "metal-link-before: the bench fails release 1.2 on the held command and the APB reset, as it must"
+
+# Release 1.1's longer benches on the sources of release 1.3
+metal-benches: metal-sources
+	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_drop_mark.sh
+	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_same_as_release.sh $(CURDIR)
+
+design-checks-metal: metal-sources
+	$(SIGNOFF) run signoff/$(METAL_LEVEL).toml --only $(ECO_DESIGN_CHECKS) --out $(BUILD)/signoff-metal-design
+
+# The own checks on the metal-only layout, with its sources, and the spare
+# check with the used spares from the patch table
+METAL_CHECKS := LAYOUT_DIR_top=$(METAL_DIR) TOP_SIGNOFF=$(BUILD)/signoff/$(METAL_LEVEL) \
+  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) LAYOUT_DIR_lane=$(BUILD)/$(SPARE_LANE) \
+  TOP_CONFIG=signoff/$(METAL_LEVEL).toml XCHECK_ROOT=$(METAL_SRC) CHECKS_DIR=$(BUILD)/checks-metal \
+  PARTITION_LEF=$(SPARE_VIEW_LEF) SPARES_USED=$(METAL_TABLE) \
+  WATCH_ENDS="u_burst_ctrl.u_aligner.aln_drop*/D u_burst_ctrl.u_aligner.aln_read*/D"
+
+checks-metal: metal-sources
+	status=0; \
+	$(MAKE) -k checks-top $(METAL_CHECKS) || status=1; \
+	$(MAKE) -k check-spares-top $(METAL_CHECKS) || status=1; \
+	exit $$status
+
+# The top with the used spares and their new wires marked
+doc/images/$(METAL_LEVEL).png: $(METAL_DIR)/final.def scripts/eco_picture.py $(METAL_NETS)
+	@mkdir -p $(@D)
+	grep -v '^#' $(METAL_DIR)/metal_cells.txt > $(METAL_DIR)/picture_cells.txt
+	$(PYTHON) scripts/eco_picture.py --def $< --lef $(GDS_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SPARE_VIEW_LEF) \
+	  --marked $(METAL_DIR)/picture_cells.txt --nets $(filter metal_%,$(shell grep -v '^#' $(METAL_NETS))) \
+	  --window 0 150 90 226.53 --width 1200 --out $@
+
+.PHONY: metal-link metal-link-before metal-benches design-checks-metal checks-metal

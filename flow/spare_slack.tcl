@@ -59,6 +59,34 @@ foreach pattern [split [expr {[info exists ::env(SLACK_WATCH)] ? $::env(SLACK_WA
   }
 }
 
+# Worst paths through the named pins, such as a used spare's output
+foreach pattern [split [expr {[info exists ::env(SLACK_THROUGH)] ? $::env(SLACK_THROUGH) : ""}] " "] {
+  if {$pattern eq ""} {
+    continue
+  }
+  set pins [get_pins $pattern]
+  if {[llength $pins] == 0} {
+    error "no pin matches $pattern"
+  }
+  foreach corner $corners {
+    set values {}
+    foreach side {max min} {
+      set worst ""
+      foreach path [find_timing_paths -through $pins -path_delay $side -corner $corner] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        error "no timed path through $pattern at $corner"
+      }
+      lappend values [format %.1f $worst]
+    }
+    lappend lines [format "%-8s %-5s %-3s through %s setup %s hold %s ps" $level $mode $corner $pattern {*}$values]
+  }
+}
+
 set stream [open $report w]
 puts $stream [join $lines "\n"]
 close $stream

@@ -91,7 +91,7 @@ def judge_clusters(clusters, stray):
 
 # Every spare input on its own cluster's tie nets, and those nets driven
 # by the tie cells and loading nothing else
-def judge_ties(layout, masters, clusters, pins):
+def judge_ties(layout, masters, clusters, pins, used):
     problems = []
     live = []
     inputs = 0
@@ -107,6 +107,8 @@ def judge_ties(layout, masters, clusters, pins):
             else:
                 tie_nets[net] = (driver, pin)
         for function, spare in members.items():
+            if spare.cell.name in used:
+                continue
             for pin in spare.master.inputs():
                 inputs += 1
                 net = pins.get((spare.cell.name, pin))
@@ -119,7 +121,7 @@ def judge_ties(layout, masters, clusters, pins):
                 spare = SPARE.match(cell)
                 if (cell, pin) == driver:
                     continue
-                if not spare or spare.group(1) != name or cell not in layout.cells or \
+                if not spare or spare.group(1) != name or cell not in layout.cells or cell in used or \
                         masters[layout.cells[cell].master].pins.get(pin) != "INPUT":
                     problems.append(f"{net} loads {cell}/{pin}")
     if problems:
@@ -129,12 +131,12 @@ def judge_ties(layout, masters, clusters, pins):
     return live
 
 
-def judge_outputs(clusters, layout, pins):
+def judge_outputs(clusters, layout, pins, used):
     problems = []
     outputs = 0
     for members in clusters.values():
         for function, spare in members.items():
-            if function in ("tiehi", "tielo"):
+            if function in ("tiehi", "tielo") or spare.cell.name in used:
                 continue
             for pin in spare.master.outputs():
                 outputs += 1
@@ -145,6 +147,70 @@ def judge_outputs(clusters, layout, pins):
         verdict(False, f"spare outputs: {len(problems)} of {outputs} loaded: {listed(problems)}")
     else:
         verdict(True, f"spare outputs: {outputs}, none loaded")
+
+
+# Every used spare of a metal-only change: in a cluster, of a logic
+# function, each input on a driven net that is no cluster's tie net, and
+# its output loaded
+def judge_used(layout, masters, clusters, pins, used):
+    spares = {spare.cell.name: (function, spare) for members in clusters.values()
+              for function, spare in members.items()}
+    tie_nets = {f"spare_{name}_{level}" for name in clusters for level in ("high", "low")}
+    drivers = {}
+    for net, members in layout.nets.items():
+        for cell, pin in members:
+            if cell in layout.cells and masters[layout.cells[cell].master].pins.get(pin) == "OUTPUT":
+                drivers[net] = cell
+    problems = []
+    for name in sorted(used):
+        if name not in spares:
+            problems.append(f"{name} is no spare of the layout")
+            continue
+        function, spare = spares[name]
+        if function in CLOCKED or function in ("tiehi", "tielo"):
+            problems.append(f"{name} is a {function}")
+        for pin in spare.master.inputs():
+            net = pins.get((name, pin))
+            if net is None or net in tie_nets:
+                problems.append(f"{name}/{pin} on {net or 'no net'}")
+            elif drivers.get(net) in (None, name):
+                problems.append(f"{name}/{pin} on {net}, which nothing else drives")
+        for pin in spare.master.outputs():
+            net = pins.get((name, pin))
+            if net is None or len(layout.nets[net]) < 2:
+                problems.append(f"{name}/{pin} loads nothing")
+    if problems:
+        verdict(False, f"used spares: {len(used)}, faults: {listed(problems)}")
+    else:
+        verdict(True, f"used spares: {len(used)}, every input on a logic net and every output loaded")
+
+
+# For each function, the cell farthest from an unused spare of it
+def report_left(layout, masters, clusters, used):
+    cells = [cell for cell in spare_layout.placed_cells(layout, masters) if not cell.name.startswith("spare_")]
+    points = [(cell.name, centre(cell_box(cell, masters[cell.master]))) for cell in cells]
+    for function in CLUSTER_MASTERS:
+        free = [spare.centre for members in clusters.values() for name, spare in members.items()
+                if name == function and spare.cell.name not in used]
+        taken = sum(1 for members in clusters.values() if function in members and members[function].cell.name in used)
+        worst = (0.0, None)
+        for name, point in points:
+            nearest = min((manhattan(point, spare) for spare in free), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, name)
+        print(f"spares left: {function} {len(free)} unused, {taken} used, farthest cell {worst[0]:.1f} um ({worst[1]})")
+
+
+# Used spares from a patch table: a tab-separated file with a 'spare' column
+def read_used(path):
+    rows = [line.split("\t") for line in open(path).read().splitlines() if line and not line.startswith("#")]
+    if not rows or "spare" not in rows[0]:
+        raise CannotRead(f"{path} has no 'spare' column")
+    column = rows[0].index("spare")
+    used = {row[column] for row in rows[1:] if len(row) > column}
+    if not used:
+        raise CannotRead(f"{path} lists no spare")
+    return used
 
 
 def judge_clocked(clusters, live):
@@ -297,6 +363,7 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[], help="TT Liberty files, for the leakage")
     parser.add_argument("--reach", type=float, default=20.0, help="largest distance of a cell to a whole cluster (um)")
     parser.add_argument("--table", help="TSV of every spare")
+    parser.add_argument("--used", help="patch table of a metal-only change, whose spares are wired to the logic")
     arguments = parser.parse_args()
 
     try:
@@ -319,13 +386,18 @@ def main():
             raise CannotRead(f"{arguments.def_file} holds no spare cell")
         pins = spare_layout.pin_nets(layout)
         whole = judge_clusters(clusters, stray)
-        live = judge_ties(layout, masters, clusters, pins)
-        judge_outputs(clusters, layout, pins)
+        used = read_used(arguments.used) if arguments.used else set()
+        live = judge_ties(layout, masters, clusters, pins, used)
+        judge_outputs(clusters, layout, pins, used)
+        if used:
+            judge_used(layout, masters, clusters, pins, used)
         judge_clocked(clusters, live)
 
         print(f"spares: measuring the reach of {len(whole)} whole clusters")
         judge_coverage(arguments.level, layout, masters, clusters, whole, arguments.reach)
         report_counts(layout, masters, clusters, arguments.liberty)
+        if used:
+            report_left(layout, masters, clusters, used)
 
         print("spares: tracing the clocks")
         clocks, distances = report_clocks(layout, masters, clusters, pins)

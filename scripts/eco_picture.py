@@ -12,6 +12,7 @@ LAYERS = {
     "blocks": (2, 0xf0a0a8, 0xc04060),
     "added": (3, 0xff2020, 0xff2020),
     "die": (4, 0x000000, 0x404040),
+    "wires": (5, 0x2040ff, 0x2040ff),
 }
 
 
@@ -43,12 +44,32 @@ def read_def(path):
     return die, cells
 
 
+# The wires of the named nets, as rectangles
+def draw_wires(path, names, shapes):
+    if not names:
+        return 0
+    from metal_route import shapes as wire_shapes, split_nets
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    _, statements, _, _ = split_nets(text, path)
+    count = 0
+    for name in names:
+        if name not in statements:
+            raise SystemExit(f"{path} has no net {name}")
+        rects, _ = wire_shapes(statements[name], name)
+        for _, x1, y1, x2, y2 in rects:
+            shapes.insert(db.DBox(x1 / units, y1 / units, x2 / units, y2 / units))
+            count += 1
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--marked", required=True, help="file with the names of the added cells")
     parser.add_argument("--window", nargs=4, type=float, help="x1 y1 x2 y2 in microns")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets whose wires are drawn")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -75,6 +96,7 @@ def main():
         kind = "added" if name in marked else ("blocks" if width > 5 and height > 5 else "cells")
         top.shapes(layer[kind]).insert(db.DBox(x, y, x + width, y + height))
         drawn += kind == "added"
+    wired = draw_wires(args.def_file, args.nets, top.shapes(layer["wires"]))
     view.select_cell(top.cell_index(), index)
     view.add_missing_layers()
 
@@ -87,7 +109,7 @@ def main():
                 node.fill_color = fill
                 node.frame_color = frame
                 node.dither_pattern = 0 if name != "die" else 1
-                node.width = 1 if name != "added" else 2
+                node.width = 1 if name not in ("added", "wires") else 2
         iterator.next()
     view.set_config("background-color", "#ffffff")
     view.max_hier()
@@ -95,7 +117,8 @@ def main():
     view.zoom_box(db.DBox(*window))
     height = int(args.width * (window[3] - window[1]) / (window[2] - window[0]))
     view.save_image(args.out, args.width, height)
-    print(f"wrote {args.out}: {drawn} of {len(marked)} added cells drawn")
+    print(f"wrote {args.out}: {drawn} of {len(marked)} added cells drawn" +
+          (f", {wired} wire shapes of {len(args.nets)} nets" if args.nets else ""))
     if drawn != len(marked):
         raise SystemExit(f"{len(marked) - drawn} added cells were not found in {args.def_file}")
 

@@ -432,6 +432,21 @@ def spare_layouts():
     strip = spare_strip()
     strip.nets["spare_c01_high"].remove(("spare_c01_nand2", "B"))
     layouts["spare_open_input.def"] = write_def(strip)
+
+    # A metal-only change: spare_c00_nand2 drives a flop's input from two
+    # logic nets, and in the bad copy one of its inputs stays tied
+    for name, tied in (("spare_used.def", False), ("spare_used_tied.def", True)):
+        strip = spare_strip()
+        strip.nets["u_logic.n0_1"].remove(("u_core.flop_0", "D"))
+        strip.nets["spare_c00_high"].remove(("spare_c00_nand2", "A"))
+        strip.connect("u_logic.n0_1", "spare_c00_nand2", "A")
+        if not tied:
+            strip.nets["spare_c00_high"].remove(("spare_c00_nand2", "B"))
+            strip.connect("u_logic.n1_1", "spare_c00_nand2", "B")
+        strip.connect("metal_used_out", "spare_c00_nand2", "Y")
+        strip.connect("metal_used_out", "u_core.flop_0", "D")
+        layouts[name] = write_def(strip)
+    layouts["spare_used.tsv"] = "gate\tfunction\tspare\ncheck\tnand2\tspare_c00_nand2\n"
     return layouts
 
 
