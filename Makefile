@@ -473,7 +473,7 @@ spare_lefs_top := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PAR
 check-spares-lane check-spares-top: check-spares-%:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_spares.py --level bcr_$* --def $(call check_def,$*) --lef $(spare_lefs_$*) \
-	  --liberty $(SPARE_LIBERTY) --table $(CHECKS_DIR)/spares_$*.tsv $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  --liberty $(SPARE_LIBERTY) --table $(CHECKS_DIR)/spares_$*.tsv $(if $(SPARES_USED_$*),--used $(SPARES_USED_$*)) \
 	  2>&1 | tee $(CHECKS_DIR)/spares_$*.log
 
 # The cluster table is read by the generator of the spare inputs
@@ -624,11 +624,12 @@ HANDOFF_FILES := $(HANDOFF_REPORTS)/ir.log \
 handoff-1.0: $(HANDOFF_FILES)
 	python3 scripts/handoff_reports.py finish --dir $(HANDOFF) $(HANDOFF_FILES) --corners $(CORNERS) --modes $(MODES)
 
-# Every release: 1.0 in build/handoff, 1.1 in build/handoff-1.1 and 1.2
-# in build/handoff-1.2
+# Every release: 1.0 in build/handoff, 1.1 in build/handoff-1.1, 1.2 in
+# build/handoff-1.2 and 1.3 in build/handoff-1.3
 handoff: handoff-1.0
 	$(MAKE) handoff-eco
 	$(MAKE) handoff-spare
+	$(MAKE) handoff-metal
 
 .NOTPARALLEL: handoff handoff-1.0
 .PHONY: handoff handoff-1.0
@@ -1115,7 +1116,7 @@ design-checks-metal: metal-sources
 METAL_CHECKS := LAYOUT_DIR_top=$(METAL_DIR) TOP_SIGNOFF=$(BUILD)/signoff/$(METAL_LEVEL) \
   LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) LAYOUT_DIR_lane=$(BUILD)/$(SPARE_LANE) \
   TOP_CONFIG=signoff/$(METAL_LEVEL).toml XCHECK_ROOT=$(METAL_SRC) CHECKS_DIR=$(BUILD)/checks-metal \
-  PARTITION_LEF=$(SPARE_VIEW_LEF) SPARES_USED=$(METAL_TABLE) \
+  PARTITION_LEF=$(SPARE_VIEW_LEF) SPARES_USED_top=$(METAL_TABLE) \
   WATCH_ENDS="u_burst_ctrl.u_aligner.aln_drop*/D u_burst_ctrl.u_aligner.aln_read*/D"
 
 checks-metal: metal-sources
@@ -1133,3 +1134,34 @@ doc/images/$(METAL_LEVEL).png: $(METAL_DIR)/final.def scripts/eco_picture.py $(M
 	  --window 0 150 90 226.53 --width 1200 --out $@
 
 .PHONY: metal-link metal-link-before metal-benches design-checks-metal checks-metal
+
+# Release 1.3's hand-off: the views of the spare partition and the
+# metal-only top, through the release-1.3 folder that links them under the
+# levels' names, the patch table, and a list of the files that differ from
+# release 1.2's hand-off and of the layers whose masks are made again
+HANDOFF_1_3 := $(BUILD)/handoff-1.3
+release_1_3_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.spef final.gds final.v,\
+  $(RELEASE_1_3)/$(level)/$(file))) $(RELEASE_1_3)/$(PARTITION)/abstract/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),$(RELEASE_1_3)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
+
+handoff-metal: metal handoff-spare
+	rm -f $(HANDOFF_1_3)/CHANGED.txt
+	$(MAKE) check-spares-lane check-spares-top $(METAL_CHECKS)
+	mkdir -p $(HANDOFF_1_3)/spares
+	cp $(BUILD)/checks-metal/spares_lane.tsv $(HANDOFF_1_3)/spares/$(PARTITION)_spares.tsv
+	cp $(BUILD)/checks-metal/spares_top.tsv $(HANDOFF_1_3)/spares/$(TOP)_spares.tsv
+	cp $(METAL_TABLE) $(HANDOFF_1_3)/spares/$(TOP)_metal_patch.tsv
+	$(MAKE) handoff-1.0 BUILD=$(RELEASE_1_3) HANDOFF=$(abspath $(HANDOFF_1_3)) CHECKS_DIR=$(BUILD)/checks-metal \
+	  LANE_SIGNOFF=$(BUILD)/signoff/$(SPARE_LANE) TOP_SIGNOFF=$(BUILD)/signoff/$(METAL_LEVEL) \
+	  TOP_CONFIG=signoff/$(METAL_LEVEL).toml $(addprefix -o ,$(release_1_3_built))
+	python3 scripts/metal_route.py layers --start $(BUILD)/$(SPARE_TOP)/final.def --final $(METAL_DIR)/final.def \
+	  --out $(HANDOFF_1_3)/layers.txt
+	cd $(HANDOFF_1_3) && { for file in $$(find . -type f ! -name CHANGED.txt ! -name layers.txt | sort); do \
+	  if [ ! -e $(abspath $(HANDOFF_1_2))/$$file ]; then echo "new      $$file"; \
+	  elif cmp -s $$file $(abspath $(HANDOFF_1_2))/$$file; then echo "same     $$file"; \
+	  else echo "changed  $$file"; fi; \
+	done; cat layers.txt; } > CHANGED.txt
+	rm $(HANDOFF_1_3)/layers.txt
+	grep -c "^changed\|^new" $(HANDOFF_1_3)/CHANGED.txt
+
+.PHONY: handoff-metal

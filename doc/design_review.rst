@@ -22,6 +22,13 @@ The review of release 1.2's spare-cell plan, by working cases through the
 insertion, gave R1.2-1 to R1.2-5. Each is fixed in the plan and the
 specification and covered by a check or run; R1.2-4's cost stays open.
 
+Release 1.3's metal-only fix of the short-core-reset window was read
+against the requirements, the plan, the released specification and
+interface, the configuration link's RTL with release 1.1's patch, the spare
+insertion and the frozen and equivalence rules, by working cases through the
+change. That reading gave R1.3-1 to R1.3-4, each fixed in the patch, the
+bench or the checks before the stage was run.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -176,3 +183,23 @@ specification and covered by a check or run; R1.2-4's cost stays open.
      - The frozen check fails on an except entry that matches no change, and only the spare flops change placement and clock tree, so a list of every spare fails.
      - ``keep`` holds netlist as well as pins, pin order, outline, placement and clock tree, with the single pattern ``spare_*`` excepted, which also proves that no connection of the start changed.
      - sign-off ``frozen`` of ``bcr_lane_spare`` and ``bcr_top_spare`` (run 15)
+   * - R1.3-1
+     - high
+     - At M = 5 a core reset clears the core's mark, the mark's command is served (core at 5, unloaded), then an APB reset puts ``DROP_MARK`` back to 1 before the configuration goes. A rule that gates only the marked index loads the core at M = 5 from the next plain command, and the aligner may search at 5 for about 45 core cycles until mark 1 is served.
+     - The core loads only where the index agrees with its own mark: the plain index 1 while its mark is 1, the marked index 3 while not. A disagreeing command is answered with the core's mark and leaves the core unloaded, so the APB side sends the mark and then the configuration again. The APB side's reply and abort decode and the core's answer take both indices as a configuration command (specification, Deskew).
+     - ``tests/run_config_link.sh`` case ``apb_reset_unloaded`` at marks 1, 3 and 5: 0 cycles on release 1.3's RTL (``make metal-link``), 4,500 and 5,355 cycles at marks 3 and 5 on release 1.2's (``make metal-link-before``), run 16
+   * - R1.3-2
+     - medium
+     - The idle-link case was closed in release 1.1 (the mark goes first), so a rule that it must fail on release 1.2's RTL can never hold, and a sweep over one cycle of pulse times misses the late offsets, where the answer was taken before the reset.
+     - The held-command and APB-reset counts must be above zero on release 1.2's RTL and zero on release 1.3's; the idle-link count is zero on both. Release 1.1's sweeps stay: offsets 0 to 19.75 ns after the request at four core clock phases.
+     - ``make metal-link`` (1,713 cases, every count zero) and ``make metal-link-before`` (the same bench fails release 1.2's RTL with held counts of 7,502 at marks 3 and 5 and idle counts of zero), both in CI, run 16
+   * - R1.3-3
+     - medium
+     - After an APB reset with the core loaded at 5, the register reads 1 for about 13 APB cycles until the reload restores 5, while the core rightly keeps 5; and each write counts from ``apb_pready`` until its mark's command is served. A measure against the register's present value counts correct behaviour.
+     - The bench counts core cycles in which the aligner is loaded with a mark other than the value ``DROP_MARK`` returns when next read, and counts a written mark from the cycle the core serves its command.
+     - ``tests/run_config_link.sh``, every case (run 16)
+   * - R1.3-4
+     - medium
+     - The scan shift check stops on any spare flop with a live clock or scan enable, even when chained, and the spare check fails on every used spare input. The top's worst FF hold (+14.5 ps) is on a scan hop, and a metal-only stage can add no hold buffer.
+     - The change needs no flop: five combinational spares (three ``or2``, one ``xor2``, one ``ao22``). The spare check takes the used spares from the patch table: every other spare stays tied and unloaded, and every used spare has each input on a driven logic net and its output loaded.
+     - ``make checks-metal`` (spare check with ``flow/metal/bcr_top_gates.tsv``); ``make check-bad-spare-used``, which fails on a used spare left on its tie net; sign-off ``frozen`` of ``bcr_top_metal`` (run 16)

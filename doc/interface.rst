@@ -184,7 +184,11 @@ and sends them to the core copy through a handshake, again after every core
 reset, before the aligner may search. DROP_MARK goes by a command of its own,
 ahead of the others, and only when it was written, when a core reset has
 cleared a value other than 1, or when the core shows a mark other than the
-register's (specification, Deskew). A new burst latches P
+register's (specification, Deskew). From release 1.3, while DROP_MARK
+is not 1, the command that loads the rest of the configuration goes under a
+marked index of its own, and the core loads it only where the index agrees
+with its own mark. This changes no register and no
+timing that you see from software. A new burst latches P
 at its first word, so a PREAMBLE_LEN write under traffic takes effect at the
 next burst.
 
@@ -222,6 +226,11 @@ Where requests meet
                                            ``apb_pready``, and one core cycle later at the aligner; alignment
                                            is kept, and a lower mark drops the next common idles
    DROP_MARK write during core reset       accepted and kept on the APB side, sent after the reset
+   core reset shorter than an APB cycle    the core serves the command again with its mark at 1 and, from
+   while a configuration command is held   release 1.3, stays unloaded until the mark and the configuration
+                                           are sent again, some 20 APB cycles
+   APB reset while the core holds another  DROP_MARK reads 1 again, and from release 1.3 the core stays
+   mark and is not loaded                  unloaded until the mark 1 and the configuration are sent again
    drop mark change against a drop in      the drop in flight completes; the new thresholds apply to the next
    flight                                  decision
    lane reset during a burst               the burst ends (truncated, or aborted if short); words are

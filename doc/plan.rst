@@ -17,6 +17,9 @@ Release 1.1 differs from release 1.0 only in the idle-drop mark, which
 becomes the register ``DROP_MARK`` (Deskew, RTL freeze).
 Release 1.2 adds spare cells to both levels for metal-only changes and
 changes no function (Floorplan, Spare cells).
+Release 1.3 is a metal-only change of the top that closes the
+short-core-reset window of the configuration link and leaves the register
+map unchanged (Deskew).
 
 Sizing
 ------
@@ -315,16 +318,64 @@ core has served the mark's own command on the configuration handshake, and
 the thresholds follow one core cycle later. After a core reset the core copy
 is 1 again, and the APB side sends its value ahead of the rest of the
 configuration, so that the aligner does not search with a mark that differs
-from the register. A core reset shorter than an APB cycle can pass unseen by
-the APB side while a configuration command is held, and the core then serves
-that command again with its mark back at 1. The core therefore answers every
-configuration command with its mark, and while the register holds a value
-other than 1 the APB side reads the core's mark back after each
-configuration command. Where either shows another mark, the APB side sends
-its own again, so that after such a reset the aligner can run at M = 1 for
-the time of two more commands (about 20 APB cycles). The same answer makes
-the core take the APB copy when an APB reset has left the register at its
-default while the core held another mark.
+from the register.
+
+From release 1.3 the configuration command, which loads ``CTRL`` and
+``PREAMBLE_LEN`` into the core copy, also tells the core which mark to
+expect. While ``DROP_MARK`` holds its default 1 it goes under the plain
+index 1, and while the register holds another value, under the marked
+index 3. The mark's own command (index 0xD) and the reload and read-back reads
+(index 1) are as in release 1.1. The core answers both indices alike,
+without an error and with its mark in bits 10:8 of the answer. It loads the
+configuration (``CTRL``, ``PREAMBLE_LEN`` and its loaded flag) only where
+the index agrees with its own mark, that is the plain index while its mark
+is 1 and the marked index while it is not. A command that disagrees leaves
+the core as it was. The APB side then sees a mark other than its register's
+in the answer and sends the mark and the configuration again, as it does
+for an unloaded core. Its reply and abort handling takes both indices as a
+configuration command.
+
+The core is therefore never loaded with a mark other than the register's,
+and never searches or drops with one. A core reset shorter than an APB
+cycle can pass unseen by the APB side while a configuration command is
+held, and the core then serves that command again with its mark back at 1.
+The marked index disagrees with that mark, so the core stays unloaded and
+the aligner does not search until the APB side has sent the mark and the
+configuration again (about two commands, some 20 APB cycles). In releases
+1.1 and 1.2 the aligner could run at M = 1 for that time. When an APB reset
+has put ``DROP_MARK`` back to 1 while the core holds another mark and is
+unloaded, the next configuration command goes under the plain index and
+disagrees too, and the mark (now 1) and the configuration follow before the
+core loads. A core reset on an idle link was already covered in release
+1.1, because the mark goes ahead of the configuration.
+
+The change adds no register, clock-domain crossing or synchronizer. The
+command bus (request, write, a 4-bit index and 8-bit data, 14 bits) and its
+handshake are unchanged, and so is the register map. While ``DROP_MARK`` is
+never written, every configuration command goes under index 1 and every
+command and cycle is as in release 1.1, so the output is release 1.0's word
+for word. Release 1.3 is built in metal alone from spare cells of the top
+(Floorplan, Spare cells).
+
+The unit bench of the configuration link counts the core cycles in which
+the core is loaded with a mark other than the value that ``DROP_MARK``
+returns when it is next read. Its 1713 cases are a 0.4 ns core reset pulse
+swept from 0 to 19.75 ns after the request at four phases of the core clock,
+a pulse on an idle link, and an APB reset from 0 to 59.25 ns after the
+service of the mark's command while the core is unloaded, each at marks 1,
+3 and 5.
+
+.. table:: Core cycles loaded with another mark (run 16)
+
+   ==================================  =======  ===========  ===========
+   case                                mark     release 1.2  release 1.3
+   ==================================  =======  ===========  ===========
+   core reset, configuration held      3        7,502        0
+   core reset, configuration held      5        7,502        0
+   APB reset, core unloaded            3        4,500        0
+   APB reset, core unloaded            5        5,355        0
+   core reset, idle link               1, 3, 5  0            0
+   ==================================  =======  ===========  ===========
 
 A change while aligned, even in mid-burst, flushes nothing and keeps
 alignment. A drop in flight completes, and the new
@@ -471,8 +522,8 @@ within 10 µm of its target have (RVT where none is found), and SLVT in the
 clusters beside the tightest logic. Names are ``spare_<cluster>_<function>``,
 such as ``spare_c10_buf2``.
 
-The mix was checked on paper by mapping two small fixes onto one cluster at
-once:
+The mix was checked on paper by mapping a register bit onto one cluster.
+Release 1.3 has since built a fix from the spares of the top:
 
 * A register bit with synchronous reset and enable, as every functional
   register of the design is built: ``dff0`` holds the bit (SI from the
@@ -480,19 +531,20 @@ once:
   its QN into Q; ``inv4`` makes the inverted enable; ``ao22`` chooses
   between the new value and Q; ``and2`` clears it while the reset is
   active. Five cells.
-* The fix of release 1.1's short-core-reset window (Deskew): the APB side
-  sends the mark again after every configuration command while
-  ``DROP_MARK`` holds a value other than 1, without first reading the
-  core's mark back. After a core reset too short for the APB side to see,
-  the aligner then runs at M = 1 for one command instead of two. The new
-  term of ``mark_pending``'s next state is the condition that loads
-  ``mark_check`` (a configuration command answered), the compare of the mark
-  with 1 and the APB reset: ``nand2`` of the first two, ``xor2`` with one
-  input on the cluster's tie-high as the reset's inverter, ``nor2`` of both
-  results and ``or2`` with the flop's old next state. Four cells.
+* The fix of release 1.1's short-core-reset window (Deskew), as built in
+  release 1.3. It uses five spares of the top (three ``or2``, one ``xor2``
+  and one ``ao22``), no flop, clock gate or tie cell, and moves four pins of
+  existing cells onto new nets. On the core side two ``or2`` form the
+  condition that the core's mark is other than 1 from the outputs of the
+  mark register, ``xor2`` compares it with bit 1 of the command index, and
+  the third ``or2`` gates the configuration decode into the load. On the
+  APB side ``ao22`` sets bit 1 of the link index when the configuration
+  goes out while the mark is not 1. The index decodes of both sides ignore
+  bit 1, each by moving one input onto a net that its gate already has.
 
-Both fit together, and leave ``buf2``, ``buf4``, ``aoi21``, ``oai21``,
-``xnor2``, the clock gate and ``dff1`` for repair buffers or a third change.
+The partition's spares are untouched. The top used 5 of the 1,494 spares in
+its 83 clusters, two cells from ``c02`` and one each from ``c04``, ``c56``
+and ``c57``, and the rest stay for repair buffers or further changes.
 The mix was not changed.
 
 Density. Every placed standard cell of a level is within 20 µm, Manhattan,

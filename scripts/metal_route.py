@@ -158,6 +158,28 @@ def splice(args):
     print(f"metal_route: {len(changed) - len(new)} nets rewired and {len(new)} new nets spliced into {args.out}")
 
 
+# Metal and cut layers whose wires or vias differ between two layouts
+def changed_layers(args):
+    _, before, _, _ = split_nets(Path(args.start).read_text(), args.start)
+    _, after, _, _ = split_nets(Path(args.final).read_text(), args.final)
+    layers = set()
+    for name in set(before) | set(after):
+        old = shapes(before[name], name) if name in before else ([], [])
+        new = shapes(after[name], name) if name in after else ([], [])
+        for rect in set(old[0]) ^ set(new[0]):
+            layers.add(rect[0])
+        for _, via, point in set(old[1]) ^ set(new[1]):
+            match = re.search(r"(\d)_?(\d)", via)
+            if not match:
+                fail(f"net {name}: cannot tell the layers of via {via}")
+            low, high = sorted(int(value) for value in match.groups())
+            layers.update({f"M{low}", f"V{low}", f"M{high}"})
+    order = sorted(layers, key=lambda layer: (int(layer[1:]), layer[0] == "V"))
+    text = "".join(f"changed layer {layer}\n" for layer in order)
+    Path(args.out).write_text(text)
+    print(f"metal_route: layers changed: {' '.join(order) or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -171,8 +193,12 @@ def main():
     command.add_argument("--routed", required=True)
     command.add_argument("--nets", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("layers")
+    command.add_argument("--start", required=True)
+    command.add_argument("--final", required=True)
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"freeze": freeze, "splice": splice}[args.command](args)
+    {"freeze": freeze, "splice": splice, "layers": changed_layers}[args.command](args)
 
 
 if __name__ == "__main__":
