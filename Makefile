@@ -1040,7 +1040,8 @@ metal-table: $(METAL_DIR)/final.odb
 # the changed nets spliced back into the start, and the result checked and
 # extracted. Then the slack of both modes at every corner, which must stay
 # positive, with each used spare's worst paths listed.
-metal_through = $(addsuffix /Y,$(shell sed -n 's/^  {[a-z_]* \(spare_[a-z0-9_]*\) .*/\1/p' $(METAL_EDITS)))
+metal_through = $(addsuffix /Y,$(shell sed -n 's/^  {[a-z_]* \(spare_[a-z0-9_]*\) .*/\1/p' $(METAL_EDITS)) \
+  $(shell sed -n 's/^  {{\(_[0-9]*_\)} .*/\1/p' $(METAL_EDITS)))
 metal_slack = LEVEL=$(TOP) BUILD_ROOT=$(1) NETLIST=$(METAL)/synth/synth.v SDC=flow/constraints/$(TOP).$$mode.sdc \
   MODE=$$mode SLACK_DB=$(2)/final.odb SLACK_SPEF=$(2)/final.spef SLACK_THROUGH='$(3)' \
   SLACK_REPORT=$(METAL_DIR)/reports/slack_$(4).rpt \
@@ -1072,6 +1073,16 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/metal.sum
 	done
 
 $(METAL_DIR)/final.def $(METAL_DIR)/final.spef $(METAL_DIR)/final.v: $(METAL_DIR)/final.odb ;
+
+# The same paths timed on the sign-off's extraction of each corner, beside
+# the flow's reading, once bcr_top_metal has been signed off
+metal-readings: $(METAL_DIR)/final.odb
+	for mode in $(MODES); do \
+	  SLACK_SPEF_DIR=$(BUILD)/signoff/$(METAL_LEVEL)/parasitics \
+	    $(call metal_slack,$(abspath $(RELEASE_1_3)),$(METAL_DIR),$(metal_through),signoff_$$mode); \
+	done
+
+.PHONY: metal-readings
 
 gds_lefs_$(METAL_LEVEL) := $(gds_lefs_$(SPARE_TOP))
 gds_cells_$(METAL_LEVEL) := $(gds_cells_$(SPARE_TOP))

@@ -17,8 +17,14 @@ foreach corner $corners {
 }
 set clock_tree_built 1
 read_corner_constraints
+# Take the flow's extraction, or the sign-off's of each corner where a
+# folder of them is given
 foreach corner $corners {
-  read_spef -corner $corner $::env(SLACK_SPEF)
+  if {[info exists ::env(SLACK_SPEF_DIR)] && $::env(SLACK_SPEF_DIR) ne ""} {
+    read_spef -corner $corner $::env(SLACK_SPEF_DIR)/[string toupper $corner].spef
+  } else {
+    read_spef -corner $corner $::env(SLACK_SPEF)
+  }
 }
 
 # Worst setup and recovery, hold and removal of each corner
