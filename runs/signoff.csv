@@ -67,6 +67,24 @@ bcr_top_eco,setup_slack_ns,0.055426
 bcr_top_eco,synth_cells,11538
 bcr_top_eco,timed_endpoints,14819
 bcr_top_eco,wire_length_um,261632
+bcr_top_metal,bench_cycles,2501
+bcr_top_metal,bench_symbols_per_cycle,16
+bcr_top_metal,bench_symbols_per_word,4
+bcr_top_metal,cell_area_um2,2688.74
+bcr_top_metal,core_area_um2,55442.7
+bcr_top_metal,die_area_um2,56465.8
+bcr_top_metal,die_aspect,1.10036
+bcr_top_metal,excepted_endpoints,216
+bcr_top_metal,exceptions,17
+bcr_top_metal,full_rate,1
+bcr_top_metal,hold_slack_ns,0.014543
+bcr_top_metal,max_delays_ns,0.7
+bcr_top_metal,period_ns,0.8889
+bcr_top_metal,power_mw,180.656
+bcr_top_metal,setup_slack_ns,0.055457
+bcr_top_metal,synth_cells,11545
+bcr_top_metal,timed_endpoints,14819
+bcr_top_metal,wire_length_um,263079
 bcr_top_spare,bench_cycles,2501
 bcr_top_spare,bench_symbols_per_cycle,16
 bcr_top_spare,bench_symbols_per_word,4
