@@ -553,6 +553,69 @@ frozen check proves it against each start, with only the cells named
        corner), orientation, cluster and the cluster's distance in µm to
        the nearest ungated leaf net of each clock.
 
+Release 1.3
+-----------
+
+Release 1.3 closes the short-core-reset window of the configuration link
+(specification, Deskew) by a metal-only change of the top. The partition is
+release 1.2's, unchanged, and so are its views. The top of release 1.2
+keeps every cell in its place, fill included. Five of its spare cells (three
+``or2``, one ``xor2``, one ``ao22``) are taken off their tie nets and wired
+into the logic, and four pins of existing cells move onto new nets; no cell
+is added, removed, moved or resized (run 16).
+
+For software nothing changes. The register map, the reset values and the
+access timing are those of release 1.1. With ``DROP_MARK`` never written the
+block behaves as release 1.1 in every cycle. With another mark, a core reset
+too short for the APB side to see, or an APB reset while the core holds
+another mark, now leaves the aligner unloaded for about two configuration
+commands instead of letting it search with the wrong mark.
+
+.. list-table:: Masks of release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 35 65
+
+   * - layers
+     - change
+   * - base layers, V4 to V9, M6 to M9, Pad
+     - As made for release 1.2. The sign-off's frozen check proves the
+       cells, places and fill of the top and every wire and via on these
+       layers unchanged.
+   * - M1, V1, M2, V2, M3, V3, M4, M5
+     - Made again: the 20 changed nets. The new nets run on M2 and M3;
+       nets that already reached the upper layers keep those wires and
+       gain their branch with at most a via to M4 and one M5 patch.
+   * - partition (every layer)
+     - Unchanged (release 1.2's GDS inside the top).
+
+.. list-table:: Hand-off of release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 35 65
+
+   * - files
+     - change
+   * - top: GDS, netlist, SPEF, timing reports
+     - Written again from the metal-only layout (``make handoff-metal``,
+       run 16). ``build/handoff-1.3/CHANGED.txt`` lists every file against
+       release 1.2's hand-off and, at its end, the layers whose masks are
+       made again.
+   * - partition, scan tables, constraints
+     - The same as release 1.2's (see ``CHANGED.txt``).
+   * - top LEF
+     - The same pins and obstructions as release 1.2's, listed in another
+       order (the supply pins first).
+   * - ``spares/bcr_top_metal_patch.tsv``
+     - New: each gate of the change with its spare, cluster, flavour,
+       distances to its fan-in and fan-out, and setup slack at SS and hold
+       slack at FF after the stage.
+
+The spares left are every spare of the partition and 1,489 of the top's
+1,494. For each function the farthest placed cell of the top from an
+unused spare of that function is within 19.0 µm, except ``or2`` (22.1 µm)
+and ``ao22`` (25.9 µm), whose nearest unused cell is now in a neighbouring
+cluster for a few cells beside clusters ``c02``, ``c04``, ``c56`` and
+``c57`` (own spare check, run 16).
+
 Metal-only changes
 ------------------
 

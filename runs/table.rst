@@ -36,6 +36,8 @@ are not measured before routing.
                   (PASS)
    15   1.2 top   spares, sign-off     bd00e41      +55.4       0           +14.5            0         0      2,689        11,538
                   (PASS)
+   16   1.3 top   metal-only, sign-    a42ad44      +55.5       0           +14.5            0         0      2,689        11,545
+                  off (PASS)
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
@@ -48,6 +50,11 @@ of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
 clean clone, with the same figures as run 13, and inserted release 1.2's
 spare cells into both levels (``1.2 lane``, ``1.2 top``); their areas
 count the spares, and their cells are the synthesis counts of the start.
+Run 16 rebuilt releases 1.0 to 1.2 from a clean clone, with the same
+figures as run 15, and wired release 1.3's change from five spares of the
+1.2 top (``1.3 top``); its cells are the synthesis count of the patched
+sources, and its overflow is that of the incremental route of the 20
+changed nets.
 The top's soft overflow is eight global-route edges one track over the
 reserve, which the detailed router cleared. Run 00 has two rows of figures: the partition above, the top (without its
 partitions) below. Areas are the cells' own, with scan flops and taps where
