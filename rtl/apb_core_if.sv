@@ -23,6 +23,7 @@ module apb_core_if
   // core copy of the configuration
   output logic                  cfg_enable,
   output logic [6:0]            cfg_preamble_len,
+  output logic [DROP_MARK_BITS-1:0] cfg_drop_mark,
   output logic                  cfg_loaded,
 
   // events
@@ -41,6 +42,9 @@ module apb_core_if
 
   // number the registers by word address
   localparam logic [3:0] INDEX_CTRL = 4'h1;
+  // The configuration under the marked index, sent while DROP_MARK holds a
+  // value other than its default. It differs from INDEX_CTRL in bit 1 only.
+  localparam logic [3:0] INDEX_CTRL_MARKED = 4'h3;
   localparam logic [3:0] INDEX_STATUS = 4'h4;
   localparam logic [3:0] INDEX_BURST = 4'h5;
   localparam logic [3:0] INDEX_ABORT = 4'h6;
@@ -48,6 +52,7 @@ module apb_core_if
   localparam logic [3:0] INDEX_DROP = 4'h8;
   localparam logic [3:0] INDEX_OVERFLOW = 4'h9;
   localparam logic [3:0] INDEX_DELTA = 4'hA;
+  localparam logic [3:0] INDEX_DROP_MARK = 4'hD;
   localparam int COUNTERS = 5;
   localparam int COMMAND_BITS = 14;
 
@@ -158,16 +163,34 @@ module apb_core_if
   end
 
   // serve one command per request
+  // A configuration command is answered with the core's mark, so that the
+  // APB side can send the mark again where a core reset cleared it.
   logic        refused;
   logic [31:0] read_data;
+  logic [31:0] write_reply;
+
+  // A configuration command comes under the plain or the marked index, and
+  // is answered alike under both. It loads the core only where its index
+  // agrees with the core's mark: plain while the mark is the default,
+  // marked while it is not. A command that disagrees is answered with the
+  // core's mark and leaves the core as it was, so the APB side sends the
+  // mark again, and then the configuration.
+  logic        command_config;
+  logic        mark_other;
+  logic        index_agrees;
+
+  assign command_config = (command_index & ~(INDEX_CTRL ^ INDEX_CTRL_MARKED)) == INDEX_CTRL;
+  assign mark_other = cfg_drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT);
+  assign index_agrees = command_index[1] == mark_other;
+  assign write_reply = command_config ? {(24-DROP_MARK_BITS)'(0), cfg_drop_mark, 8'd0} : '0;
 
   always_comb begin
     refused = ~cfg_loaded;
     read_data = '0;
     case (command_index)
-      INDEX_CTRL: begin
+      INDEX_CTRL, INDEX_CTRL_MARKED: begin
         refused = 1'b0;
-        read_data = {24'd0, cfg_preamble_len, cfg_enable};
+        read_data = {(24-DROP_MARK_BITS)'(0), cfg_drop_mark, cfg_preamble_len, cfg_enable};
       end
       INDEX_STATUS: read_data = status_q;
       INDEX_BURST: read_data = count[0];
@@ -196,15 +219,19 @@ module apb_core_if
       link_rdata <= '0;
       cfg_enable <= 1'b1;
       cfg_preamble_len <= 7'(PREAMBLE_DEFAULT);
+      cfg_drop_mark <= DROP_MARK_BITS'(DROP_MARK_DEFAULT);
       cfg_loaded <= 1'b0;
     end else if (serve) begin
       link_ack <= 1'b1;
       link_err <= refused;
-      link_rdata <= command_write ? '0 : read_data;
-      if (command_write && command_index == INDEX_CTRL) begin
+      link_rdata <= command_write ? write_reply : read_data;
+      if (command_write && command_config && index_agrees) begin
         cfg_enable <= command_data[0];
         cfg_preamble_len <= command_data[7:1];
         cfg_loaded <= 1'b1;
+      end
+      if (command_write && command_index == INDEX_DROP_MARK) begin
+        cfg_drop_mark <= command_data[DROP_MARK_BITS-1:0];
       end
     end else if (!command_req) begin
       link_ack <= 1'b0;

@@ -24,6 +24,7 @@ module apb_regs
   // core copy of the configuration
   output logic                  cfg_enable,
   output logic [6:0]            cfg_preamble_len,
+  output logic [DROP_MARK_BITS-1:0] cfg_drop_mark,
   output logic                  cfg_loaded,
 
   // events, one cycle each
@@ -43,11 +44,13 @@ module apb_regs
   // number the registers by word address
   localparam logic [3:0] INDEX_ID = 4'h0;
   localparam logic [3:0] INDEX_CTRL = 4'h1;
+  localparam logic [3:0] INDEX_CTRL_MARKED = 4'h3;
   localparam logic [3:0] INDEX_PREAMBLE_LEN = 4'h2;
   localparam logic [3:0] INDEX_STATUS = 4'h4;
   localparam logic [3:0] INDEX_BURST = 4'h5;
   localparam logic [3:0] INDEX_OVERFLOW = 4'h9;
   localparam logic [3:0] INDEX_DELTA = 4'hA;
+  localparam logic [3:0] INDEX_DROP_MARK = 4'hD;
   localparam logic [31:0] ID_VALUE = {24'h424352, 8'(S)};
   localparam int RESPONSE_BITS = 34;
 
@@ -74,6 +77,7 @@ module apb_regs
     .link_rdata(link_rdata),
     .cfg_enable(cfg_enable),
     .cfg_preamble_len(cfg_preamble_len),
+    .cfg_drop_mark(cfg_drop_mark),
     .cfg_loaded(cfg_loaded),
     .evt_burst(evt_burst),
     .evt_abort(evt_abort),
@@ -130,11 +134,14 @@ module apb_regs
   logic       mapped;
   logic       core_access;
   logic       length_valid;
+  logic       mark_valid;
   logic       refused;
 
   assign access = apb_psel & apb_penable & ~apb_pready;
   assign index = apb_paddr[5:2];
   assign length_valid = apb_pwdata[6:0] >= 7'(PREAMBLE_MIN) && apb_pwdata[6:0] <= 7'(PREAMBLE_MAX);
+  assign mark_valid = apb_pwdata[DROP_MARK_BITS-1:0] >= DROP_MARK_BITS'(DROP_MARK_MIN)
+                   && apb_pwdata[DROP_MARK_BITS-1:0] <= DROP_MARK_BITS'(DROP_MARK_MAX);
 
   always_comb begin
     mapped = apb_paddr[11:6] == '0 && apb_paddr[1:0] == 2'd0;
@@ -142,6 +149,7 @@ module apb_regs
     case (index)
       INDEX_ID, INDEX_CTRL: ;
       INDEX_PREAMBLE_LEN: mapped = mapped & (~apb_pwrite | length_valid);
+      INDEX_DROP_MARK: mapped = mapped & (~apb_pwrite | mark_valid);
       INDEX_STATUS, INDEX_DELTA: core_access = ~apb_pwrite;
       default: begin
         mapped = mapped & (index >= INDEX_BURST) & (index <= INDEX_OVERFLOW);
@@ -157,6 +165,24 @@ module apb_regs
   logic       config_dirty;
   logic       reloaded;
 
+  // The drop mark goes to the core by a command of its own, ahead of the
+  // configuration, and only when written, when a core reset has lost a
+  // value other than the default, or when the core shows another mark. A
+  // core reset too short for the APB side to see can serve a held
+  // configuration command again with the core's mark back at its default,
+  // so after each configuration command the core's mark is read back while
+  // the register holds another value. A block whose mark is never written
+  // then loads its configuration exactly as release 1.0 does.
+  logic [DROP_MARK_BITS-1:0] drop_mark;
+  logic       mark_pending;
+  logic       mark_check;
+  logic       core_loaded_seen;
+  logic       mark_lost;
+  logic       mark_due;
+
+  assign mark_lost = core_loaded_seen & ~core_loaded & (drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT));
+  assign mark_due = mark_pending | mark_lost;
+
   // track the link
   typedef enum logic [1:0] {
     LINK_IDLE,
@@ -169,14 +195,25 @@ module apb_regs
   logic        link_free;
   logic        link_reload;
   logic        link_config;
+  logic        link_mark;
   logic        bus_waiting;
   logic        bus_issued;
 
   // An abort or an APB reset leaves a late answer possible: the link is used
   // again only after four cycles without an acknowledge.
   assign link_free = link_state == LINK_IDLE && drain_count == 2'd3;
-  assign link_reload = ~link_write & (link_index == INDEX_CTRL);
-  assign link_config = link_write & (link_index == INDEX_CTRL);
+  // The configuration goes under the plain index while DROP_MARK holds its
+  // default, and under the marked index while not, so that the core loads
+  // it only with the mark of the register. Replies and aborts take both
+  // indices as a configuration command.
+  logic        link_config_index;
+  logic        mark_other;
+
+  assign mark_other = drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT);
+  assign link_config_index = (link_index & ~(INDEX_CTRL ^ INDEX_CTRL_MARKED)) == INDEX_CTRL;
+  assign link_reload = ~link_write & link_config_index;
+  assign link_config = link_write & link_config_index;
+  assign link_mark = link_write & (link_index == INDEX_DROP_MARK);
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -188,6 +225,10 @@ module apb_regs
       preamble_len <= 7'(PREAMBLE_DEFAULT);
       config_dirty <= 1'b0;
       reloaded <= 1'b0;
+      drop_mark <= DROP_MARK_BITS'(DROP_MARK_DEFAULT);
+      mark_pending <= 1'b0;
+      mark_check <= 1'b0;
+      core_loaded_seen <= 1'b0;
       link_state <= LINK_IDLE;
       drain_count <= '0;
       link_req <= 1'b0;
@@ -198,6 +239,10 @@ module apb_regs
       bus_issued <= 1'b0;
     end else begin
       response_prev <= response_sync;
+      core_loaded_seen <= core_loaded;
+      if (mark_lost) begin
+        mark_pending <= 1'b1;
+      end
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
 
@@ -228,13 +273,25 @@ module apb_regs
               end else begin
                 reloaded <= 1'b1;
               end
-            end else if ((config_dirty || !core_loaded) && core_up) begin
+            end else if ((config_dirty || mark_due || !core_loaded) && core_up) begin
               link_req <= 1'b1;
               link_write <= 1'b1;
-              link_index <= INDEX_CTRL;
-              link_data <= {preamble_len, ctrl_enable};
               link_state <= LINK_WAIT;
-              config_dirty <= 1'b0;
+              if (mark_due) begin
+                link_index <= INDEX_DROP_MARK;
+                link_data <= 8'(drop_mark);
+                mark_pending <= 1'b0;
+              end else begin
+                link_index <= mark_other ? INDEX_CTRL_MARKED : INDEX_CTRL;
+                link_data <= {preamble_len, ctrl_enable};
+                config_dirty <= 1'b0;
+              end
+            end else if (mark_check && core_ready) begin
+              link_req <= 1'b1;
+              link_write <= 1'b0;
+              link_index <= INDEX_CTRL;
+              link_data <= '0;
+              link_state <= LINK_WAIT;
             end else if (bus_waiting && !bus_issued) begin
               link_req <= 1'b1;
               link_write <= apb_pwrite;
@@ -250,26 +307,41 @@ module apb_regs
           if (response_ready) begin
             link_req <= 1'b0;
             link_state <= LINK_CLOSE;
-            if (link_reload) begin
+            if (link_reload && mark_check) begin
+              mark_check <= 1'b0;
+              if (rdata_sync[8+:DROP_MARK_BITS] != drop_mark) begin
+                mark_pending <= 1'b1;
+              end
+            end else if (link_reload) begin
               ctrl_enable <= rdata_sync[0];
               preamble_len <= rdata_sync[7:1];
+              drop_mark <= rdata_sync[8+:DROP_MARK_BITS];
               reloaded <= 1'b1;
-            end else if (!link_config) begin
+            end else if (link_config) begin
+              mark_check <= drop_mark != DROP_MARK_BITS'(DROP_MARK_DEFAULT);
+              if (rdata_sync[8+:DROP_MARK_BITS] != drop_mark) begin
+                mark_pending <= 1'b1;
+              end
+            end else if (!link_mark) begin
               bus_waiting <= 1'b0;
               bus_issued <= 1'b0;
               apb_pready <= 1'b1;
               apb_pslverr <= err_sync;
               apb_prdata <= link_write ? '0 : rdata_sync;
             end
-          end else if (!core_up || (!core_loaded && !link_config)) begin
+          end else if (!core_up || (!core_loaded && !link_config && !link_mark)) begin
             // abort when the core goes into reset
             link_req <= 1'b0;
             link_state <= LINK_IDLE;
             drain_count <= '0;
             if (link_reload) begin
-              reloaded <= 1'b1;
+              if (!mark_check) begin
+                reloaded <= 1'b1;
+              end
             end else if (link_config) begin
               config_dirty <= 1'b1;
+            end else if (link_mark) begin
+              mark_pending <= 1'b1;
             end else begin
               bus_waiting <= 1'b0;
               bus_issued <= 1'b0;
@@ -318,6 +390,14 @@ module apb_regs
                 config_dirty <= 1'b1;
               end else begin
                 apb_prdata <= {25'd0, preamble_len};
+              end
+            end
+            INDEX_DROP_MARK: begin
+              if (apb_pwrite) begin
+                drop_mark <= apb_pwdata[DROP_MARK_BITS-1:0];
+                mark_pending <= 1'b1;
+              end else begin
+                apb_prdata <= {(32-DROP_MARK_BITS)'(0), drop_mark};
               end
             end
             default: ;

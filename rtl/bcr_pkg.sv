@@ -23,10 +23,15 @@ package bcr_pkg;
   localparam int FIFO_ENTRY_BITS = PAYLOAD_BITS + 3;
   localparam int PARK_MIN_RUN = 32;
   localparam int PARK_TIMEOUT = 16;
-  // An idle is dropped once every lane shows DROP_HIGH_MARK words above
-  // the steady fill of the lagging lane, which is the read in flight plus
-  // one entry (the synchronizer hides the rest), so one gained word drops.
-  localparam int DROP_HIGH_MARK = 1;
+  // An idle is dropped once every lane shows DROP_MARK words above the
+  // steady fill of the lagging lane, which is the read in flight plus one
+  // entry (the synchronizer hides the rest). The mark is a register: at 1,
+  // the release 1.0 value, one gained word drops. Its range is derived in
+  // the specification (Deskew).
+  localparam int DROP_MARK_BITS = 3;
+  localparam int DROP_MARK_MIN = 1;
+  localparam int DROP_MARK_MAX = 5;
+  localparam int DROP_MARK_DEFAULT = 1;
 
   // framing
   localparam int PREAMBLE_MIN = 16;

@@ -102,6 +102,7 @@ module bcr_top
   // configuration, events and status
   logic                  cfg_enable;
   logic [6:0]            cfg_preamble_len;
+  logic [DROP_MARK_BITS-1:0] cfg_drop_mark;
   logic                  cfg_loaded;
   logic                  evt_burst;
   logic                  evt_abort;
@@ -462,6 +463,7 @@ module bcr_top
     .core_rst_n(top_core_rst_n),
     .cfg_enable(cfg_enable),
     .cfg_preamble_len(cfg_preamble_len),
+    .cfg_drop_mark(cfg_drop_mark),
     .cfg_loaded(cfg_loaded),
     .evt_burst(evt_burst),
     .evt_abort(evt_abort),
@@ -481,6 +483,7 @@ module bcr_top
     .cfg_enable(cfg_enable),
     .cfg_loaded(cfg_loaded),
     .cfg_preamble_len(cfg_preamble_len),
+    .cfg_drop_mark(cfg_drop_mark),
     .evt_burst(evt_burst),
     .evt_abort(evt_abort),
     .evt_loss(evt_loss),

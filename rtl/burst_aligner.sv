@@ -9,6 +9,7 @@ module burst_aligner
   // configuration and status
   input  logic                               cfg_enable,
   input  logic                               cfg_loaded,
+  input  logic [DROP_MARK_BITS-1:0]          cfg_drop_mark,
   output logic                               evt_loss,
   output logic                               evt_drop,
   output logic [2:0]                         evt_overflow,
@@ -64,10 +65,30 @@ module burst_aligner
 
   assign in_flight = aln_drop ? 2'd2 : {1'b0, aln_read | aln_release};
 
+  // Keep the least levels for a drop in registers, one for no read in
+  // flight and one for a read or release in flight, so that the drop
+  // decision compares each level with a register and not with a sum. They
+  // follow the core copy of the mark one cycle later. No drop is chosen
+  // while a drop is in flight, so its level is not needed.
+  localparam int DROP_LEVEL_BITS = DROP_MARK_BITS + 1;
+  logic [DROP_LEVEL_BITS-1:0]  drop_level_idle;
+  logic [DROP_LEVEL_BITS-1:0]  drop_level_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drop_level_idle <= DROP_LEVEL_BITS'(DROP_MARK_DEFAULT + 1);
+      drop_level_busy <= DROP_LEVEL_BITS'(DROP_MARK_DEFAULT + 2);
+    end else begin
+      drop_level_idle <= DROP_LEVEL_BITS'(cfg_drop_mark) + DROP_LEVEL_BITS'(1);
+      drop_level_busy <= DROP_LEVEL_BITS'(cfg_drop_mark) + DROP_LEVEL_BITS'(2);
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_can_read[lane] = aln_level[lane] > 6'(in_flight);
-      lane_can_drop[lane] = aln_level[lane] >= 6'(in_flight) + 6'(DROP_HIGH_MARK + 1);
+      lane_can_drop[lane] = (aln_read | aln_release) ? aln_level[lane] >= 6'(drop_level_busy)
+                                                     : aln_level[lane] >= 6'(drop_level_idle);
       lane_head_idle[lane] = (aln_read | aln_release) ? aln_next_idle[lane] : aln_head_idle[lane];
     end
   end

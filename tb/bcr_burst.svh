@@ -41,6 +41,12 @@ class bcr_burst;
   int keep_min;
   int keep_max;
 
+  // source slot of every data word, the data words sent right after an
+  // idle, and the time each payload word reached the FEC
+  longint slots [$];
+  int idle_before [$];
+  longint out_fs [$];
+
   function new(int id, int preamble_len);
     this.id = id;
     this.preamble_len = preamble_len;

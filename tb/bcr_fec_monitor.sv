@@ -24,6 +24,7 @@ module bcr_fec_monitor
 
   int cursor = 0;
   bcr_burst current = null;
+  bit dump = 1'b0;
   int words_seen = 0;
   int bit_errors = 0;
   int mismatches = 0;
@@ -170,6 +171,7 @@ module bcr_fec_monitor
         current.gap_places = {current.gap_places, $sformatf(" %0d", index)};
     end
     current.last_cycle = core_cycle;
+    current.out_fs.push_back($time);
     current.seen++;
     check_bits(current, index, word);
 
@@ -194,9 +196,17 @@ module bcr_fec_monitor
                    words_seen, mismatches, bit_errors));
   endfunction
 
+  // +fec_dump prints every FEC word with its cycle, for runs compared across releases
+  initial
+    dump = $test$plusargs("fec_dump");
+
   always @(negedge core_clk) begin
     fec_word_t word;
     word = sample();
+
+    if (dump && fec_valid === 1'b1)
+      $display("FEC %0d %b %h %h %h %h %h %h", core_cycle, word.first, word.xi, word.xq, word.yi, word.yq,
+               word.xbits, word.ybits);
 
     if (core_rst_n !== 1'b1) begin
       cycles_out_of_reset = 0;

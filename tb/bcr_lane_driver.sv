@@ -52,6 +52,8 @@ module bcr_lane_driver
     end
 
     // a lost word leaves a gap in its place
+    if (tx_word[lane].size() > 0 && tx_due[lane][0] <= now)
+      slot_pin_fs[lane].push_back(now + lane_period_fs[lane] - lane_period_fs[lane] / 2);
     if (lane_lose_words[lane] > 0 && tx_word[lane].size() > 0 && tx_due[lane][0] <= now) begin
       lane_lose_words[lane]--;
       void'(tx_word[lane].pop_front());

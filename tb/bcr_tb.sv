@@ -60,7 +60,11 @@ module bcr_tb;
       "normal":           run_normal();
       "back_to_back_p16": run_back_to_back(16);
       "back_to_back_p64": run_back_to_back(64);
-      "idle_stall":       run_idle_stall();
+      "idle_stall": begin
+        run_idle_stall();
+        if (!$test$plusargs("release=1.0"))
+          run_drop_mark();
+      end
       "skew_pos":         run_skew(1'b1);
       "skew_neg":         run_skew(1'b0);
       "short_burst":      run_short_burst();
@@ -193,6 +197,362 @@ module bcr_tb;
       fail($sformatf("DROP_COUNT %0d (pslverr %b) with lanes faster than the core, expected drops", drops, error));
     else
       note($sformatf("DROP_COUNT %0d", drops));
+  endtask
+
+  // Drop mark. Every idle of a measured stretch sits inside a payload, so
+  // the FEC output shows whether it was dropped: a read idle leaves one empty
+  // cycle, which the output shows one word early because the tracking waits
+  // for the right neighbour. A stretch starts from empty FIFOs with every
+  // lane at one period, so the lagging lane's fill above its steady value is
+  // the gain since the first slot less the drops.
+  localparam real LANE_RATE = 1.02;
+  localparam real FILL_TOLERANCE = 0.25;
+  localparam real STEP_TOLERANCE = 0.3;
+  localparam int MARK_SETTLE_CYCLES = 60;
+
+  typedef struct {
+    longint time_fs;
+    int mark;
+  } mark_change_t;
+
+  longint stretch_slot;
+  bcr_burst stretch_bursts [$];
+  mark_change_t stretch_marks [$];
+  logic [31:0] stretch_count_base;
+
+
+  task automatic set_mark(input int mark);
+    u_harness.write_expect(ADDR_DROP_MARK, mark, 1'b0, "DROP_MARK");
+    stretch_marks.push_back('{$time, mark});
+  endtask
+
+  // start a stretch once the FIFOs are empty, with the mark written or as programmed
+  task automatic stretch_begin(input int mark, input bit write);
+    logic error;
+    u_harness.wait_drained();
+    u_harness.wait_cycles(60);
+    stretch_bursts.delete();
+    stretch_marks.delete();
+    if (write)
+      set_mark(mark);
+    else
+      stretch_marks.push_back('{$time, mark});
+    u_harness.apb_read(ADDR_DROP_COUNT, stretch_count_base, error);
+    if (error !== 1'b0)
+      fail("DROP_COUNT read: pslverr");
+    stretch_slot = source_slots;
+  endtask
+
+  // a burst back to back with the last, an idle every 4 to 8 payload words
+  function automatic bcr_burst send_paced(int word_count);
+    bcr_burst burst = random_burst(PREAMBLE_DEFAULT, word_count, 0.2);
+    lane_word_t slot [LANES];
+    int next_idle = PREAMBLE_DEFAULT + random_range(4, 8);
+    bursts.push_back(burst);
+    for (int t = 0; t < burst.data_words(); t++) begin
+      if (t == next_idle) begin
+        send_idle();
+        burst.idle_before.push_back(t);
+        burst.payload_idles++;
+        next_idle = t + random_range(4, 8);
+      end
+      for (int k = 0; k < LANES; k++)
+        slot[k] = burst.words[LANES*t + k];
+      burst.slots.push_back(source_slots);
+      push_slot(slot);
+      source_since_idle++;
+    end
+    return burst;
+  endfunction
+
+  // A burst whose idles stand alone between two pauses. The lagging lane
+  // runs empty before each, so the drop is decided with no read in flight.
+  task automatic send_lone_idles(input int count);
+    bcr_burst burst = random_burst(PREAMBLE_DEFAULT, PREAMBLE_DEFAULT + 40 * count, 0.2);
+    lane_word_t slot [LANES];
+    bursts.push_back(burst);
+    for (int t = 0; t < burst.data_words(); t++) begin
+      if (t > PREAMBLE_DEFAULT && (t - PREAMBLE_DEFAULT) % 40 == 20) begin
+        send_pause(3);
+        send_idle();
+        send_pause(4);
+        burst.payload_idles++;
+      end
+      for (int k = 0; k < LANES; k++)
+        slot[k] = burst.words[LANES*t + k];
+      push_slot(slot);
+      source_since_idle++;
+    end
+    u_harness.wait_delivered();
+  endtask
+
+  task automatic stretch_burst(input int word_count);
+    stretch_bursts.push_back(send_paced(word_count));
+  endtask
+
+  task automatic wait_slot(input longint offset);
+    while (slot_pin_fs[0].size() <= stretch_slot + offset)
+      @(posedge core_clk);
+  endtask
+
+  // the mark that holds when an idle is decided, and whether a write was still on its way
+  function automatic int mark_in_force(longint decided_fs, output bit unsettled);
+    int mark = stretch_marks[0].mark;
+    unsettled = 1'b0;
+    for (int i = 1; i < stretch_marks.size(); i++)
+      if (decided_fs >= stretch_marks[i].time_fs + MARK_SETTLE_CYCLES * core_period_fs)
+        mark = stretch_marks[i].mark;
+      else if (decided_fs >= stretch_marks[i].time_fs - 10 * core_period_fs)
+        unsettled = 1'b1;
+    return mark;
+  endfunction
+
+  // judge every idle of the stretch against the fill, then the counts
+  task automatic stretch_end(input string name);
+    logic [31:0] count;
+    logic error;
+    int lag = 0;
+    longint reference_fs;
+    int drops = 0;
+    int stalls = 0;
+    int unsettled_idles = 0;
+    int segment_idles [$];
+    int segment_drops [$];
+    real segment_gain [$];
+    real gain = 0.0;
+    real fill = 0.0;
+    real dropped_least = 1.0e9;
+    real kept_most = -1.0e9;
+    int last_mark;
+
+    u_harness.wait_delivered();
+    u_harness.apb_read(ADDR_DROP_COUNT, count, error);
+    if (error !== 1'b0)
+      fail("DROP_COUNT read: pslverr");
+
+    for (int k = 1; k < LANES; k++)
+      if (slot_pin_fs[k][stretch_slot] > slot_pin_fs[lag][stretch_slot])
+        lag = k;
+    reference_fs = slot_pin_fs[lag][stretch_slot];
+    foreach (stretch_marks[i]) begin
+      segment_idles.push_back(0);
+      segment_drops.push_back(0);
+      segment_gain.push_back(-1.0);
+    end
+
+    foreach (stretch_bursts[b]) begin
+      bcr_burst burst = stretch_bursts[b];
+      int gaps = 0;
+      int read_idles = 0;
+      if (burst.outcome != DELIVER || burst.seen != burst.expected.size()) begin
+        fail($sformatf("%s: burst %0d not delivered whole, its idles cannot be judged", name, burst.id));
+        continue;
+      end
+      for (int i = 1; i < burst.seen - 1; i++)
+        gaps += int'((burst.out_fs[i] - burst.out_fs[i - 1] + core_period_fs / 2) / core_period_fs) - 1;
+
+      foreach (burst.idle_before[j]) begin
+        int index = burst.idle_before[j] - burst.preamble_len;
+        longint slot = burst.slots[burst.idle_before[j]] - 1;
+        bit dropped = burst.out_fs[index - 1] - burst.out_fs[index - 2] < 3 * core_period_fs / 2;
+        longint decided_fs;
+        bit unsettled;
+        int mark;
+        int segment = 0;
+        gain = real'(slot - stretch_slot) - real'(slot_pin_fs[lag][slot] - reference_fs) / real'(core_period_fs);
+        fill = gain - real'(drops);
+        decided_fs = slot_pin_fs[lag][slot] + longint'((fill + 4.0) * real'(core_period_fs));
+        mark = mark_in_force(decided_fs, unsettled);
+        for (int i = 1; i < stretch_marks.size(); i++)
+          if (decided_fs >= stretch_marks[i].time_fs)
+            segment = i;
+        if (segment_gain[segment] < -0.5)
+          segment_gain[segment] = gain;
+        segment_idles[segment]++;
+        if (!dropped)
+          read_idles++;
+
+        if (unsettled) begin
+          unsettled_idles++;
+        end else if (dropped) begin
+          if (fill - real'(mark - 1) < dropped_least)
+            dropped_least = fill - real'(mark - 1);
+          if (fill < real'(mark - 1) - FILL_TOLERANCE)
+            fail($sformatf("%s: idle before word %0d of burst %0d dropped at %0.2f words above the steady fill, mark %0d",
+                           name, burst.idle_before[j], burst.id, fill, mark));
+        end else begin
+          if (fill - real'(mark - 1) > kept_most)
+            kept_most = fill - real'(mark - 1);
+          if (fill >= real'(mark) + FILL_TOLERANCE)
+            fail($sformatf("%s: idle before word %0d of burst %0d kept at %0.2f words above the steady fill, mark %0d",
+                           name, burst.idle_before[j], burst.id, fill, mark));
+        end
+        if (dropped) begin
+          drops++;
+          segment_drops[segment]++;
+          fill -= 1.0;
+        end
+        last_mark = mark;
+      end
+      stalls += gaps - read_idles;
+    end
+
+    foreach (stretch_marks[i])
+      $display("DROP %s: mark %0d, %0d idles, %0d dropped, gain %0.2f words from %0.2f", name, stretch_marks[i].mark,
+               segment_idles[i], segment_drops[i], (i + 1 < stretch_marks.size() ? segment_gain[i + 1] : gain) -
+               segment_gain[i], segment_gain[i]);
+    $display("DROP %s: %0d drops (DROP_COUNT %0d), %0d stalls, gain %0.2f words, fill %0.2f above steady at the end, %0d idles unjudged",
+             name, drops, count - stretch_count_base, stalls, gain, fill, unsettled_idles);
+    $display("DROP %s: fill less M - 1 at the idles kept up to %0.2f words, at those dropped from %0.2f", name, kept_most,
+             dropped_least);
+
+    if (int'(count - stretch_count_base) != drops)
+      fail($sformatf("%s: DROP_COUNT moved by %0d, %0d idles seen dropped", name, count - stretch_count_base, drops));
+    if (stalls != 0)
+      fail($sformatf("%s: %0d empty output cycles that no idle explains", name, stalls));
+    if (real'(drops) > gain - real'(last_mark - 1) + 1.0 || real'(drops) < gain - real'(last_mark - 1) - 1.0)
+      fail($sformatf("%s: %0d drops for a gain of %0.2f words at mark %0d, more than a word from gain less M - 1",
+                     name, drops, gain, last_mark));
+
+    // The start phase of the lagging lane sets where the threshold falls
+    // within its word, so the step rule holds only inside one stretch.
+    if (kept_most - dropped_least > STEP_TOLERANCE)
+      fail($sformatf("%s: idles kept at %0.2f and dropped at %0.2f words above M - 1, so the threshold does not move one word a step",
+                     name, kept_most, dropped_least));
+  endtask
+
+  // DROP_MARK at every legal value, refused values, reserved bits, CTRL
+  task automatic check_mark_register();
+    logic [31:0] refused [$] = '{0, 6, 7, 32'hFFFF_FFF8, 32'h0000_0016, 32'h8000_000F};
+    for (int mark = 1; mark <= 5; mark++) begin
+      u_harness.write_expect(ADDR_DROP_MARK, mark, 1'b0, "DROP_MARK");
+      u_harness.read_expect(ADDR_DROP_MARK, mark, "DROP_MARK");
+    end
+    u_harness.write_expect(ADDR_DROP_MARK, 3, 1'b0, "DROP_MARK");
+    foreach (refused[i]) begin
+      u_harness.write_expect(ADDR_DROP_MARK, refused[i], 1'b1, "DROP_MARK out of range");
+      u_harness.read_expect(ADDR_DROP_MARK, 3, "DROP_MARK after a refused write");
+    end
+    u_harness.write_expect(ADDR_DROP_MARK, 32'hFFFF_FFFD, 1'b0, "DROP_MARK with reserved bits");
+    u_harness.read_expect(ADDR_DROP_MARK, 5, "DROP_MARK");
+    u_harness.write_expect(ADDR_DROP_MARK, 32'h0000_0FFA, 1'b0, "DROP_MARK with reserved bits");
+    u_harness.read_expect(ADDR_DROP_MARK, 2, "DROP_MARK");
+    u_harness.read_expect(ADDR_PREAMBLE_LEN, PREAMBLE_DEFAULT, "PREAMBLE_LEN after DROP_MARK writes");
+    u_harness.write_expect(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL");
+    u_harness.read_expect(ADDR_CTRL, 0, "CTRL");
+    u_harness.read_expect(ADDR_DROP_MARK, 2, "DROP_MARK after a CTRL write");
+    u_harness.write_expect(ADDR_CTRL, 1, 1'b0, "CTRL");
+    u_harness.read_expect(ADDR_CTRL, 1, "CTRL");
+    u_harness.read_expect(ADDR_DROP_MARK, 2, "DROP_MARK after a CTRL write");
+  endtask
+
+  // APB reset under traffic and a DROP_MARK read in its first cycle after
+  task automatic apb_reset_expect(input int mark);
+    logic [31:0] data;
+    logic error;
+    note($sformatf("APB reset asserted at mark %0d", mark));
+    u_harness.u_apb.reset_then_access(6, 1'b0, ADDR_DROP_MARK, '0, data, error);
+    if (error !== 1'b0 || data !== 32'(mark))
+      fail($sformatf("DROP_MARK in the first cycle after the APB reset: pslverr %b, 0x%08h, expected %0d", error,
+                     data, mark));
+    u_harness.read_expect(ADDR_CTRL, 1, "CTRL after the APB reset");
+    u_harness.read_expect(ADDR_PREAMBLE_LEN, PREAMBLE_DEFAULT, "PREAMBLE_LEN after the APB reset");
+  endtask
+
+  // R6 at every mark: the mark written under traffic, and each reset with a
+  // mark other than 1 programmed
+  task automatic run_drop_mark();
+    int skews [LANES] = '{7, 2, 0, 5};
+    bcr_burst cut;
+    longint start;
+    longint sent;
+    int delivered_before;
+    logic [31:0] data;
+    logic error;
+    u_harness.watchdog_cycles = core_cycle + 11000;
+    u_harness.wait_drained();
+    u_harness.wait_cycles(60);
+    u_harness.read_expect(ADDR_DROP_MARK, 1, "DROP_MARK at reset");
+
+    // every lane 2% faster than the core, one lane seven words behind
+    for (int k = 0; k < LANES; k++) begin
+      u_harness.set_lane_period(k, longint'(real'(core_period_fs) / LANE_RATE));
+      lane_skew[k] = skews[k];
+    end
+    u_harness.write_expect(ADDR_LOSS_COUNT, 0, 1'b0, "LOSS_COUNT clear");
+
+    // idles alone between pauses, each met by a lagging lane just run empty
+    send_lone_idles(6);
+
+    // the mark as never written, raised to 3 and 5 under traffic, an APB
+    // reset, then lowered to 2
+    stretch_begin(1, 1'b0);
+    for (int i = 0; i < 5; i++)
+      stretch_burst(300);
+    wait_slot(300);
+    set_mark(3);
+    wait_slot(650);
+    set_mark(5);
+    wait_slot(850);
+    apb_reset_expect(5);
+    wait_slot(1050);
+    set_mark(2);
+    wait_slot(1250);
+    apb_reset_expect(2);
+    stretch_end("marks 1, 3, 5 and 2 under traffic");
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT after the mark changes", 0);
+
+    check_mark_register();
+
+    // core reset in mid-burst at mark 3; the mark is sent again after it
+    set_mark(3);
+    start = source_slots;
+    cut = send_paced(400);
+    u_harness.wait_lane_sent(0, start + 150);
+    note("core reset asserted at mark 3");
+    cut_open_bursts(PREFIX);
+    u_harness.core_reset(40);
+    u_harness.apb_read(ADDR_DROP_MARK, data, error);
+    if (error !== 1'b0 || data !== 32'd3)
+      fail($sformatf("DROP_MARK in the first cycle after the core reset: pslverr %b, 0x%08h, expected 3", error, data));
+    u_harness.wait_searching();
+    u_harness.wait_drained();
+    u_harness.train();
+    delivered_before = count_outcome(DELIVER);
+    stretch_begin(3, 1'b0);
+    stretch_burst(250);
+    stretch_burst(250);
+    stretch_end("mark 3 after a core reset");
+    u_harness.check_counter(ADDR_BURST_COUNT, "BURST_COUNT after the core reset", count_outcome(DELIVER) - delivered_before);
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT after the core reset", 0);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT after the core reset", 0);
+
+    // lane 2 reset in mid-burst at mark 4; the lanes realign and keep the mark
+    set_mark(4);
+    start = source_slots;
+    cut = send_paced(300);
+    u_harness.wait_lane_sent(2, start + 150);
+    sent = lane_sent[2] - start;
+    cut.outcome = TRUNCATE;
+    cut.keep_min = int'(sent) - 40;
+    cut.keep_max = int'(sent) + 4;
+    note($sformatf("lane 2 reset at mark 4 after %0d words of burst %0d", sent, cut.id));
+    lane_reset_cycles[2] = 8;
+    wait (lane_rst_n2 === 1'b0);
+    wait (lane_rst_n2 === 1'b1);
+    u_harness.apb_read(ADDR_DROP_MARK, data, error);
+    if (error !== 1'b0 || data !== 32'd4)
+      fail($sformatf("DROP_MARK in the first cycle after the reset of lane 2: pslverr %b, 0x%08h, expected 4", error,
+                     data));
+    u_harness.wait_drained();
+    u_harness.train();
+    u_harness.wait_aligned();
+    stretch_begin(4, 1'b0);
+    stretch_burst(250);
+    stretch_burst(250);
+    stretch_end("mark 4 after a reset of lane 2");
+    u_harness.check_counter(ADDR_LOSS_COUNT, "LOSS_COUNT after the reset of lane 2", 1);
+    u_harness.check_counter(ADDR_OVERFLOW_COUNT, "OVERFLOW_COUNT after the reset of lane 2", 0);
   endtask
 
   // R3, C1: seven words between the earliest and the latest lane, lane 0

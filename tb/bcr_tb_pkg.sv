@@ -33,6 +33,7 @@ package bcr_tb_pkg;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h020;
   localparam logic [11:0] ADDR_OVERFLOW_COUNT = 12'h024;
   localparam logic [11:0] ADDR_DELTA = 12'h028;
+  localparam logic [11:0] ADDR_DROP_MARK = 12'h034;
   localparam logic [31:0] ID_VALUE = 32'h4243_5200 | S;
 
   // clocks, in femtoseconds
@@ -59,6 +60,9 @@ package bcr_tb_pkg;
   int lane_lose_words [LANES] = '{default: 0};
   longint lane_sent [LANES] = '{default: 0};
   longint mark_time [int];
+
+  // capturing edge of every slot at each lane's pins, sent or lost, in slot order
+  longint slot_pin_fs [LANES][$];
 
   // core cycles since the start
   longint core_cycle = 0;
@@ -217,6 +221,7 @@ package bcr_tb_pkg;
         bit inside_payload = t > burst.preamble_len;
         if (t == next_idle || t == idle_at || source_since_idle >= 1900) begin
           send_idle();
+          burst.idle_before.push_back(t);
           if (inside_payload)
             burst.payload_idles++;
           if (idle_max > 0 && t != idle_at)
@@ -229,6 +234,7 @@ package bcr_tb_pkg;
       end
       for (int k = 0; k < LANES; k++)
         slot[k] = burst.words[LANES*t + k];
+      burst.slots.push_back(source_slots);
       push_slot(slot, t == burst.preamble_len - 1 ? burst.id : -1);
       source_since_idle++;
     end

@@ -109,9 +109,14 @@ module deadline_tb;
   // +first=0: lane 0 seven words ahead of lane 3; +first=3: the reverse.
   // +full=1: lanes 2% faster than the core with idle words every 10 to 20
   // words, so that the FIFOs stand at the drop mark and the words wait longest.
+  // +mark writes DROP_MARK.
   initial begin
     int first;
     int full;
+    int mark = 1;
+    bit mark_written;
+    logic [31:0] drops;
+    logic error;
     int lane0_first [LANES] = '{0, 3, 5, 7};
     int lane3_first [LANES] = '{7, 5, 2, 0};
     int preambles [3] = '{16, 32, 64};
@@ -119,6 +124,7 @@ module deadline_tb;
       first = 0;
     if (!$value$plusargs("full=%d", full))
       full = 0;
+    mark_written = $value$plusargs("mark=%d", mark);
     u_harness.setup($sformatf("deadline_first%0d%s", first, full ? "_full" : ""));
     u_harness.lanes_within_ppm(100.0);
     if (full)
@@ -128,6 +134,8 @@ module deadline_tb;
       lane_skew[k] = first == 0 ? lane0_first[k] : lane3_first[k];
     u_harness.watchdog_cycles = 10000;
     u_harness.start();
+    if (mark_written)
+      u_harness.write_expect(ADDR_DROP_MARK, mark, 1'b0, "DROP_MARK");
     u_harness.wait_searching();
     u_harness.train();
 
@@ -136,6 +144,14 @@ module deadline_tb;
       u_harness.wait_cycles(BUF_DELAY + 40);
       u_harness.set_preamble(preambles[i]);
       u_harness.wait_cycles(100);
+
+      // The lanes gain a word in about 70, and a drop comes once they
+      // have gained M, so M - 1 words are gained in data outside any burst.
+      if (full && mark > 1)
+        for (int word = 0; word < 70 * (mark - 1); word += 15) begin
+          send_filler(14);
+          send_idle();
+        end
       for (int j = 0; j < 3; j++)
         send_burst(random_burst(preambles[i], preambles[i] + SHORT_MARGIN + random_range(0, 40), 0.23),
                    full ? 10 : 0, full ? 20 : 0);
@@ -144,7 +160,10 @@ module deadline_tb;
     u_harness.wait_delivered();
     if (measured != count_outcome(DELIVER))
       fail($sformatf("%0d estimates seen for %0d bursts", measured, count_outcome(DELIVER)));
-    note($sformatf("latest estimate: %0.2f cycles after the earliest lane, deadline %0d", worst, DEADLINE_CYCLES));
+    u_harness.apb_read(ADDR_DROP_COUNT, drops, error);
+    note($sformatf("DROP_COUNT %0d at mark %0d", drops, mark));
+    note($sformatf("latest estimate: %0.2f cycles after the earliest lane, deadline %0d, mark %0d", worst,
+                   DEADLINE_CYCLES, mark));
     u_harness.finish();
   end
 

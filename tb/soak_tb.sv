@@ -11,6 +11,10 @@ module soak_tb;
 
   localparam int TAIL_IDLES = 8;
 
+  // words of the fill bound that do not depend on the mark: the skew, the
+  // synchronizer's reserve, the read pointer's return crossing and the read in flight
+  localparam int FILL_RESERVE = 7 + 3 + 3 + 2;
+
   logic                                 core_clk;
   logic                                 core_rst_n;
   logic                                 lane_clk0;
@@ -58,6 +62,10 @@ module soak_tb;
   wire aligner_loss = dut.u_burst_ctrl.u_aligner.slot_loss;
   wire aligner_drop = dut.u_burst_ctrl.u_aligner.aln_drop;
   wire [LANES-1:0] lane_can_read = dut.u_burst_ctrl.u_aligner.lane_can_read;
+
+  // drop mark, as written with +mark or the reset value
+  int mark = 1;
+  bit mark_written = 1'b0;
 
   // run record
   bit watching = 1'b0;
@@ -125,8 +133,11 @@ module soak_tb;
   // +test=soak_fast: every lane between +60 and +100 ppm, bursts back to back.
   // +test=soak_mixed: every lane within +-100 ppm, both signs present.
   // +test=drift: every lane at +100 ppm for 130,000 cycles.
-  // +ppm_low, +ppm_high, +cycles, +fill_limit and +gain_bias override the
-  // run's offset range, length, fill bound and expected gain.
+  // +test=depth: lanes 1.5 to 2.5% fast, one lane seven words ahead and then
+  // seven words behind, for the highest fill.
+  // +mark writes DROP_MARK. +ppm_low, +ppm_high, +cycles, +fill_limit and
+  // +gain_bias override the run's offset range, length, fill bound and
+  // expected gain.
   initial begin
     string name;
     longint unsigned seed;
@@ -147,14 +158,17 @@ module soak_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("ppm_low=%f", ppm_low));
     void'($value$plusargs("ppm_high=%f", ppm_high));
+    mark_written = $value$plusargs("mark=%d", mark);
 
     if (name == "soak_fast" || name == "soak_mixed" || name == "drift") begin
       set_offsets(ppm_low, ppm_high);
       set_skews();
-      $display("SOAK test=%s seed=%0d offsets_ppm=%s phases_ps=%s skews=%s", name, seed, offset_list(),
-               phase_list(), skew_list());
+      $display("SOAK test=%s seed=%0d mark=%0d offsets_ppm=%s phases_ps=%s skews=%s", name, seed, mark,
+               offset_list(), phase_list(), skew_list());
       run_traffic(cycles);
       judge(name, seed);
+    end else if (name == "depth") begin
+      run_depth(seed);
     end else begin
       fail($sformatf("unknown test %s", name));
     end
@@ -242,6 +256,13 @@ module soak_tb;
     return text;
   endfunction
 
+  // A read would draw write data from the stimulus generator, so the mark is
+  // written without one, and every mark sees the same bursts.
+  task automatic write_mark();
+    if (mark_written)
+      u_harness.write_expect(ADDR_DROP_MARK, mark, 1'b0, "DROP_MARK");
+  endtask
+
   // fail if the source fell behind the lanes, which then sent gaps
   function automatic void check_fed();
     if (source_next_fs < $time && !source_dry) begin
@@ -254,6 +275,7 @@ module soak_tb;
   task automatic run_traffic(input longint cycles);
     u_harness.watchdog_cycles = cycles + 20000;
     u_harness.start();
+    write_mark();
     u_harness.wait_searching();
     watching = 1'b1;
     feeding = 1'b1;
@@ -283,6 +305,77 @@ module soak_tb;
     u_harness.check_counters();
   endtask
 
+  // bursts back to back for some cycles, with an idle every 10 to 20 words
+  task automatic send_fast_traffic(input longint cycles);
+    longint stop = core_cycle + cycles;
+    while (core_cycle < stop) begin
+      if (tx_word[0].size() > 0)
+        check_fed();
+      send_burst(random_burst(PREAMBLE_DEFAULT, random_range(100, 400), 0.2), 10, 20);
+      while (tx_word[0].size() > 200)
+        u_harness.wait_cycles(20);
+    end
+  endtask
+
+  // Lanes 1.5 to 2.5% fast hold the FIFOs at the mark. One lane runs seven
+  // words ahead of the others, then, once the FIFOs have drained, seven
+  // words behind them. Skews may change while every FIFO is empty, since the
+  // aligner then waits for the next word on every lane.
+  task automatic run_depth(input longint unsigned seed);
+    int lane = random_range(0, LANES - 1);
+    int bound = FILL_RESERVE + mark;
+    logic [31:0] drops;
+    logic error;
+    void'($value$plusargs("fill_limit=%d", bound));
+    for (int k = 0; k < LANES; k++) begin
+      u_harness.set_lane_period(k, longint'(real'(core_period_fs) / random_between(1.015, 1.025)));
+      lane_skew[k] = k == lane ? 0 : 7;
+    end
+    $display("SOAK test=depth seed=%0d mark=%0d offsets_ppm=%s phases_ps=%s skews=%s", seed, mark, offset_list(),
+             phase_list(), skew_list());
+    u_harness.watchdog_cycles = 12000;
+    u_harness.start();
+    write_mark();
+    u_harness.wait_searching();
+    watching = 1'b1;
+    feeding = 1'b1;
+    u_harness.train();
+    send_fast_traffic(3500);
+    u_harness.wait_drained();
+    feeding = 1'b0;
+    u_harness.wait_cycles(60);
+    $display("SOAK test=depth seed=%0d mark=%0d lane %0d seven words ahead: fill_max=%s", seed, mark, lane, fill_list());
+
+    for (int k = 0; k < LANES; k++)
+      lane_skew[k] = k == lane ? 7 : 0;
+    note($sformatf("lane %0d now seven words behind, skews %s", lane, skew_list()));
+    feeding = 1'b1;
+    send_fast_traffic(3500);
+    for (int i = 0; i < TAIL_IDLES; i++)
+      send_idle();
+    u_harness.wait_drained();
+    feeding = 1'b0;
+    u_harness.wait_delivered();
+    u_harness.check_counters();
+
+    u_harness.apb_read(ADDR_DROP_COUNT, drops, error);
+    if (error !== 1'b0)
+      fail("DROP_COUNT read: pslverr");
+    $display("SOAK test=depth seed=%0d mark=%0d drops=%0d stalls=%0d fill_max=%s bound=%0d depth=%0d words_checked=%0d",
+             seed, mark, drops, stalls, fill_list(), bound, FIFO_DEPTH, u_harness.u_monitor.words_seen);
+    if (drop_cycles.size() != int'(drops))
+      fail($sformatf("%0d drops seen at the aligner, DROP_COUNT %0d", drop_cycles.size(), drops));
+    if (aligned_fs < 0)
+      fail("the lanes never aligned");
+    for (int k = 0; k < LANES; k++) begin
+      if (fill_max[k] >= FIFO_DEPTH)
+        fail($sformatf("lane %0d: FIFO fill reached %0d of %0d", k, fill_max[k], FIFO_DEPTH));
+      if (fill_max[k] > bound)
+        fail($sformatf("lane %0d: FIFO fill reached %0d, above the bound of %0d at mark %0d", k, fill_max[k], bound,
+                       mark));
+    end
+  endtask
+
   // counters, gain against drops and stalls, highest fills
   task automatic judge(input string name, input longint unsigned seed);
     logic [31:0] drops;
@@ -291,6 +384,7 @@ module soak_tb;
     int gain_bias = 0;
     int fill_limit = FIFO_DEPTH;
     real gain;
+    real fill_end;
     void'($value$plusargs("gain_bias=%d", gain_bias));
     void'($value$plusargs("fill_limit=%d", fill_limit));
 
@@ -306,10 +400,10 @@ module soak_tb;
     end
     gain = gain_words(slowest_lane()) + real'(gain_bias);
 
-    $display("SOAK test=%s seed=%0d aligned_cycles=%0d drops=%0d losses=%0d stalls=%0d gain_words=%0.2f lane_gain_words=%s",
-             name, seed, (fed_end_fs - aligned_fs) / core_period_fs, drops, losses, stalls, gain, gain_list());
-    $display("SOAK test=%s seed=%0d fill_max=%s depth=%0d words_checked=%0d", name, seed, fill_list(), FIFO_DEPTH,
-             u_harness.u_monitor.words_seen);
+    $display("SOAK test=%s seed=%0d mark=%0d aligned_cycles=%0d drops=%0d losses=%0d stalls=%0d gain_words=%0.2f lane_gain_words=%s",
+             name, seed, mark, (fed_end_fs - aligned_fs) / core_period_fs, drops, losses, stalls, gain, gain_list());
+    $display("SOAK test=%s seed=%0d mark=%0d fill_max=%s depth=%0d words_checked=%0d", name, seed, mark, fill_list(),
+             FIFO_DEPTH, u_harness.u_monitor.words_seen);
     if (drop_cycles.size() > 0) begin
       string text = "";
       foreach (drop_cycles[i])
@@ -330,18 +424,30 @@ module soak_tb;
       if (fill_max[k] >= fill_limit)
         fail($sformatf("lane %0d: FIFO fill reached %0d of %0d", k, fill_max[k], fill_limit));
 
-    // Net each drop against a stall: the fill of the lagging lane stays
-    // within a word, so drops less stalls must come to the slowest lane's gain.
-    if (real'(drops) - real'(stalls) - gain > 1.0 || gain - real'(drops) + real'(stalls) > 1.0)
-      fail($sformatf("%0d drops less %0d stalls for a gain of %0.2f words, more than one word apart", drops, stalls,
-                     gain));
+    // Net each drop against a stall. The words the lagging lane holds above
+    // its steady fill at the end, f, are the gain less the net drops, and
+    // the mark leaves them between 0 and M - 1, within a word.
+    fill_end = gain - (real'(drops) - real'(stalls));
+    $display("SOAK test=%s seed=%0d mark=%0d drops_less_stalls=%0d gain_less_f=%0.2f f=%0.2f", name, seed, mark,
+             int'(drops) - stalls, gain - fill_end, fill_end);
+    if (fill_end < -1.0 || fill_end > real'(mark))
+      fail($sformatf("%0d drops less %0d stalls for a gain of %0.2f words leave f = %0.2f, outside 0 to %0d within a word",
+                     drops, stalls, gain, fill_end, mark - 1));
 
-    // Drops against the words gained. A lane that sends a gap stalls the
-    // read, which leaves every other lane a word fuller, so the next common
-    // idle is dropped; such a drop is netted by its stall above.
+    // At a mark of two or more only a real gain lifts the lagging lane to
+    // the mark, so a gain a word short of it allows no drop. At mark 1 a lane
+    // faster than its data runs one word ahead before each gap, and may drop
+    // an idle that a stall then nets.
+    if (mark >= 2 && gain < real'(mark - 1) && drops != 0)
+      fail($sformatf("%0d drops for a gain of %0.2f words, which never lifts the fill to mark %0d", drops, gain, mark));
+
+    // A lane that sends a gap stalls the read, which leaves every other lane
+    // a word fuller, so the next common idle is dropped; such a drop is
+    // netted by its stall above. The least drop counts hold at mark 1 only,
+    // because a higher mark takes M - 1 words of the gain first.
     if (name == "soak_fast" || name == "drift") begin
       int least = name == "drift" ? 10 : 2;
-      if (int'(drops) < least)
+      if (mark == 1 && int'(drops) < least)
         fail($sformatf("%0d idle drops, at least %0d expected, so alignment across drops went unchecked",
                        drops, least));
     end else begin

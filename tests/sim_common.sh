@@ -13,34 +13,40 @@ need() {
 
 # write a file list: the design's RTL and macro models, the cell models, the
 # bench's own files and the given top file. The design files come from
-# design.json where it exists.
+# design.json where it exists, under $DESIGN_ROOT if that names another
+# source tree, so that the same bench can be built against another release.
 write_file_list() {
   local list=$1
   local top_file=$2
-  (cd "$root" && python3 - "$top_file" <<'EOF'
+  (cd "$root" && python3 - "$top_file" "${DESIGN_ROOT:-$root}" <<'EOF'
 import glob, json, os, sys
 
 top_file = sys.argv[1]
+design_root = os.path.abspath(sys.argv[2])
 support = ["model/bcr_model_pkg.sv", "tb/bcr_tb_pkg.sv", "tb/bcr_apb_master.sv",
            "tb/bcr_lane_driver.sv", "tb/bcr_fec_monitor.sv", "tb/bcr_tb_harness.sv"]
-if os.path.exists("design.json"):
-    design = json.load(open("design.json"))
+design_json = os.path.join(design_root, "design.json")
+if os.path.exists(design_json):
+    design = json.load(open(design_json))
     files = list(design["files"])
     files += [macro["model"] for macro in design.get("macros") or [] if macro.get("model")]
-    bench = (design.get("bench") or {}).get("files") or []
-    support = [name for name in bench if name != "tb/bcr_tb.sv"] or support
+    if os.path.exists("design.json"):
+        bench = (json.load(open("design.json")).get("bench") or {}).get("files") or []
+        support = [name for name in bench if name != "tb/bcr_tb.sv"] or support
 else:
     packages = ["rtl/bcr_pkg.sv", "rtl/bcr_tables_pkg.sv"]
-    files = packages + sorted(set(glob.glob("rtl/*.sv")) - set(packages))
+    found = [os.path.relpath(name, design_root) for name in glob.glob(os.path.join(design_root, "rtl/*.sv"))]
+    files = packages + sorted(set(found) - set(packages))
     files.append("model/fakeregfile_128x64.sv")
-files += sorted(glob.glob("tb/cells/*.sv"))
+files = [os.path.join(design_root, name) for name in files]
+files += sorted(os.path.abspath(name) for name in glob.glob("tb/cells/*.sv"))
 
 print("+incdir+" + os.path.abspath("tb"))
 seen = set()
-for name in files + support + [top_file]:
+for name in files + [os.path.abspath(name) for name in support + [top_file]]:
     if name not in seen:
         seen.add(name)
-        print(os.path.abspath(name))
+        print(name)
 EOF
   ) > "$list" || { echo "FAIL: no file list"; exit 1; }
 }
@@ -134,6 +140,36 @@ run_verilator() {
   (cd "$root" && "$binary" +verilator+seed+1 "$@") > "$log" 2>&1
   code=$?
   report "$name" "$log" "$code" "$(elapsed "$start")"
+}
+
+# One run of a Verilator binary in the background, with at most $jobs_max
+# running at once. Its exit code and seconds are left beside the log for
+# report_background.
+jobs_max=4
+run_background() {
+  local binary=$1
+  local log=$2
+  shift 2
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+    wait -n
+  done
+  (
+    start=$(date +%s%N)
+    (cd "$root" && "$binary" +verilator+seed+1 "$@") > "$log" 2>&1
+    echo "$? $(elapsed "$start")" > "$log.status"
+  ) &
+}
+
+# the verdict of a background run, once it has ended
+report_background() {
+  local name=$1
+  local log=$2
+  local code=1
+  local seconds=0
+  if [ -f "$log.status" ]; then
+    read -r code seconds < "$log.status"
+  fi
+  report "$name" "$log" "$code" "$seconds"
 }
 
 # one run in the four-state simulator
