@@ -41,6 +41,90 @@ RTL_bcr_top := rtl/bcr_pkg.sv rtl/bcr_tables_pkg.sv rtl/bcr_sync.sv rtl/bcr_rese
   rtl/est_combine.sv rtl/lookahead_buf.sv rtl/window_xchg.sv rtl/fec_out.sv \
   rtl/bcr_lane.sv rtl/bcr_top.sv
 
+# Sources of each release
+# The main line carries the newest function. Each earlier release's
+# sources are a copy of the next newer release's with that release's
+# patches taken back: release 1.3 from the main line, releases 1.1 and
+# 1.2 (which share their sources) from 1.3, and 1.0 from 1.1. A check
+# compares each copy with the list of its release's files in releases/.
+SOURCE_COPIED := rtl tb tests model tools design.json designs
+SOURCE_FILES := $(sort $(shell find $(SOURCE_COPIED) -type f))
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+BASE := $(BUILD)/base
+BASE_SRC := $(BASE)/src
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/drop_mark_*.patch))
+METAL := $(BUILD)/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/mark_index_*.patch))
+MAIN_PATCHES := $(sort $(wildcard eco/release_2_0_*.patch))
+
+# Copy a tree, take patches back in reverse order, and point the design
+# descriptions at the copy: folder, tree, patches
+define derive_sources
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(addprefix $(2)/,$(SOURCE_COPIED)) $(1)/src/
+	for patch in $(call reverse,$(3)); do \
+	  echo "taking back $$patch"; \
+	  patch -d $(1)/src -p1 -R --forward --fuzz=0 --no-backup-if-mismatch --silent < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(1)/src/design.json $(1)/src > $(1)/design.json
+	python3 scripts/eco_design.py $(1)/src/designs/bcr_lane.json $(1)/src > $(1)/bcr_lane.json
+	touch $(1)/src/applied
+endef
+
+$(METAL)/src.sum: FORCE $(MAIN_PATCHES) $(SOURCE_FILES) scripts/eco_design.py
+	$(write_sum)
+
+$(METAL_SRC)/applied: $(METAL)/src.sum
+	$(call derive_sources,$(METAL),.,$(MAIN_PATCHES))
+
+$(ECO)/src.sum: FORCE $(METAL_PATCHES) $(METAL)/src.sum
+	$(write_sum)
+
+$(ECO_SRC)/applied: $(ECO)/src.sum $(METAL_SRC)/applied
+	$(call derive_sources,$(ECO),$(METAL_SRC),$(METAL_PATCHES))
+
+$(BASE)/src.sum: FORCE $(ECO_PATCHES) $(ECO)/src.sum
+	$(write_sum)
+
+$(BASE_SRC)/applied: $(BASE)/src.sum $(ECO_SRC)/applied
+	$(call derive_sources,$(BASE),$(ECO_SRC),$(ECO_PATCHES))
+
+$(METAL)/design.json $(METAL)/bcr_lane.json: $(METAL_SRC)/applied ;
+$(ECO)/design.json $(ECO)/bcr_lane.json: $(ECO_SRC)/applied ;
+$(BASE)/design.json $(BASE)/bcr_lane.json: $(BASE_SRC)/applied ;
+
+base-sources: $(BASE_SRC)/applied
+eco-sources: $(ECO_SRC)/applied
+metal-sources: $(METAL_SRC)/applied
+release-sources: base-sources eco-sources metal-sources
+
+# Each copy against its release's list, and one copy against another
+# release's list, which must fail
+check-release-sources: release-sources
+	python3 scripts/check_release_sources.py --list releases/1.0.sha256 --tree $(BASE_SRC)
+	python3 scripts/check_release_sources.py --list releases/1.1.sha256 --tree $(ECO_SRC)
+	python3 scripts/check_release_sources.py --list releases/1.2.sha256 --tree $(ECO_SRC)
+	python3 scripts/check_release_sources.py --list releases/1.3.sha256 --tree $(METAL_SRC)
+
+check-bad-release-sources: release-sources
+	@if python3 scripts/check_release_sources.py --list releases/1.0.sha256 --tree $(ECO_SRC); then \
+	  echo "the check passed release 1.1's sources as release 1.0's"; exit 1; \
+	else \
+	  echo "the check failed release 1.1's sources against release 1.0's list, as it must"; \
+	fi
+
+.PHONY: base-sources eco-sources metal-sources release-sources check-release-sources check-bad-release-sources
+
+# Release 1.0's levels are built from its derived sources
+SYNTH_RTL_bcr_lane := $(addprefix $(BASE_SRC)/,$(RTL_bcr_lane))
+SYNTH_RTL_bcr_top := $(addprefix $(BASE_SRC)/,$(RTL_bcr_top))
+$(sort $(SYNTH_RTL_bcr_lane) $(SYNTH_RTL_bcr_top)): $(BASE_SRC)/applied ;
+
 # The top is synthesized against the placed partition's slow view
 SYNTH_VIEW_bcr_top := $(VIEW_DIR)/$(PARTITION)_ss.lib
 
@@ -79,12 +163,12 @@ endef
 
 # Netlists
 define synth_rules
-$(BUILD)/synth/$(1)/synth.sum: FORCE tools/synth.tcl $(RTL_$(1)) $(call sdc,$(1)) $(SYNTH_VIEW_$(1))
+$(BUILD)/synth/$(1)/synth.sum: FORCE tools/synth.tcl $(SYNTH_RTL_$(1)) $(call sdc,$(1)) $(SYNTH_VIEW_$(1))
 	$$(write_sum)
 
 $(BUILD)/synth/$(1)/synth.v: $(BUILD)/synth/$(1)/synth.sum
 	@echo "$(1): synthesis"
-	printf '%s\n' $(RTL_$(1)) > $(BUILD)/synth/$(1)/sources.f
+	printf '%s\n' $(SYNTH_RTL_$(1)) > $(BUILD)/synth/$(1)/sources.f
 	$(SYNTH) $(1) $(BUILD)/synth/$(1)/sources.f $(call sdc,$(1)) $(BUILD)/synth/$(1) $(SYNTH_VIEW_$(1)) \
 	  2>&1 | tee $(BUILD)/synth/$(1)/synth.log
 
@@ -208,12 +292,12 @@ ci-flow: $(BUILD)/$(PARTITION)/scan_stitch.odb
 SIGNOFF ?= signoff
 DESIGN_CHECKS ?= lock,design,bench,coverage,mutants
 
-design-checks-%:
+design-checks-%: release-sources
 	$(SIGNOFF) run signoff/bcr_$*.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff-$*-design
 
 # Equivalence of the stitched partition with its RTL
-equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
-	$(EQUIV) designs/bcr_lane.json $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
+equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb $(BASE)/bcr_lane.json
+	$(EQUIV) $(BASE)/bcr_lane.json $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
 
 # The top with black-box partitions, for its early constraint check
 $(BUILD)/synth/$(TOP)_box/synth.v: tools/synth.tcl $(RTL_$(TOP)) $(call sdc,$(TOP))
@@ -222,19 +306,20 @@ $(BUILD)/synth/$(TOP)_box/synth.v: tools/synth.tcl $(RTL_$(TOP)) $(call sdc,$(TO
 	$(SYNTH) $(TOP) $(@D)/sources.f $(call sdc,$(TOP)) $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Early constraint and tap checks
-early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb
+early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb release-sources
 	$(SIGNOFF) run signoff/bcr_lane.toml --early $(BUILD)/$(PARTITION)/scan_stitch.def --out $(BUILD)/signoff-lane-early
 
-early-top: $(BUILD)/synth/$(TOP)_box/synth.v
+early-top: $(BUILD)/synth/$(TOP)_box/synth.v release-sources
 	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
 
-# Every level of the three releases from the sources to GDS, then the
+# Every level of releases 1.0 to 1.3 from the sources to GDS, then the
 # whole sign-off run of each level and the own checks. A partition's run
 # must come first, because its top's run reads its verdict: the two
-# partitions (releases 1.0 and 1.2) go side by side, then the three tops
-# (1.0, the ECO of 1.1 and the spare top of 1.2). Each run's output goes
-# to a log that is shown once the runs beside it have ended.
-# SIGNOFF_FLAGS passes --record or --release to every run.
+# partitions (releases 1.0 and 1.2) go side by side, then the four tops
+# (1.0, the ECO of 1.1, the spare top of 1.2 and the metal-only top of
+# 1.3). Each run's output goes to a log that is shown once the runs
+# beside it have ended. SIGNOFF_FLAGS passes --record or --release to
+# every run.
 SIGNOFF_LANES = $(PARTITION) $(SPARE_LANE)
 SIGNOFF_TOPS = $(TOP) $(ECO_LEVEL) $(SPARE_TOP) $(METAL_LEVEL)
 
@@ -246,7 +331,10 @@ define signoff_runs
 	for config in $(1); do cat $(BUILD)/signoff/$$config.log; done
 endef
 
-signoff: gds-lane views-lane gds-top eco spare metal
+# The current release is 1.3 until release 2.0's configurations exist
+signoff: signoff-releases
+
+signoff-releases: release-sources gds-lane views-lane gds-top eco spare metal
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	$(MAKE) eco-config-check spare-plan-check metal-plan-check || status=1; \
@@ -271,17 +359,17 @@ eco-link: eco-sources
 
 # The longer benches of release 1.1: the soak, depth and deadline runs at
 # marks 1 and 5, and the output against release 1.0's sources word for word
-eco-benches: eco-sources
+eco-benches: eco-sources base-sources
 	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_drop_mark.sh
-	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(CURDIR)
+	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(abspath $(BASE_SRC))
 
 # The test command: what CI runs on every landing
-ci: design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
-  ci-flow equiv-lane early-lane early-top check-bad
+ci: check-release-sources check-bad-release-sources design-checks-lane design-checks-top design-checks-eco eco-link \
+  design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
-.PHONY: place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco \
+.PHONY: signoff signoff-releases place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco \
   eco-link eco-benches ci FORCE
 
 # ---------------------------------------------------------------------------
@@ -305,7 +393,7 @@ FINAL_NETLIST_top ?= $(LAYOUT_DIR_top)/final.v
 FINAL_SPEF_lane ?= $(LAYOUT_DIR_lane)/final.spef
 FINAL_SPEF_top ?= $(LAYOUT_DIR_top)/final.spef
 TOP_CONFIG ?= signoff/$(TOP).toml
-XCHECK_ROOT ?= .
+XCHECK_ROOT ?= $(BASE_SRC)
 LANE_SIGNOFF ?= $(BUILD)/signoff/$(PARTITION)
 TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
@@ -366,7 +454,7 @@ check-ir:
 	  2>&1 | tee $(CHECKS_DIR)/ir.log
 
 # Four-state run of the RTL: no control output unknown after reset
-check-xcheck:
+check-xcheck: $(XCHECK_ROOT)/applied
 	@mkdir -p $(CHECKS_DIR)
 	TB_BUILD=$(abspath $(CHECKS_DIR))/tb $(XCHECK_ROOT)/tests/run_xcheck.sh 2>&1 | tee $(CHECKS_DIR)/xcheck.log
 
@@ -640,33 +728,12 @@ handoff: handoff-1.0
 # the frozen sources and the 1.0 databases stay as they are. The partition
 # does not change.
 
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
 ECO_LEVEL := bcr_top_eco
-ECO_PATCHES := $(sort $(wildcard eco/drop_mark_*.patch))
-ECO_COPIED := rtl tb tests model tools design.json
-ECO_ORIGINALS := $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_$(TOP)))
 ECO_SCRIPTS := scripts/eco_patch.py flow/eco_dump.tcl
 eco_env = LEVEL=$(TOP) BUILD_ROOT=$(BUILD_ROOT) NETLIST=$(1) SDC=$(call flow_sdc,$(TOP)) ECO_LEVEL=$(ECO_LEVEL)
 
-# Copy the sources and apply the patches
-$(ECO)/src.sum: FORCE $(ECO_PATCHES) $(ECO_ORIGINALS) scripts/eco_design.py
-	$(write_sum)
-
-$(ECO_SRC)/applied: $(ECO)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO)/design.json
-	touch $@
-
-$(ECO_RTL) $(ECO)/design.json: $(ECO_SRC)/applied ;
-
-eco-sources: $(ECO_SRC)/applied
+$(ECO_RTL): $(ECO_SRC)/applied ;
 
 # Synthesize the patched top, for the patch and the equivalence check
 $(ECO)/synth/synth.sum: FORCE tools/synth.tcl $(ECO_RTL) $(call sdc,$(TOP)) $(SYNTH_VIEW_$(TOP))
@@ -967,11 +1034,8 @@ handoff-spare: spare handoff-eco
 # is release 1.2's. The flow reaches the levels under their own names
 # through the links in build/release-1.3.
 
-METAL := $(BUILD)/metal
-METAL_SRC := $(METAL)/src
 METAL_LEVEL := $(TOP)_metal
 METAL_DIR := $(BUILD)/$(METAL_LEVEL)
-METAL_PATCHES := $(sort $(wildcard eco/mark_index_*.patch))
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL_$(TOP)))
 METAL_GATES := eco/mark_index_gates.txt
 METAL_EDITS := flow/metal/$(TOP).tcl
@@ -987,23 +1051,7 @@ $(RELEASE_1_3)/linked:
 	ln -sfn $(BUILD_ROOT)/$(METAL_LEVEL) $(RELEASE_1_3)/$(TOP)
 	touch $@
 
-# Copy release 1.1's patched sources and apply the patches
-$(METAL)/src.sum: FORCE $(METAL_PATCHES) $(ECO)/src.sum scripts/eco_design.py
-	$(write_sum)
-
-$(METAL_SRC)/applied: $(METAL)/src.sum $(ECO_SRC)/applied
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(METAL_SRC)/
-	for patch in $(METAL_PATCHES); do \
-	  patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) > $(METAL)/design.json
-	touch $@
-
-$(METAL_RTL) $(METAL)/design.json: $(METAL_SRC)/applied ;
-
-metal-sources: $(METAL_SRC)/applied
+$(METAL_RTL): $(METAL_SRC)/applied ;
 
 # Synthesize the patched top, the reference of the equivalence check
 $(METAL)/synth/synth.sum: FORCE tools/synth.tcl $(METAL_RTL) $(call sdc,$(TOP)) $(SYNTH_VIEW_$(TOP))
@@ -1115,9 +1163,9 @@ metal-link-before: metal-sources eco-sources
 	@echo "metal-link-before: the bench fails release 1.2 on the held command and the APB reset, as it must"
 
 # Release 1.1's longer benches on the sources of release 1.3
-metal-benches: metal-sources
+metal-benches: metal-sources base-sources
 	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_drop_mark.sh
-	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_same_as_release.sh $(CURDIR)
+	cd $(METAL_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-metal tests/run_same_as_release.sh $(abspath $(BASE_SRC))
 
 design-checks-metal: metal-sources
 	$(SIGNOFF) run signoff/$(METAL_LEVEL).toml --only $(ECO_DESIGN_CHECKS) --out $(BUILD)/signoff-metal-design

@@ -1,6 +1,6 @@
 # Release 1.0's lane partition
 include = "signoff/bcr_lane.base.toml"
-design = "designs/bcr_lane.json"
+design = "build/base/bcr_lane.json"
 
 [vars]
 layout = "build/bcr_lane"

@@ -1,6 +1,6 @@
 # Release 1.2: the lane partition of release 1.0 with spare cells
 include = "signoff/bcr_lane.base.toml"
-design = "designs/bcr_lane.json"
+design = "build/base/bcr_lane.json"
 
 [vars]
 layout = "build/bcr_lane_spare"

@@ -1,5 +1,5 @@
 include = "signoff/bcr_top.base.toml"
-design = "design.json"
+design = "build/base/design.json"
 
 [vars]
 lane = "build/bcr_lane"
