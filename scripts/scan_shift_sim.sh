@@ -25,6 +25,7 @@ done
 [ -x "$simulate" ] || fail "cannot run the simulator script $simulate"
 command -v python3 > /dev/null 2>&1 || fail "python3 is not installed"
 mkdir -p "$out_dir" || fail "cannot make $out_dir"
+rm -f "$out_dir/gate_faults.txt"
 
 # Liberty of every threshold flavour, which give the cell functions
 libraries=()
@@ -52,7 +53,7 @@ python3 "$root/tests/scan/cell_models.py" --liberty "${libraries[@]}" --netlist 
 # can be told by it
 echo "scan shift: tracing the chains of $level"
 python3 "$root/tests/scan/scan_setup.py" --top "$level" --netlist "${netlists[@]}" --output-dir "$out_dir" \
-  2> "$out_dir/chains.err" | tee "$out_dir/chains.log"
+  --gate-faults "$out_dir/gate_faults.txt" 2> "$out_dir/chains.err" | tee "$out_dir/chains.log"
 if [ "${PIPESTATUS[0]}" -ne 0 ]; then
   sed -e 's/^scan_setup: /FAIL  scan_setup: /' "$out_dir/chains.err"
   fail "the chains of $level could not be traced"
@@ -76,6 +77,15 @@ if ! grep -E "^(pass|FAIL|PASS)  |scan_shift_tb: " "$out_dir/sim.log"; then
 fi
 if [ $status -ne 0 ] || ! grep -q "^PASS  scan shift" "$out_dir/sim.log"; then
   echo "FAIL  scan shift simulation of $level (simulator exit $status)"
+  status=1
+fi
+
+# A gate whose test enable is off scan_en can pass the shift by chance of
+# its other inputs, so it fails here on its own
+[ -r "$out_dir/gate_faults.txt" ] || fail "the clock gates of $level were not checked"
+if [ -s "$out_dir/gate_faults.txt" ]; then
+  sed -e 's/^/FAIL  /' "$out_dir/gate_faults.txt"
   exit 1
 fi
-echo "PASS  scan shift simulation of $level"
+[ $status -eq 0 ] || exit 1
+echo "PASS  scan shift simulation of $level, every clock gate's test enable on scan_en"

@@ -277,6 +277,31 @@ module bcr_lane (lane_clk, core_clk, scan_en, test_mode, scan_in, scan_out);
  BUFx2_ASAP7_75t_R scan_output_1 (.A(second_2), .Y(scan_out[1]));
 endmodule
 """,
+    "scan_gate_test_mode.v": r"""
+// Partition whose clock gate takes its test enable from test_mode, which
+// shift mode also holds high, so that only the gate check can tell
+
+module bcr_lane (lane_clk, core_clk, scan_en, test_mode, scan_in, scan_out);
+ input lane_clk;
+ input core_clk;
+ input scan_en;
+ input test_mode;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ wire gated_clk;
+ wire enable_buffered;
+ wire second_0;
+ wire second_1;
+ wire second_2;
+
+ BUFx2_ASAP7_75t_R test_mode_buffer (.A(test_mode), .Y(enable_buffered));
+ ICGx1_ASAP7_75t_R \u_track.u_bank_gate.u_icg  (.CLK(core_clk), .ENA(1'b0), .SE(enable_buffered), .GCLK(gated_clk));
+ SDFHx1_ASAP7_75t_R \u_track.bank[0]$_DFF_P_  (.CLK(gated_clk), .D(second_2), .SE(scan_en), .SI(scan_in[0]), .QN(second_0));
+ SDFHx1_ASAP7_75t_R \u_track.bank[1]$_DFF_P_  (.CLK(gated_clk), .D(second_0), .SE(scan_en), .SI(second_0), .QN(second_1));
+ SDFHx1_ASAP7_75t_R \u_track.bank[2]$_DFF_P_  (.CLK(gated_clk), .D(second_1), .SE(scan_en), .SI(second_1), .QN(second_2));
+ BUFx2_ASAP7_75t_R scan_output_0 (.A(second_2), .Y(scan_out[0]));
+endmodule
+""",
 }
 
 

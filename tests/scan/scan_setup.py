@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SCAN_FLOPS = re.compile(r"^SDF")
+CLOCK_GATES = re.compile(r"^ICG")
 TIE_OUTPUTS = ((re.compile(r"^TIEHI"), "H"), (re.compile(r"^TIELO"), "L"))
 SEARCH_DEPTH = 16
 
@@ -221,6 +222,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--output-dir", required=True)
+    parser.add_argument("--gate-faults", help="write clock gates whose test enable is off scan_en here, and go on")
     arguments = parser.parse_args()
 
     modules = read_netlists(arguments.netlist)
@@ -283,6 +285,47 @@ def main():
         return count
 
     total = scan_flops(top)
+
+    # Every clock gate's test enable must come from the level's scan_en
+    # port, through buffers at most, so that shift mode clocks every bank.
+    # A spare gate stays out while its test enable is on a tie cell.
+    gate_faults = []
+
+    def check_gates(module):
+        tied = tie_nets(module)
+        buffered = {}
+        for instance in module.instances:
+            if BUFFERS.match(instance.master) and instance.pins.get("A") and instance.pins.get("Y"):
+                buffered[module.root(instance.pins["Y"][0])] = module.root(instance.pins["A"][0])
+        enable = module.root("scan_en")
+        gates = 0
+        for instance in module.instances:
+            if not CLOCK_GATES.match(instance.master):
+                continue
+            bits = instance.pins.get("SE")
+            net = module.root(bits[0]) if bits else None
+            if instance.name.lstrip("\\").startswith("spare_") and net in tied:
+                continue
+            source = net
+            for _ in range(SEARCH_DEPTH):
+                if source not in buffered:
+                    break
+                source = buffered[source]
+            if source != enable:
+                gate_faults.append(f"clock gate {module.name}/{instance.name}: test enable on "
+                                   f"{net if net else 'nothing'}, not on scan_en")
+            gates += 1
+        return gates
+
+    for name in sorted(modules):
+        if "scan_en" in modules[name].directions:
+            print(f"scan_setup: {name}: {check_gates(modules[name])} clock gates")
+    for fault in gate_faults:
+        print(f"scan_setup: {fault}")
+    if arguments.gate_faults:
+        Path(arguments.gate_faults).write_text("".join(f"{fault}\n" for fault in gate_faults))
+    elif gate_faults:
+        sys.exit(f"scan_setup: {len(gate_faults)} clock gates with their test enable off scan_en")
     for name, count in left_out.items():
         print(f"scan_setup: left out {count} spare flops of {name}, clock and scan enable tied")
     if total != sum(lengths):
