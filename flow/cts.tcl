@@ -42,8 +42,23 @@ puts "renamed $renamed instances and nets for the SPEF"
 
 # Take the SRAM clock pins off their nets at the top. The tree builder
 # would give them a macro tree of their own, clocked well ahead of the
-# registers, so they are hung on the register tree afterwards.
+# registers, so they are hung on the register tree afterwards. A pin
+# behind a clock gate of its own keeps its gate, whose clock input is
+# taken off instead and hung on the register tree with it.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
 set sram_clocks {}
+set sram_gates {}
 if {$role eq "top"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram} {
@@ -51,11 +66,17 @@ if {$role eq "top"} {
     }
     foreach pin $sram_clock_pins {
       set iterm [$inst findITerm $pin]
-      lappend sram_clocks $iterm
-      $iterm disconnect
+      set gate [clock_gate_of $iterm]
+      if {$gate ne ""} {
+        [$gate findITerm CLK] disconnect
+        lappend sram_gates [list $gate $iterm]
+      } else {
+        lappend sram_clocks $iterm
+        $iterm disconnect
+      }
     }
   }
-  puts "took [llength $sram_clocks] SRAM clock pins off the clock"
+  puts "took [llength $sram_clocks] SRAM clock pins and [llength $sram_gates] SRAM clock gates off the clock"
 }
 
 # Ask for some registers ahead of the rest of their tree, as skew that the
@@ -109,6 +130,27 @@ puts "took the non-default rule off $unruled short clock nets"
 # Hang each SRAM's clock pins on a buffer of their own, fed from the net
 # that feeds the nearest leaf of the register tree, so that they are
 # clocked with the registers. The leaf itself would not carry their load.
+# Only leaves on no clock gate's branch count, since an SRAM there would
+# run on that bank's enable.
+proc gated_net {net} {
+  if {[dict exists $::gated_nets $net]} {
+    return [dict get $::gated_nets $net]
+  }
+  set gated 0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+    } elseif {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set gated [gated_net [$input getNet]]
+    }
+  }
+  dict set ::gated_nets $net $gated
+  return $gated
+}
+
 proc nearest_leaf_driver {iterm} {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -119,7 +161,7 @@ proc nearest_leaf_driver {iterm} {
       continue
     }
     set driver [[$register getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [gated_net [$register getNet]]} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -132,8 +174,11 @@ proc nearest_leaf_driver {iterm} {
   return $best
 }
 
-if {[llength $sram_clocks] > 0} {
+set gated_nets {}
+if {[llength $sram_clocks] + [llength $sram_gates] > 0} {
   set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+}
+if {[llength $sram_clocks] > 0} {
   set pins_of {}
   foreach iterm $sram_clocks {
     dict lappend pins_of [[$iterm getInst] getName] $iterm
@@ -155,6 +200,33 @@ if {[llength $sram_clocks] > 0} {
     }
     puts "$sram_name clocked by clkbuf_$name beside [$leaf getName]"
   }
+}
+
+# A gated SRAM pin gets a buffer between its gate and the pin, beside the
+# pin, and the gate's clock comes from the net that feeds the nearest
+# ungated leaf
+foreach entry $sram_gates {
+  lassign $entry gate iterm
+  set leaf [nearest_leaf_driver $iterm]
+  set feed [[$leaf findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
+  set gated [$iterm getNet]
+  set name sram_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $gated setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked by [$gate getName] and clkbuf_$name beside [$leaf getName]"
+}
+
+if {[llength $sram_clocks] + [llength $sram_gates] > 0} {
   connect_supplies
   detailed_placement
 }
