@@ -125,6 +125,18 @@ SYNTH_RTL_bcr_lane := $(addprefix $(BASE_SRC)/,$(RTL_bcr_lane))
 SYNTH_RTL_bcr_top := $(addprefix $(BASE_SRC)/,$(RTL_bcr_top))
 $(sort $(SYNTH_RTL_bcr_lane) $(SYNTH_RTL_bcr_top)): $(BASE_SRC)/applied ;
 
+# Release 2.0 lays both levels out again from the main line's sources, with
+# the same flow in a folder of its own: make v2-TARGET runs TARGET there
+# (v2-gds-lane, v2-top-detail_place and so on)
+V2_BUILD := $(BUILD)/v2
+ifeq ($(RELEASE),2.0)
+SYNTH_RTL_bcr_lane := $(RTL_bcr_lane)
+SYNTH_RTL_bcr_top := $(RTL_bcr_top)
+endif
+
+v2-%:
+	$(MAKE) BUILD=$(V2_BUILD) RELEASE=2.0 $*
+
 # The top is synthesized against the placed partition's slow view
 SYNTH_VIEW_bcr_top := $(VIEW_DIR)/$(PARTITION)_ss.lib
 
@@ -295,6 +307,10 @@ DESIGN_CHECKS ?= lock,design,bench,coverage,mutants
 design-checks-%: release-sources
 	$(SIGNOFF) run signoff/bcr_$*.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff-$*-design
 
+# Coverage and mutants run on the main line's RTL; release 1.0's frozen
+# RTL keeps its source checks and bench
+design-checks-lane design-checks-top: DESIGN_CHECKS = lock,design,bench
+
 # Equivalence of the stitched partition with its RTL
 equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb $(BASE)/bcr_lane.json
 	$(EQUIV) $(BASE)/bcr_lane.json $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
@@ -364,8 +380,8 @@ eco-benches: eco-sources base-sources
 	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(abspath $(BASE_SRC))
 
 # The test command: what CI runs on every landing
-ci: check-release-sources check-bad-release-sources design-checks-lane design-checks-top design-checks-eco eco-link \
-  design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad
+ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
+  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad
 
 FORCE:
 
@@ -545,7 +561,13 @@ check-bad-scan: $(BAD_INPUTS)/written
 	$(call expect_failure,scan,OUT_DIR=$(BAD_DIR)/scan scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_gate_tied_low.v,chain 1:)
 
-BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-clocks-spare check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan
+# A clock gate whose test enable is test_mode shifts as it should, and
+# must still fail
+check-bad-scan-gate: $(BAD_INPUTS)/written
+	$(call expect_failure,scan_gate,OUT_DIR=$(BAD_DIR)/scan_gate scripts/scan_shift_sim.sh $(PARTITION) \
+	  $(BAD_INPUTS)/scan_gate_test_mode.v,clock gate bcr_lane/.u_track.u_bank_gate.u_icg: test enable on enable_buffered)
+
+BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-clocks-spare check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan check-bad-scan-gate
 
 # Spare cells of a routed level: every cluster whole and tied off, every
 # cell within reach of one, and each cluster's distance to the clock leaves

@@ -1,0 +1,24 @@
+# Release 2.0: the top with clock gating and SRAM ports clocked only for words, laid out again in release 1.3's outline
+include = "signoff/bcr_top.base.toml"
+design = "design.json"
+
+[vars]
+lane = "build/v2/bcr_lane"
+lane_run = "bcr_lane_v2"
+layout = "build/v2/bcr_top"
+
+[files]
+synth = "build/v2/synth/bcr_top/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Pins, their order and the outline stay release 1.3's
+[frozen]
+start = "build/bcr_top_metal/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out again from a new netlist in the outline and pins of release 1.3's top"
+
+# 10% below release 1.3's 180.66 mW over the whole workload run
+[[goal]]
+figure = "power_mw"
+max = 162.6
