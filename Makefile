@@ -567,7 +567,7 @@ check-bad-scan-gate: $(BAD_INPUTS)/written
 	$(call expect_failure,scan_gate,OUT_DIR=$(BAD_DIR)/scan_gate scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_gate_test_mode.v,clock gate bcr_lane/.u_track.u_bank_gate.u_icg: test enable on enable_buffered)
 
-BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-clocks-spare check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan check-bad-scan-gate
+BAD_CHECKS := check-bad-gray check-bad-clocks check-bad-clocks-spare check-bad-flat check-bad-watch check-bad-layout check-bad-ir check-bad-scan check-bad-scan-gate check-bad-power-breakdown
 
 # Spare cells of a routed level: every cluster whole and tied off, every
 # cell within reach of one, and each cluster's distance to the clock leaves
@@ -1246,3 +1246,66 @@ handoff-metal: metal handoff-spare
 	grep -c "^changed\|^new" $(HANDOFF_1_3)/CHANGED.txt
 
 .PHONY: handoff-metal
+
+# ---------------------------------------------------------------------------
+# Where the power goes: each configuration's power by kind and by unit from
+# its whole sign-off run, and side runs of the power check over the
+# workload's windows, with only from_ns and to_ns added. The windows come
+# from tests/run_workload_slots.sh. POWER_CONFIGS names configurations
+# whose whole sign-off runs stand in build/signoff.
+POWER_DIR := $(BUILD)/power
+POWER_WINDOWS := startup:0:169.3 burst:169.3:1892.0 tail:1892.0:2224.1667
+POWER_CONFIGS ?= $(SPARE_LANE) $(METAL_LEVEL)
+power_partition_$(METAL_LEVEL) := $(SPARE_LANE)
+power_partition_bcr_top_v2 := bcr_lane_v2
+window_name = $(word 1,$(subst :, ,$(1)))
+window_from = $(word 2,$(subst :, ,$(1)))
+window_to = $(word 3,$(subst :, ,$(1)))
+
+# Write each window's configuration and run the power check, two at a time
+power-windows:
+	mkdir -p $(POWER_DIR)/configs
+	$(foreach config,$(POWER_CONFIGS),$(foreach window,$(POWER_WINDOWS),\
+	  printf '%s\n' '# $(config), power over the workload window $(call window_name,$(window)), written by make power-windows' \
+	    'include = "signoff/$(config).toml"' '' '[power]' 'from_ns = $(call window_from,$(window))' \
+	    'to_ns = $(call window_to,$(window))' > $(POWER_DIR)/configs/$(config)_$(call window_name,$(window)).toml;))
+	status=0; \
+	for config in $(POWER_CONFIGS); do \
+	  for window in $(foreach window,$(POWER_WINDOWS),$(call window_name,$(window))); do \
+	    name=$${config}_$$window; \
+	    $(SIGNOFF) run $(POWER_DIR)/configs/$$name.toml --only power -j $(THREADS) --out $(POWER_DIR)/$$name \
+	      > $(POWER_DIR)/$$name.log 2>&1 & \
+	  done; \
+	  for window in $(POWER_WINDOWS); do wait -n || status=1; done; \
+	done; \
+	grep -H "power_mw\|^SIGNOFF" $(POWER_DIR)/*.log; \
+	exit $$status
+
+# Tables by kind and by unit of each whole run and each window. A top's
+# window counts its partitions at the power of their whole runs, as the
+# power check does.
+power-tables:
+	mkdir -p $(POWER_DIR)
+	for config in $(POWER_CONFIGS); do \
+	  partition=$$(case $$config in $(METAL_LEVEL)) echo $(SPARE_LANE);; bcr_top_v2) echo bcr_lane_v2;; esac); \
+	  for run in $$config $(foreach window,$(POWER_WINDOWS),$${config}_$(call window_name,$(window))); do \
+	    folder=$(BUILD)/signoff/$$run; [ "$$run" = "$$config" ] || folder=$(POWER_DIR)/$$run; \
+	    partition_run=$${partition:+$(BUILD)/signoff/$$partition}; \
+	    python3 scripts/power_breakdown.py $$folder $${partition_run:+--partition-run $$partition_run} \
+	      --tsv $(POWER_DIR)/$$run.units.tsv > $(POWER_DIR)/$$run.txt || exit 1; \
+	    echo "wrote $(POWER_DIR)/$$run.txt"; \
+	  done; \
+	done
+
+# The breakdown must fail on a run whose report is cut short
+check-bad-power-breakdown:
+	mkdir -p $(CHECKS_DIR)/bad/power_run/power
+	printf '{"name": "bcr_lane", "checks": {"power": {"figures": {"power_mw": ' > $(CHECKS_DIR)/bad/power_run/report.json
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(CHECKS_DIR)/bad/power_run/power/instances.tsv
+	@if python3 scripts/power_breakdown.py $(CHECKS_DIR)/bad/power_run > $(CHECKS_DIR)/bad/power_breakdown.log 2>&1; then \
+	  echo "power breakdown: passed a cut report"; exit 1; \
+	else \
+	  echo "power breakdown: failed as it must: $$(tail -n 1 $(CHECKS_DIR)/bad/power_breakdown.log)"; \
+	fi
+
+.PHONY: power-windows power-tables check-bad-power-breakdown
