@@ -731,6 +731,128 @@ average. The integration notes give the positions and the largest current
 at a point.
 
 
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power check runs the bench's workload (``+test=workload``, 2,501 core
+cycles or 2,224.17 ns) on the routed netlist at TT in functional mode, with
+activity from a simulation without cell delays. The top counts each
+partition at the power of the partition's own whole run, and each SRAM at
+its Liberty power plus the 6 mW that the limits add. The figures below are
+release 1.3's, from the sign-off's power check of ``bcr_lane_spare`` and
+``bcr_top_metal`` in run 16 and the side runs of run 17;
+``scripts/power_breakdown.py`` (``make power-tables``) repeats them from a
+run folder.
+
+.. table:: Power by kind at release 1.3, whole workload (mW)
+
+   ==============  =========  ======  ===================================
+   kind            partition  block   contents
+   ==============  =========  ======  ===================================
+   internal        12.16      54.70   cells and SRAMs
+   switching       5.90       4.35    cells and SRAMs
+   leakage         0.07       1.06    cells and SRAMs
+   clock           2.89       2.47    clock tree cells
+   sequential      9.24       4.50    flops and clock gates
+   combinational   6.00       3.43    logic
+   macro           0          170.25  partitions, SRAMs and their adder
+   power_mw        18.14      180.66  clock + sequential + combinational
+                                      + macro
+   ==============  =========  ======  ===================================
+
+The SRAM's Liberty charges 1.345 pJ on every edge of ``wclk`` and of
+``rclk`` and next to nothing on its other pins, so each SRAM draws 6.05 mW
+whether or not its enables are high. Only a gated clock pin lowers it. The
+6 mW adder of the limits stays at 48 mW for the eight, whatever the design
+does.
+
+Synthesis keeps the RTL hierarchy in the names of registers and gates.
+Every other cell is given to the units of the registers that its fan-out
+reaches (split evenly where it reaches several), or, where it reaches
+only ports, of the registers that drive it. Cells that drive clock nets
+are the clock tree. Nothing is left over.
+
+.. table:: Power by unit at release 1.3, whole workload (mW)
+
+   ============================  ======  ==========================  ======
+   partition                     mW      block                       mW
+   ============================  ======  ==========================  ======
+   ``track``, own registers      7.18    four partitions             72.55
+   and logic
+   clock tree                    2.87    SRAMs, Liberty              49.71
+   ``track_derotate``            2.67    SRAMs, limits' adder        48.00
+   ``track_atan12``              1.50    clock tree                  2.47
+   ``lane_rx`` FIFO entries      1.19    ``window_xchg``             2.40
+   ``freq_est``                  1.05    ``fec_out``                 1.83
+   ``lane_deskew``               1.03    ``lookahead_buf`` logic     1.55
+   ``lane_rx``, other            0.65    ``est_combine``             0.86
+                                         ``apb_core_if``             0.47
+                                         ``burst_reader``            0.45
+                                         the rest                    0.37
+   total                         18.14   total                       180.66
+   ============================  ======  ==========================  ======
+
+The workload aligns the lanes, sends three bursts of 600 words back to
+back and a short aborted one, and then reads the counters. Its power is
+also measured over three windows, by side runs of the power check with
+only ``from_ns`` and ``to_ns`` added (``make power-windows``). A slot
+carries a word when the look-ahead buffer writes it with its data flag
+(``tests/run_workload_slots.sh``).
+
+.. table:: Workload windows and release 1.3's power in them (run 17)
+
+   ========  =======  ========  =====  ========  =========  =======
+   window    from ns  to ns     slots  no word   partition  block
+                                       written   mW         mW
+   ========  =======  ========  =====  ========  =========  =======
+   start-up  0        169.3     189    189       11.04      175.86
+   burst     169.3    1892.0    1,938  134       20.45      182.00
+   tail      1892.0   2224.17   374    374       10.48      176.47
+   whole     0        2224.17   2,501  697       18.14      180.66
+   ========  =======  ========  =====  ========  =========  =======
+
+The burst window runs from the first word written into the look-ahead
+buffer to the last payload word at the FEC output. Its 134 slots without
+a word are the three idle words, the slot before the first word and the
+130 slots in which the buffer drains after the last write. Note that a
+window on the top does not change the partitions' share, which the top
+takes from the partition's whole run. With each partition at its own
+window's power the block draws 147.5, 191.2 and 145.9 mW in the three
+windows.
+
+Outside the bursts the partition still draws about half of its burst
+power, because its core registers load in every cycle and its tree runs
+on, and each SRAM draws its full clock pin power. That is where release
+2.0 recovers power.
+
+.. table:: Recovery plan by unit (estimates from run 17's breakdown)
+
+   ================================  ======================================  ==========
+   unit                              what is gated                           saving mW
+   ================================  ======================================  ==========
+   SRAM ``wclk``, 8 pins             clocked only for a slot that carries    6.7
+                                     a word
+   SRAM ``rclk``, 8 pins             clocked only when the slot read holds   6.7
+                                     a word, from per-slot flags in
+                                     registers
+   ``track`` and its derotation      banks that load with the buffered       1.9 each
+   and arctangent, ``freq_est``,     word, the estimator outside the         partition
+   ``lane_deskew``                   preamble, block results between block
+                                     ends, with their leaf buffers
+   top logic                         ``window_xchg``, ``est_combine``,       about 1
+                                     ``burst_reader``, the look-ahead
+                                     buffer's registers, configuration
+                                     and counters
+   ================================  ======================================  ==========
+
+These estimates take 85% of a unit's idle power as stopped by its gate,
+and would bring the partition to about 16.3 mW (target 16.7 mW) and the
+block to about 159 mW (target 162.6 mW), both over the whole workload.
+Under back-to-back bursts only the registers that hold save, so the burst
+window gains little, and release 2.0 must not draw more there than release
+1.3 (20.45 and 182.00 mW).
+
+
 Clocks
 ------
 

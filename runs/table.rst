@@ -42,8 +42,9 @@ are not measured before routing.
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
 after routing and extraction (flow runs) or at sign-off (runs 08, 09 and
-11). Runs 12 and 14, the soak and the longer benches at the releases, have
-no layout figures. Run 13 rebuilt release 1.0 from a clean clone, with the
+11). Runs 12 and 14, the soak and the longer benches at the releases, and
+run 17, release 1.3's power by kind, unit and window, have no layout
+figures. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
 of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
