@@ -379,9 +379,44 @@ eco-benches: eco-sources base-sources
 	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_drop_mark.sh
 	cd $(ECO_SRC) && TB_BUILD=$(BUILD_ROOT)/tb-eco tests/run_same_as_release.sh $(abspath $(BASE_SRC))
 
+# Clock edges through every gate of the main line over the workload, and
+# each SRAM's read gate against its write gate. With the register records
+# of both levels' synthesis, the share of registers behind a gate and of
+# their clock edges.
+gate-activity:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_gate_activity.sh $(GATE_RECORDS)
+
+gate-activity-records: $(BUILD)/synth/$(TOP)_box/synth.v
+	$(MAKE) v2-lane-synth
+	$(MAKE) gate-activity GATE_RECORDS="$(V2_BUILD)/synth/$(PARTITION)/synth_registers.tsv $(BUILD)/synth/$(TOP)_box/synth_registers.tsv"
+
+# An SRAM read gate left open after reset shows at no port, and must fail
+# here
+check-bad-gate-activity:
+	rm -rf $(BUILD)/checks/bad/gate_src
+	mkdir -p $(BUILD)/checks/bad/gate_src
+	cp -r $(SOURCE_COPIED) $(BUILD)/checks/bad/gate_src/
+	patch -d $(BUILD)/checks/bad/gate_src -p1 --fuzz=0 --silent < tests/cases/sram_read_gate_open.patch
+	$(call expect_failure,gate_activity,TB_BUILD=$(BUILD_ROOT)/checks/bad/gate_tb $(BUILD)/checks/bad/gate_src/tests/run_gate_activity.sh,gate activity: u_lookahead_buf.u_sram_l0_hi: write gate)
+
+.PHONY: gate-activity gate-activity-records check-bad-gate-activity
+
+# The main line's FEC output against release 1.3's RTL, valid in every
+# cycle and data where valid, on every bench run and both soak seeds; and
+# the comparison on its bad inputs (a late valid must fail, data changed
+# only while valid is low must pass)
+compare-release: metal-sources
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_compare_release.sh $(abspath $(METAL_SRC))
+
+check-bad-compare:
+	TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_compare_cases.sh
+
+.PHONY: compare-release check-bad-compare
+
 # The test command: what CI runs on every landing
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
-  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad
+  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad \
+  gate-activity check-bad-gate-activity
 
 FORCE:
 

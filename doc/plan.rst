@@ -20,6 +20,9 @@ changes no function (Floorplan, Spare cells).
 Release 1.3 is a metal-only change of the top that closes the
 short-core-reset window of the configuration link and leaves the register
 map unchanged (Deskew).
+Release 2.0 gates the clocks of both levels and of the SRAMs to save power,
+and keeps release 1.3's function cycle for cycle at every port (Clocks,
+Power).
 
 Sizing
 ------
@@ -231,6 +234,17 @@ read pointer back, each as a 6-bit Gray code through a two-flop synchronizer.
 A write into a full FIFO discards the word and raises ``sts_overflow``, which
 the aligner takes as a loss of alignment.
 
+.. table:: Clock gates of the lane side
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   lane_clk  FIFO entry i, 32 gates      83     a write to entry i                      shallow logic: input register,
+                                                                                        write pointer
+   ========  ==========================  =====  ======================================  ===================================
+
+The input register, the pointers and the counts run on the free lane clock.
+
 Deskew (partition read side and the top's aligner, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,17 +404,83 @@ overflow, on a lane leaving ``aln_ready`` (a lane reset), or on a core reset.
 A loss is counted in ``LOSS_COUNT``, ends the current burst, flushes all four
 FIFOs and starts a new search.
 
+The read side and the aligner have no clock gate. Their registers drive the
+partition's outputs to the top, belong to a synchronizer or are only a few
+bits wide.
+
+Preamble estimate (partition ``freq_est``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is a five-stage pipeline on the live aligned word: angles,
+differences, fourth powers, the word's sum and the burst's sum. A stage loads
+only when a word that is taken into the sum (``take``, a burst's first word
+or a preamble word) passes through it, so the pipeline holds for the rest of
+each burst and between bursts. ``fe_valid`` and ``fe_sum_*`` drive the
+partition's outputs and stay as they are.
+
+.. table:: Clock gates of the estimate
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  ``angle_s1``                48     ``take``                                shallow logic: ``buf_w*`` registers,
+                                                                                        ``aln_flush``, ``collecting``
+   core_clk  ``diff_s2``                 36     ``take_s1``                             register
+   core_clk  ``unit_i_s3``,              96     ``take_s2``                             register
+             ``unit_q_s3``
+   core_clk  ``word_i_s4``,              22     ``take_s3``                             register
+             ``word_q_s4``
+   core_clk  ``sum_i``, ``sum_q``        36     ``take_s4``                             register
+   ========  ==========================  =====  ======================================  ===================================
+
 Look-ahead buffer (top)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core cycle the aligned word of each lane (20S symbol bits) and four flags
-are written into that lane's two SRAMs (``fakeregfile_128x64``, bits 0 to 63 in
-the low one and 64 to 127 in the high one) at a common write address, which
-counts every cycle. The flags are ``data`` (a data word of a burst that is not
-discarded), ``first``, ``pre`` (preamble) and ``end`` (this slot ends the
-previous burst). The same slot is read back D = 112 cycles later, so a read
-and a write never meet on one address. D is a constant, so a change of P
-never skips or repeats a slot.
+The aligned word of each lane (20S symbol bits) and four flags go to that
+lane's two SRAMs (``fakeregfile_128x64``, bits 0 to 63 in the low one and 64
+to 127 in the high one) at a common write address, which counts every cycle.
+The flags are ``data`` (a data word of a burst that is not discarded),
+``first``, ``pre`` (preamble) and ``end`` (this slot ends the previous
+burst). A slot is read back D = 112 cycles later, so a read and a write never
+meet on one address. D is a constant, so a change of P never skips or
+repeats a slot.
+
+Only a slot with a flag set is written, and only such a slot is read. Each
+SRAM clock pin (``wclk``, ``rclk``) has a clock gate of its own in the wrapper
+``bcr_sram_128x64``, and the port enables are tied high, so a port works at
+exactly the edges that its gate passes. The read data therefore hold between
+reads. The partitions use them only on slots with the ``data`` flag, as
+release 1.3 does.
+
+.. table:: Slot marks of the look-ahead buffer
+
+   =============  =====  ==========================================================================
+   register       width  content
+   =============  =====  ==========================================================================
+   ``slot_used``  128    1 where the slot was written on the last pass of the write address; it is
+                         written at every pass and cleared by reset
+   ``read_slot``  1      the mark of the slot that the coming edge reads, taken one cycle ahead
+   ``read_done``  1      the read data belong to a slot that was written; else the flags read as 0
+   =============  =====  ==========================================================================
+
+A slot whose mark is 0 gives zero flags, whatever the SRAM holds, so neither
+an entry from an earlier pass nor the content of a memory that was never
+written since reset is taken for a word. The write data register follows lane
+0's read strobe, because a lane changes ``buf_wdata`` only when it reads an
+entry, and every slot with the ``data`` flag carries that strobe.
+
+.. table:: Clock gates of the look-ahead buffer
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  ``write_data``              320    a lane word was read (lane 0's          partition output register
+                                                ``buf_wvalid``)
+   core_clk  ``wclk`` of each SRAM,      64     the slot carries a flag                 shallow logic: 4 registers
+             8 gates                            (``write_flags`` not 0)
+   core_clk  ``rclk`` of each SRAM,      64     the slot read was written               register
+             8 gates                            (``read_slot``)
+   ========  ==========================  =====  ======================================  ===================================
 
 Burst queue and ramp (top ``burst_ctrl``, ``est_combine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +492,91 @@ burst is aborted, or still undecided (neither P + 16 data words nor an end
 seen), its slots are sent to the partitions as slots without data. Otherwise
 the top sends each data slot with Δ and each lane's ramp base.
 
+The combiner's stages load only with an estimate on its way, and the ramp
+registers only when a burst is delivered or a data slot advances the ramp.
+Each CORDIC stage has one gate for its X, Y, direction and angle registers.
+The widths are the registers that synthesis keeps (stage 6 uses only the
+sign of its Y).
+
+.. table:: Clock gates of the burst queue and ramp
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  ``pair_i``, ``pair_q``      76     all four sums presented (``fe_valid``)  shallow logic: partition output
+                                                                                        registers
+   core_clk  ``fold_*``                  42     ``pair_valid``                          register
+   core_clk  ``turn_x``, ``turn_y``,     45     ``fold_valid``                          register
+             ``turn_z``
+   core_clk  stage 1 to 6 of the CORDIC  60,    the stage's input valid                 register
+             (``x_q``, ``y_q``,          58,    (``turn_valid`` or the previous
+             ``turn_q``, ``z_q``),       56,    ``valid_q``)
+             6 gates                     54,
+                                         52,
+                                         19
+   core_clk  ``sts_delta``               16     ``estimate_strobe``                     register
+   core_clk  Δ of queue entry e,         16     the estimate goes to entry e, which is  shallow logic: queue registers
+             4 gates                            not popped in the same cycle
+   core_clk  ``burst_delta``,            34     ``deliver``                             shallow logic: queue registers
+             ``ramp_step``,
+             ``ramp_step_carry``
+   core_clk  ramp base of lane k,        12,    ``deliver`` or ``advance``              shallow logic: queue and flag
+             4 gates                     14,                                            registers
+                                         13,
+                                         14
+   ========  ==========================  =====  ======================================  ===================================
+
+Tracking (partition ``track``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracking path carries each buffered word through 17 core stages, from
+the SRAM read data to the FEC outputs. Its symbols, the derotation and the
+angles of symbols 0 to S-2 matter only for payload words, because only
+payload words reach the FEC, so each of those stages loads with the
+``payload`` tag that travels beside it. The tags, the block sums, the window
+registers, the CORDIC and the jump thresholds run on the free clock, because
+they feed ``trk_phi`` and ``trk_jump`` in every cycle. The angles of symbol
+S-1 of each polarization (bits 48 to 63 of each angle bus) stay free for the
+same reason: their quadrants drive ``trk_qlast``. The first two stages
+(``word_s0``, ``word_s1``) are free as well, because the slot control
+arrives a cycle after the word. With these gates every output of the
+partition equals release 1.3's in every cycle, for the same inputs.
+
+.. table:: Clock gates of the tracking path
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  ``theta_low_s2``            48     the slot carries a word                 port from a top register
+                                                (``trk_slot_data``)
+   core_clk  ``word_s2``                 80     a payload word (``trk_slot_data`` and   shallow logic: ports from top
+                                                not ``trk_slot_pre``)                   registers
+   core_clk  ``beta_low_s3``             48     ``data_s2``                             register
+   core_clk  ``word_s3``                 80     ``data_s2`` and not ``pre_s2``          shallow logic: 2 registers
+   core_clk  ``pend_word``,              128    a payload word enters (payload tag of   register
+             ``pend_beta``                      ``tags_s3``)
+   core_clk  ``pend_beta_last``          16     a word enters (valid tag of             register
+                                                ``tags_s3``)
+   core_clk  wait stage 1                128    the pending payload word is released    shallow logic: 4 registers
+             (``g_wait[0]``)                    (``release_pend``, payload tag)
+   core_clk  wait stages 2, 3            128    payload tag of the stage before         register
+   core_clk  line stages 1 to 5          128    payload tag of the stage before         register
+             (``g_line``), 5 gates
+   core_clk  ``theta_p0``, ``word_p0``,  192    payload tag of ``line_tags[4]``         register
+             ``beta_low_p0``
+   core_clk  ``word_p1``,                144    payload tag of ``line_tags[5]``         register
+             ``rotation_p1``
+   core_clk  ``quadrant_j3``,            112    payload tag of ``tags_j2``              register
+             ``sample_i_j3``,
+             ``sample_q_j3``
+   core_clk  derotation look-up, each    26     payload tag of ``tags_p1``              register
+             of 8 ``track_derotate``
+   core_clk  derotation products, each   30     payload tag of ``tags_j0``              register
+             of 8
+   core_clk  derotation outputs, each    12     payload tag of ``tags_j1``              register
+             of 8
+   ========  ==========================  =====  ======================================  ===================================
+
 Tracking exchange (top ``window_xchg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -419,11 +584,60 @@ The top returns to each lane its neighbours' block sums, the previous block's
 φ and the previous quadrant, in ring order, and closes the quadrant-offset
 loop. The timing of each link is given in the interface description.
 
+Each register of the exchange loads on its own strobe from lane 0. The
+running offset (4 bits) stays on the free clock, so no gate touches the
+quadrant loop.
+
+.. table:: Clock gates of the tracking exchange
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  ``pending``                 176    a block sum (``bsum_valid[0]``)         partition output register
+   core_clk  ``presented``,              266    a block sum or a burst end              shallow logic: partition output
+             ``presented_left``,                (``bsum_strobe``)                       registers
+             ``presented_right``,
+             ``pending_valid``,
+             ``pending_first``
+   core_clk  ``phi_prev``,               80     ``phi_valid[0]``                        partition output register
+             ``last_lane_phi``
+   core_clk  ``qprev``,                  20     ``qlast_valid[0]``                      partition output register
+             ``last_lane_quadrant``
+   ========  ==========================  =====  ======================================  ===================================
+
 FEC output (top ``fec_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register stage along the north edge drives ``fec_valid``, ``fec_first`` and
-the 4S symbols.
+the 4S symbols. Its 449 registers are not gated, because they drive the
+block's ports within a tight insertion budget (Clock trees).
+
+Configuration and counters (top ``apb_core_if``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side of the APB link keeps the core copy of the configuration, the
+answer to each command and the five event counters. Each counter has a gate
+for its lower half, which moves with its events, and one for its upper half,
+which moves with a carry, a clear or the saturation.
+
+.. table:: Clock gates of the configuration and counters
+
+   ========  ==========================  =====  ======================================  ===================================
+   domain    bank                        width  enable (the bank must change)           source
+   ========  ==========================  =====  ======================================  ===================================
+   core_clk  lower half of counter i,    16     an event of counter i or a clear        shallow logic: event registers,
+             5 gates                                                                    command decode
+   core_clk  upper half of counter i,    16     a carry (``pending``), a clear or the   shallow logic: counter registers
+             5 gates                            saturation
+   core_clk  ``link_err``,               33     a command is served (``serve``)         shallow logic: command registers
+             ``link_rdata``
+   core_clk  ``cfg_enable``,             9      a configuration command that agrees     shallow logic: command registers
+             ``cfg_preamble_len``,              with the core's mark
+             ``cfg_loaded``
+   ========  ==========================  =====  ======================================  ===================================
+
+The mark (``cfg_drop_mark``, 3 bits) and the APB side stay on their free
+clocks.
 
 Latency
 -------
@@ -730,6 +944,40 @@ The block is fed where the chip's M8 straps cross its M7 straps, every
 average. The integration notes give the positions and the largest current
 at a point.
 
+Release 2.0 gates the clocks of registers and SRAM ports that hold (Clocks).
+Of the workload's 2,501 core cycles only about 1,804 slots carry a word, and
+release 1.3 clocks every register and SRAM port in all of them. The figures
+below are taken over the whole workload run, in functional mode at TT.
+
+.. table:: Power budget of release 2.0
+
+   ==============================  ===========  ============
+   part                            release 1.3  release 2.0
+   ==============================  ===========  ============
+   partition, each                 18.13 mW     16.7 mW max
+   of which registers              9.2 mW
+   of which clock tree             2.9 mW
+   block                           180.66 mW    162.6 mW max
+   of which the eight SRAMs        97.6 mW
+   ==============================  ===========  ============
+
+An RTL run of the workload with a counter on every clock gate gives the
+clock edges below, as a share of release 1.3's, which clocks every register
+and port in all 2,501 cycles. The power itself is measured by the
+sign-off's power check on the layouts of release 2.0.
+
+.. table:: Clock edges over the workload, against release 1.3
+
+   ========================================  ==========  =====
+   part                                      registers   edges
+   ========================================  ==========  =====
+   partition, every core register            4,146       76.5%
+   of which the estimate's gated registers   238         4.7%
+   of which the tracking's gated registers   2,416       69.0%
+   top, every core register                  2,530       59.6%
+   SRAM ports, write and read alike          16 ports    72.9%
+   ========================================  ==========  =====
+
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -869,6 +1117,57 @@ Clocks
 
 The modes are ``func`` and ``shift`` (every clock at 100 MHz, ``scan_en`` = 1,
 ``test_mode`` = 1).
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold most of the time, and the SRAMs' ports, take their clock
+through a clock gate. Every gate is an instance of ``bcr_clock_gate`` (one
+``ICGx1`` cell), and synthesis infers none. A gate drives one bank of at
+least 8 bits whose registers share an enable, and sits in the module that
+holds the bank. The tables in Data path and pipeline list every gate with
+its bank, width and enable.
+
+The rules below hold for every gate:
+
+- The enable is the condition under which the bank must change. It is also
+  forced on while the reset that the bank's own registers see is asserted,
+  so that every gated register resets synchronously like the others.
+- The enable comes from a register, or from a few gates after registers or
+  after a partition port driven by a register of the other level. It never
+  comes from the end of a long path such as the quadrant loop, because it is
+  timed against the gate's clock pin, which is earlier in the tree than the
+  bank.
+- The test enable is the level's ``scan_en``, so shift mode clocks every
+  register.
+- No gate is placed on a synchronizer, a reset synchronizer, the destination
+  of a Gray pointer, or a bank that drives an output port of its level.
+
+In the partition the core gates keep every output equal to release 1.3's in
+every cycle, for the same inputs. A bank that must hold between loads (the
+estimate's sums, the pending word's last angles, the exchange, the queue,
+the ramp and the counters) changes the function if its gate is stuck open.
+A pipeline stage that only carries a word onward does not, because the stage
+after it takes the word only with the same tag.
+
+.. table:: Clock gates by level (release 2.0)
+
+   =========  ========  =====  ===============  =========  =====
+   level      domain    gates  gated registers  registers  share
+   =========  ========  =====  ===============  =========  =====
+   partition  lane_clk  32     2,656            2,772      96%
+   partition  core_clk  46     2,654            4,146      64%
+   top        core_clk  36     1,693            2,530      67%
+   top        apb_clk   0      0                104        0%
+   top        SRAM      16     16 ports         16 ports
+   =========  ========  =====  ===============  =========  =====
+
+The registers are those that synthesis keeps, without the synchronizer
+flops. The top's register count includes the 128 slot marks of the
+look-ahead buffer. You can check that synthesis inferred no gate: the
+netlist of each level holds as many ``ICGx1`` cells as the RTL has
+``bcr_clock_gate`` instances (78 in the partition, 52 in the top), and its
+register record names the gate in front of each gated register.
 
 Reset
 -----

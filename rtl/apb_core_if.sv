@@ -37,7 +37,10 @@ module apb_core_if
   input  logic                  sts_aligned,
   input  logic [LANES-1:0]      sts_lanes_ready,
   input  logic                  sts_searching,
-  input  logic [PHASE_BITS-1:0] sts_delta
+  input  logic [PHASE_BITS-1:0] sts_delta,
+
+  // test
+  input  logic                  scan_en
 );
 
   // number the registers by word address
@@ -132,6 +135,8 @@ module apb_core_if
     logic [15:0] high_next;
     logic        high_full;
     logic        saturate;
+    logic        low_clk;
+    logic        high_clk;
 
     assign tail = {1'b0, low[2:0]} + {1'b0, increment[i]};
     assign carry = (&low[15:3]) & tail[3];
@@ -139,22 +144,53 @@ module apb_core_if
     assign high_full = (&high[15:1]) & (high[0] ^ pending);
     assign saturate = high_full & carry;
 
-    always_ff @(posedge core_clk) begin
+    // Clock each half only when it moves
+    // The lower half moves with an event or a clear, the upper half with a
+    // carry, a clear or the saturation.
+    bcr_clock_gate u_low_gate (
+      .clk     (core_clk),
+      .enable  (~core_rst_n | clear[i] | (increment[i] != '0)),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    bcr_clock_gate u_high_gate (
+      .clk     (core_clk),
+      .enable  (~core_rst_n | clear[i] | pending | saturate),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (!core_rst_n) begin
         low <= '0;
-        high <= '0;
-        pending <= 1'b0;
       end else if (clear[i]) begin
         low <= 16'(increment[i]);
-        high <= '0;
-        pending <= 1'b0;
       end else if (saturate) begin
         low <= '1;
-        high <= '1;
-        pending <= 1'b0;
       end else begin
         low <= {low[15:3] + 13'(tail[3]), tail[2:0]};
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!core_rst_n) begin
+        high <= '0;
+      end else if (clear[i]) begin
+        high <= '0;
+      end else if (saturate) begin
+        high <= '1;
+      end else begin
         high <= high_next;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        pending <= 1'b0;
+      end else if (clear[i] | saturate) begin
+        pending <= 1'b0;
+      end else begin
         pending <= carry;
       end
     end
@@ -212,29 +248,60 @@ module apb_core_if
     end
   end
 
+  // answer each command and load the configuration
+  logic        config_load;
+  logic        reply_clk;
+  logic        config_clk;
+
+  assign config_load = serve & command_write & command_config & index_agrees;
+
+  bcr_clock_gate u_reply_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | serve),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  bcr_clock_gate u_config_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       link_ack <= 1'b0;
-      link_err <= 1'b0;
-      link_rdata <= '0;
-      cfg_enable <= 1'b1;
-      cfg_preamble_len <= 7'(PREAMBLE_DEFAULT);
       cfg_drop_mark <= DROP_MARK_BITS'(DROP_MARK_DEFAULT);
-      cfg_loaded <= 1'b0;
     end else if (serve) begin
       link_ack <= 1'b1;
-      link_err <= refused;
-      link_rdata <= command_write ? write_reply : read_data;
-      if (command_write && command_config && index_agrees) begin
-        cfg_enable <= command_data[0];
-        cfg_preamble_len <= command_data[7:1];
-        cfg_loaded <= 1'b1;
-      end
       if (command_write && command_index == INDEX_DROP_MARK) begin
         cfg_drop_mark <= command_data[DROP_MARK_BITS-1:0];
       end
     end else if (!command_req) begin
       link_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reply_clk) begin
+    if (!core_rst_n) begin
+      link_err <= 1'b0;
+      link_rdata <= '0;
+    end else begin
+      link_err <= refused;
+      link_rdata <= command_write ? write_reply : read_data;
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (!core_rst_n) begin
+      cfg_enable <= 1'b1;
+      cfg_preamble_len <= 7'(PREAMBLE_DEFAULT);
+      cfg_loaded <= 1'b0;
+    end else begin
+      cfg_enable <= command_data[0];
+      cfg_preamble_len <= command_data[7:1];
+      cfg_loaded <= 1'b1;
     end
   end
 

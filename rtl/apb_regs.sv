@@ -38,7 +38,10 @@ module apb_regs
   input  logic                  sts_aligned,
   input  logic [LANES-1:0]      sts_lanes_ready,
   input  logic                  sts_searching,
-  input  logic [PHASE_BITS-1:0] sts_delta
+  input  logic [PHASE_BITS-1:0] sts_delta,
+
+  // test
+  input  logic                  scan_en
 );
 
   // number the registers by word address
@@ -87,7 +90,8 @@ module apb_regs
     .sts_aligned(sts_aligned),
     .sts_lanes_ready(sts_lanes_ready),
     .sts_searching(sts_searching),
-    .sts_delta(sts_delta)
+    .sts_delta(sts_delta),
+    .scan_en(scan_en)
   );
 
   // synchronize the response and the core state

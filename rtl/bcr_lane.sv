@@ -170,7 +170,8 @@ module bcr_lane
     .preamble_len (cfg_preamble_len),
     .fe_valid     (fe_valid),
     .fe_sum_i     (fe_sum_i),
-    .fe_sum_q     (fe_sum_q)
+    .fe_sum_q     (fe_sum_q),
+    .scan_en      (scan_en)
   );
 
   // Tracking on the buffered word
@@ -210,7 +211,8 @@ module bcr_lane
     .fec_yi          (fec_yi),
     .fec_yq          (fec_yq),
     .fec_xbits       (fec_xbits),
-    .fec_ybits       (fec_ybits)
+    .fec_ybits       (fec_ybits),
+    .scan_en         (scan_en)
   );
 
   // Leave the scan chains open until they are stitched in the layout

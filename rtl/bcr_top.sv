@@ -473,7 +473,8 @@ module bcr_top
     .sts_aligned(sts_aligned),
     .sts_lanes_ready(sts_lanes_ready),
     .sts_searching(sts_searching),
-    .sts_delta(sts_delta)
+    .sts_delta(sts_delta),
+    .scan_en(scan_en)
   );
 
   // run the aligner, framing and slot control
@@ -524,17 +525,20 @@ module bcr_top
     .trk_slot_pre(trk_slot_pre),
     .trk_slot_end(trk_slot_end),
     .trk_delta(trk_delta),
-    .trk_ramp_base(trk_ramp_base)
+    .trk_ramp_base(trk_ramp_base),
+    .scan_en(scan_en)
   );
 
   // delay the words in the look-ahead buffer
   lookahead_buf u_lookahead_buf (
     .core_clk(core_clk),
     .core_rst_n(top_core_rst_n),
+    .buf_wvalid(buf_wvalid[0]),
     .buf_wdata(buf_wdata),
     .buf_write_flags(buf_write_flags),
     .buf_rdata(buf_rdata),
-    .buf_read_flags(buf_read_flags)
+    .buf_read_flags(buf_read_flags),
+    .scan_en(scan_en)
   );
 
   // combine the estimates and queue them
@@ -556,7 +560,8 @@ module bcr_top
     .queue_head_accepted(queue_head_accepted),
     .queue_head_aborted(queue_head_aborted),
     .queue_head_estimated(queue_head_estimated),
-    .queue_head_delta(queue_head_delta)
+    .queue_head_delta(queue_head_delta),
+    .scan_en(scan_en)
   );
 
   // exchange windows and add the quadrant offsets
@@ -581,7 +586,8 @@ module bcr_top
     .qlast_valid(trk_qlast_valid),
     .qlast_first(trk_qlast_first),
     .qlast(trk_qlast),
-    .qprev(trk_qprev)
+    .qprev(trk_qprev),
+    .scan_en(scan_en)
   );
 
   // register the FEC output

@@ -63,7 +63,10 @@ module burst_ctrl
   output logic [LANES-1:0]                   trk_slot_pre,
   output logic [LANES-1:0]                   trk_slot_end,
   output logic [LANES-1:0][PHASE_BITS-1:0]   trk_delta,
-  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_ramp_base
+  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_ramp_base,
+
+  // test
+  input  logic                               scan_en
 );
 
   logic                        slot_word;
@@ -138,7 +141,8 @@ module burst_ctrl
     .trk_slot_pre         (trk_slot_pre),
     .trk_slot_end         (trk_slot_end),
     .trk_delta            (trk_delta),
-    .trk_ramp_base        (trk_ramp_base)
+    .trk_ramp_base        (trk_ramp_base),
+    .scan_en              (scan_en)
   );
 
   // Pass aborts on, one a cycle

@@ -27,7 +27,10 @@ module burst_reader
   output logic [LANES-1:0]                   trk_slot_pre,
   output logic [LANES-1:0]                   trk_slot_end,
   output logic [LANES-1:0][PHASE_BITS-1:0]   trk_delta,
-  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_ramp_base
+  output logic [LANES-1:0][PHASE_BITS-1:0]   trk_ramp_base,
+
+  // test
+  input  logic                               scan_en
 );
 
   localparam int FLAG_DATA = 0;
@@ -119,6 +122,7 @@ module burst_reader
   logic [STEP_BITS-1:0]        ramp_step;
   logic [STEP_HIGH_HALF-1:0]   ramp_step_carry;
   logic                        advance;
+  logic                        step_clk;
 
   assign step_next = STEP_BITS'((LANES * S) >> STEP_LOW_BITS) * STEP_BITS'(queue_head_delta);
   assign advance = ~first & live & slot_flags[0][FLAG_DATA];
@@ -126,12 +130,19 @@ module burst_reader
   // Keep the step and its upper half plus one
   // The upper half of every sum is formed for both carries from its own
   // registers, so no carry ripples through the whole step.
-  always_ff @(posedge core_clk) begin
+  bcr_clock_gate u_step_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | deliver),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (!core_rst_n) begin
       burst_delta <= '0;
       ramp_step <= '0;
       ramp_step_carry <= '0;
-    end else if (deliver) begin
+    end else begin
       burst_delta <= queue_head_delta;
       ramp_step <= step_next;
       ramp_step_carry <= step_next[STEP_BITS-1 -: STEP_HIGH_HALF] + 1'b1;
@@ -147,6 +158,7 @@ module burst_reader
     logic [STEP_LOW_HALF:0]    low_sum;
     logic [STEP_HIGH_HALF-1:0] high_sum;
     logic [STEP_HIGH_HALF-1:0] high_sum_carry;
+    logic                      base_clk;
 
     // Add the step in two halves
     // The bits below the step stay as loaded for the whole burst.
@@ -154,12 +166,19 @@ module burst_reader
     assign high_sum = base[BASE_BITS-1 -: STEP_HIGH_HALF] + ramp_step[STEP_BITS-1 -: STEP_HIGH_HALF];
     assign high_sum_carry = base[BASE_BITS-1 -: STEP_HIGH_HALF] + ramp_step_carry;
 
-    always_ff @(posedge core_clk) begin
+    bcr_clock_gate u_base_gate (
+      .clk     (core_clk),
+      .enable  (~core_rst_n | deliver | advance),
+      .scan_en (scan_en),
+      .gclk    (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
       if (!core_rst_n) begin
         base <= '0;
       end else if (deliver) begin
         base <= BASE_BITS'((S * lane) >> LOW_BITS) * BASE_BITS'(queue_head_delta);
-      end else if (advance) begin
+      end else begin
         base[FIXED_BITS +: STEP_LOW_HALF] <= low_sum[STEP_LOW_HALF-1:0];
         base[BASE_BITS-1 -: STEP_HIGH_HALF] <= low_sum[STEP_LOW_HALF] ? high_sum_carry : high_sum;
       end

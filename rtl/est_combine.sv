@@ -26,7 +26,10 @@ module est_combine
   output logic                                 queue_head_accepted,
   output logic                                 queue_head_aborted,
   output logic                                 queue_head_estimated,
-  output logic [PHASE_BITS-1:0]                queue_head_delta
+  output logic [PHASE_BITS-1:0]                queue_head_delta,
+
+  // test
+  input  logic                                 scan_en
 );
 
   // The CORDIC runs on 22 bits instead of 24. Four 18-bit sums stay within
@@ -45,19 +48,31 @@ module est_combine
   logic                               pair_valid;
   logic signed [PAIR_BITS-1:0]        pair_i [2];
   logic signed [PAIR_BITS-1:0]        pair_q [2];
+  logic                               pair_clk;
+
+  bcr_clock_gate u_pair_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | &fe_valid),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= &fe_valid;
+    end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    if (!core_rst_n) begin
       pair_i <= '{default: '0};
       pair_q <= '{default: '0};
     end else begin
-      pair_valid <= &fe_valid;
-      if (&fe_valid) begin
-        for (int p = 0; p < 2; p++) begin
-          pair_i[p] <= PAIR_BITS'(signed'(fe_sum_i[2*p])) + PAIR_BITS'(signed'(fe_sum_i[2*p+1]));
-          pair_q[p] <= PAIR_BITS'(signed'(fe_sum_q[2*p])) + PAIR_BITS'(signed'(fe_sum_q[2*p+1]));
-        end
+      for (int p = 0; p < 2; p++) begin
+        pair_i[p] <= PAIR_BITS'(signed'(fe_sum_i[2*p])) + PAIR_BITS'(signed'(fe_sum_i[2*p+1]));
+        pair_q[p] <= PAIR_BITS'(signed'(fe_sum_q[2*p])) + PAIR_BITS'(signed'(fe_sum_q[2*p+1]));
       end
     end
   end
@@ -75,6 +90,7 @@ module est_combine
   logic                               fold_clockwise;
   logic [FE_TOTAL_BITS-1:0]           fold_x;
   logic [FE_TOTAL_BITS-1:0]           fold_y;
+  logic                               fold_clk;
 
   assign total_x = VECTOR_BITS'(pair_i[0]) + VECTOR_BITS'(pair_i[1]);
   assign total_y = VECTOR_BITS'(pair_q[0]) + VECTOR_BITS'(pair_q[1]);
@@ -85,21 +101,32 @@ module est_combine
   // Step 0 turns clockwise when Y is not negative after the fold into the
   // right half plane. A fold negates Y, so the sign of -Y is used there,
   // which also gets Y = 0 right.
+  bcr_clock_gate u_fold_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | pair_valid),
+    .scan_en (scan_en),
+    .gclk    (fold_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge fold_clk) begin
+    if (!core_rst_n) begin
       fold_half <= 1'b0;
       fold_clockwise <= 1'b0;
       fold_x <= '0;
       fold_y <= '0;
     end else begin
-      fold_valid <= pair_valid;
-      if (pair_valid) begin
-        fold_half <= total_x[VECTOR_BITS-1];
-        fold_clockwise <= total_x[VECTOR_BITS-1] ? ~negated_y[VECTOR_BITS-1] : ~total_y[VECTOR_BITS-1];
-        fold_x <= FE_TOTAL_BITS'(total_x[VECTOR_BITS-1] ? negated_x : total_x);
-        fold_y <= FE_TOTAL_BITS'(total_y[VECTOR_BITS-1] ? negated_y : total_y);
-      end
+      fold_half <= total_x[VECTOR_BITS-1];
+      fold_clockwise <= total_x[VECTOR_BITS-1] ? ~negated_y[VECTOR_BITS-1] : ~total_y[VECTOR_BITS-1];
+      fold_x <= FE_TOTAL_BITS'(total_x[VECTOR_BITS-1] ? negated_x : total_x);
+      fold_y <= FE_TOTAL_BITS'(total_y[VECTOR_BITS-1] ? negated_y : total_y);
     end
   end
 
@@ -118,33 +145,36 @@ module est_combine
   logic [X_BITS-1:0]                  turn_x;
   logic signed [VECTOR_BITS-1:0]      turn_y;
   logic [1:0]                         turn_z;
+  logic                               turn_clk;
 
   assign first_x = X_BITS'(fold_x) + X_BITS'(fold_y);
   assign first_y_up = VECTOR_BITS'(fold_y) - VECTOR_BITS'(fold_x);
   assign first_y_down = VECTOR_BITS'(fold_x) - VECTOR_BITS'(fold_y);
 
-  // Load X and Y on every cycle to keep the enable off the adders
-  // The fold registers hold between estimates and give 0 out of reset, so
-  // the values are the same as with an enable.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      turn_x <= '0;
-      turn_y <= '0;
-    end else begin
-      turn_x <= first_x;
-      turn_y <= fold_clockwise ? first_y_up : first_y_down;
-    end
-  end
+  bcr_clock_gate u_turn_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | fold_valid),
+    .scan_en (scan_en),
+    .gclk    (turn_clk)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       turn_valid <= 1'b0;
-      turn_z <= '0;
     end else begin
       turn_valid <= fold_valid;
-      if (fold_valid) begin
-        turn_z <= {fold_half ^ ~fold_clockwise, ~fold_clockwise};
-      end
+    end
+  end
+
+  always_ff @(posedge turn_clk) begin
+    if (!core_rst_n) begin
+      turn_x <= '0;
+      turn_y <= '0;
+      turn_z <= '0;
+    end else begin
+      turn_x <= first_x;
+      turn_y <= fold_clockwise ? first_y_up : first_y_down;
+      turn_z <= {fold_half ^ ~fold_clockwise, ~fold_clockwise};
     end
   end
 
@@ -190,6 +220,14 @@ module est_combine
     logic signed [Y_OUT_BITS-1:0]     y_q;
     logic [1:0]                       turn_q;
     logic [PHASE_BITS-1:0]            z_q;
+    logic                             stage_clk;
+
+    bcr_clock_gate u_gate (
+      .clk     (core_clk),
+      .enable  (~core_rst_n | in_valid),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
 
     if (s == 1) begin : g_from_turn
       assign in_valid = turn_valid;
@@ -269,10 +307,10 @@ module est_combine
       assign x_clockwise = x_wide + x_term + x_carry_in + y_mid_shifted;
       assign x_counterclockwise = x_wide + x_term + x_carry_in - y_mid_shifted;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge stage_clk) begin
         if (!core_rst_n) begin
           x_q <= '0;
-        end else if (in_valid) begin
+        end else begin
           x_q <= X_BITS'(clockwise_mid ? x_clockwise : x_counterclockwise);
         end
       end
@@ -281,16 +319,20 @@ module est_combine
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         valid_q <= 1'b0;
+      end else begin
+        valid_q <= in_valid;
+      end
+    end
+
+    always_ff @(posedge stage_clk) begin
+      if (!core_rst_n) begin
         y_q <= '0;
         turn_q <= '0;
         z_q <= '0;
       end else begin
-        valid_q <= in_valid;
-        if (in_valid) begin
-          y_q <= y_out;
-          turn_q <= {clockwise, clockwise_mid};
-          z_q <= z_in;
-        end
+        y_q <= y_out;
+        turn_q <= {clockwise, clockwise_mid};
+        z_q <= z_in;
       end
     end
   end
@@ -300,6 +342,7 @@ module est_combine
   logic [PHASE_BITS-1:0]              angle;
   logic [PHASE_BITS-1:0]              delta;
   logic                               last_clockwise;
+  logic                               delta_clk;
 
   localparam logic [PHASE_BITS-1:0] LAST_ANGLE [8] = '{
     run_angle(CORDIC_STEPS - 3, 3, 0), run_angle(CORDIC_STEPS - 3, 3, 1),
@@ -314,10 +357,17 @@ module est_combine
                + LAST_ANGLE[{g_stage[CORDIC_STAGES-1].turn_q, last_clockwise}];
   assign delta = {{2{angle[PHASE_BITS-1]}}, angle[PHASE_BITS-1:2]};
 
-  always_ff @(posedge core_clk) begin
+  bcr_clock_gate u_delta_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | estimate_strobe),
+    .scan_en (scan_en),
+    .gclk    (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     if (!core_rst_n) begin
       sts_delta <= '0;
-    end else if (estimate_strobe) begin
+    end else begin
       sts_delta <= delta;
     end
   end
@@ -355,6 +405,8 @@ module est_combine
     logic release_entry;
     logic mark;
     logic estimate;
+    logic stored_clk;
+    logic [PHASE_BITS-1:0] stored_delta;
 
     assign allocate = queue_alloc & (tail == 2'(e));
     assign release_entry = pop & (head == 2'(e));
@@ -362,13 +414,32 @@ module est_combine
     assign estimate = entry_valid[e] & estimate_strobe & queue_estimate_valid
                     & (queue_estimate_index == 2'(e));
 
+    // Store the estimate
+    // An entry takes an estimate only while valid, so never as it is
+    // allocated, and a release in the same cycle wins.
+    bcr_clock_gate u_delta_gate (
+      .clk     (core_clk),
+      .enable  (~core_rst_n | (estimate & ~release_entry)),
+      .scan_en (scan_en),
+      .gclk    (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
+      if (!core_rst_n) begin
+        stored_delta <= '0;
+      end else begin
+        stored_delta <= delta;
+      end
+    end
+
+    assign entry_delta[e] = stored_delta;
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         entry_valid[e] <= 1'b0;
         entry_accepted[e] <= 1'b0;
         entry_aborted[e] <= 1'b0;
         entry_estimated[e] <= 1'b0;
-        entry_delta[e] <= '0;
       end else if (allocate) begin
         entry_valid[e] <= 1'b1;
         entry_accepted[e] <= 1'b0;
@@ -385,7 +456,6 @@ module est_combine
         end
         if (estimate) begin
           entry_estimated[e] <= 1'b1;
-          entry_delta[e] <= delta;
         end
       end
     end

@@ -19,7 +19,10 @@ module freq_est
   // estimate
   output logic                          fe_valid,
   output logic signed [FE_SUM_BITS-1:0] fe_sum_i,
-  output logic signed [FE_SUM_BITS-1:0] fe_sum_q
+  output logic signed [FE_SUM_BITS-1:0] fe_sum_q,
+
+  // test
+  input  logic                          scan_en
 );
 
   localparam int PAIRS = POLS * (S - 1);
@@ -66,10 +69,20 @@ module freq_est
   end
 
   // look up the angles, keeping what the fourth power needs
+  // Every stage below loads only with a preamble word on its way to the sum,
+  // so the stages hold for the rest of the burst and between bursts.
   logic [DIFF_BITS-1:0] angle_s1 [POLS][S];
   logic                 take_s1;
   logic                 clear_s1;
   logic                 last_s1;
+  logic                 angle_clk;
+
+  bcr_clock_gate u_angle_gate (
+    .clk     (clk),
+    .enable  (~rst_n | take),
+    .scan_en (scan_en),
+    .gclk    (angle_clk)
+  );
 
   for (genvar p = 0; p < POLS; p++) begin : g_pol_angle
     for (genvar n = 0; n < S; n++) begin : g_symbol_angle
@@ -84,7 +97,7 @@ module freq_est
         .angle(angle)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge angle_clk) begin
         if (!rst_n) begin
           angle_s1[p][n] <= '0;
         end else begin
@@ -111,21 +124,35 @@ module freq_est
   logic                 take_s2;
   logic                 clear_s2;
   logic                 last_s2;
+  logic                 diff_clk;
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_diff_gate (
+    .clk     (clk),
+    .enable  (~rst_n | take_s1),
+    .scan_en (scan_en),
+    .gclk    (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
     if (!rst_n) begin
       for (int k = 0; k < PAIRS; k++) begin
         diff_s2[k] <= '0;
       end
-      take_s2 <= 1'b0;
-      clear_s2 <= 1'b0;
-      last_s2 <= 1'b0;
     end else begin
       for (int p = 0; p < POLS; p++) begin
         for (int n = 1; n < S; n++) begin
           diff_s2[p*(S-1)+n-1] <= angle_s1[p][n] - angle_s1[p][n-1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_s2 <= 1'b0;
+      clear_s2 <= 1'b0;
+      last_s2 <= 1'b0;
+    end else begin
       take_s2 <= take_s1;
       clear_s2 <= clear_s1;
       last_s2 <= last_s1;
@@ -138,21 +165,35 @@ module freq_est
   logic                        take_s3;
   logic                        clear_s3;
   logic                        last_s3;
+  logic                        unit_clk;
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (~rst_n | take_s2),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int k = 0; k < PAIRS; k++) begin
         unit_i_s3[k] <= '0;
         unit_q_s3[k] <= '0;
       end
-      take_s3 <= 1'b0;
-      clear_s3 <= 1'b0;
-      last_s3 <= 1'b0;
     end else begin
       for (int k = 0; k < PAIRS; k++) begin
         unit_i_s3[k] <= unit_cos({diff_s2[k], 2'b00});
         unit_q_s3[k] <= unit_sin({diff_s2[k], 2'b00});
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_s3 <= 1'b0;
+      clear_s3 <= 1'b0;
+      last_s3 <= 1'b0;
+    end else begin
       take_s3 <= take_s2;
       clear_s3 <= clear_s2;
       last_s3 <= last_s2;
@@ -167,6 +208,7 @@ module freq_est
   logic                        take_s4;
   logic                        clear_s4;
   logic                        last_s4;
+  logic                        word_clk;
 
   always_comb begin
     tree_i = '0;
@@ -177,16 +219,29 @@ module freq_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (~rst_n | take_s3),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n) begin
       word_i_s4 <= '0;
       word_q_s4 <= '0;
+    end else begin
+      word_i_s4 <= tree_i;
+      word_q_s4 <= tree_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       take_s4 <= 1'b0;
       clear_s4 <= 1'b0;
       last_s4 <= 1'b0;
     end else begin
-      word_i_s4 <= tree_i;
-      word_q_s4 <= tree_q;
       take_s4 <= take_s3;
       clear_s4 <= clear_s3;
       last_s4 <= last_s3;
@@ -198,22 +253,34 @@ module freq_est
   logic signed [FE_SUM_BITS-1:0] sum_q;
   logic signed [FE_SUM_BITS-1:0] sum_i_next;
   logic signed [FE_SUM_BITS-1:0] sum_q_next;
+  logic                          sum_clk;
 
   assign sum_i_next = (clear_s4 ? FE_SUM_BITS'(0) : sum_i) + FE_SUM_BITS'(word_i_s4);
   assign sum_q_next = (clear_s4 ? FE_SUM_BITS'(0) : sum_q) + FE_SUM_BITS'(word_q_s4);
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (~rst_n | take_s4),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
+    end else begin
+      sum_i <= sum_i_next;
+      sum_q <= sum_q_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fe_valid <= 1'b0;
       fe_sum_i <= '0;
       fe_sum_q <= '0;
     end else begin
-      if (take_s4) begin
-        sum_i <= sum_i_next;
-        sum_q <= sum_q_next;
-      end
       fe_valid <= take_s4 & last_s4;
       if (take_s4 & last_s4) begin
         fe_sum_i <= sum_i_next;

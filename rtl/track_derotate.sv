@@ -15,9 +15,17 @@ module track_derotate
   // quadrant offset, two cycles after the rotation
   input  logic [1:0]                        offset,
 
+  // payload word in each stage, for its clock gate
+  input  logic                              load_lookup,
+  input  logic                              load_product,
+  input  logic                              load_output,
+
   // derotated samples, three cycles after the rotation
   output logic signed [OUT_SAMPLE_BITS-1:0] out_i,
-  output logic signed [OUT_SAMPLE_BITS-1:0] out_q
+  output logic signed [OUT_SAMPLE_BITS-1:0] out_q,
+
+  // test
+  input  logic                              scan_en
 );
 
   localparam int FRACTION_BITS = ANGLE_BITS - 2;
@@ -47,8 +55,16 @@ module track_derotate
   logic [1:0]                    quadrant_s1;
   logic signed [SAMPLE_BITS-1:0] i_s1;
   logic signed [SAMPLE_BITS-1:0] q_s1;
+  logic                          lookup_clk;
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_lookup_gate (
+    .clk     (clk),
+    .enable  (~rst_n | load_lookup),
+    .scan_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     if (!rst_n) begin
       cosine <= '0;
       sine <= '0;
@@ -70,11 +86,19 @@ module track_derotate
   logic signed [PRODUCT_BITS-1:0] sum_a;
   logic signed [PRODUCT_BITS-1:0] sum_b;
   logic [1:0]                     quadrant_s2;
+  logic                           product_clk;
 
   assign cosine_signed = {1'b0, cosine};
   assign sine_signed = {1'b0, sine};
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (~rst_n | load_product),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (!rst_n) begin
       sum_a <= '0;
       sum_b <= '0;
@@ -96,6 +120,7 @@ module track_derotate
   logic signed [ROUND_BITS-1:0]   pick_q;
   logic signed [SCALED_BITS-1:0]  scaled_i;
   logic signed [SCALED_BITS-1:0]  scaled_q;
+  logic                           output_clk;
 
   assign turn = quadrant_s2 + offset;
   assign negate_i = turn[1];
@@ -105,7 +130,14 @@ module track_derotate
   assign scaled_i = SCALED_BITS'(((negate_i ? ~pick_i : pick_i) + ROUND_BITS'(negate_i ? 65 : 64)) >>> SHIFT);
   assign scaled_q = SCALED_BITS'(((negate_q ? ~pick_q : pick_q) + ROUND_BITS'(negate_q ? 65 : 64)) >>> SHIFT);
 
-  always_ff @(posedge clk) begin
+  bcr_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (~rst_n | load_output),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;

@@ -38,8 +38,11 @@ module window_xchg
   input  logic [LANES-1:0]                   qlast_valid,
   input  logic [LANES-1:0]                   qlast_first,
   input  logic [LANES-1:0][QUAD_BUS-1:0]     qlast,
-  output logic [LANES-1:0][QUAD_BUS-1:0]     qprev
+  output logic [LANES-1:0][QUAD_BUS-1:0]     qprev,
   // verilator lint_on UNUSEDSIGNAL
+
+  // test
+  input  logic                               scan_en
 );
 
   localparam int LAST = LANES - 1;
@@ -63,27 +66,52 @@ module window_xchg
   // The word presented before it is still in presented, so its lane 3 is the
   // left neighbour of lane 0 unless the pending word opened a burst or had
   // no word before it.
+  logic                           pending_clk;
+  logic                           presented_clk;
+
+  bcr_clock_gate u_pending_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | bsum_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  bcr_clock_gate u_presented_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | bsum_strobe),
+    .scan_en (scan_en),
+    .gclk    (presented_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       win_valid <= 1'b0;
-      pending <= '0;
-      pending_valid <= 1'b0;
-      pending_first <= 1'b0;
+    end else begin
+      win_valid <= bsum_strobe & pending_valid;
+    end
+  end
+
+  always_ff @(posedge presented_clk) begin
+    if (!core_rst_n) begin
       presented <= '0;
       presented_left <= '0;
       presented_right <= '0;
+      pending_valid <= 1'b0;
+      pending_first <= 1'b0;
     end else begin
-      win_valid <= bsum_strobe & pending_valid;
-      if (bsum_strobe) begin
-        presented <= pending;
-        presented_left <= pending_first ? '0 : presented[LAST];
-        presented_right <= bsum_boundary ? '0 : bsum[0];
-        pending_valid <= bsum_valid[0];
-        pending_first <= bsum_boundary | ~pending_valid;
-      end
-      if (bsum_valid[0]) begin
-        pending <= bsum;
-      end
+      presented <= pending;
+      presented_left <= pending_first ? '0 : presented[LAST];
+      presented_right <= bsum_boundary ? '0 : bsum[0];
+      pending_valid <= bsum_valid[0];
+      pending_first <= bsum_boundary | ~pending_valid;
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    if (!core_rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= bsum;
     end
   end
 
@@ -96,13 +124,21 @@ module window_xchg
   end
 
   // pass on the previous block phases
-  logic [PHI_BUS-1:0] last_lane_phi;
+  logic [PHI_BUS-1:0]  last_lane_phi;
+  logic                phi_clk;
 
-  always_ff @(posedge core_clk) begin
+  bcr_clock_gate u_phi_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | phi_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (phi_clk)
+  );
+
+  always_ff @(posedge phi_clk) begin
     if (!core_rst_n) begin
       phi_prev <= '0;
       last_lane_phi <= '0;
-    end else if (phi_valid[0]) begin
+    end else begin
       phi_prev[0] <= phi_first[0] ? phi[0] : last_lane_phi;
       phi_prev[LAST:1] <= phi[LAST-1:0];
       last_lane_phi <= phi[LAST];
@@ -111,12 +147,20 @@ module window_xchg
 
   // pass on the previous quadrants
   logic [QUAD_BUS-1:0] last_lane_quadrant;
+  logic                quadrant_clk;
 
-  always_ff @(posedge core_clk) begin
+  bcr_clock_gate u_quadrant_gate (
+    .clk     (core_clk),
+    .enable  (~core_rst_n | qlast_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (quadrant_clk)
+  );
+
+  always_ff @(posedge quadrant_clk) begin
     if (!core_rst_n) begin
       qprev <= '0;
       last_lane_quadrant <= '0;
-    end else if (qlast_valid[0]) begin
+    end else begin
       qprev[0] <= qlast_first[0] ? '0 : last_lane_quadrant;
       qprev[LAST:1] <= qlast[LAST-1:0];
       last_lane_quadrant <= qlast[LAST];

@@ -26,8 +26,9 @@ fi
 sources=$(cd "${LINK_SOURCES:-$root}" && pwd)
 echo "config_link: RTL from $sources/rtl, window expected $expect"
 {
-  for name in rtl/bcr_pkg.sv rtl/bcr_sync.sv rtl/bcr_reset_sync.sv rtl/apb_core_if.sv rtl/apb_regs.sv \
-              tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv; do
+  for name in rtl/bcr_pkg.sv rtl/bcr_sync.sv rtl/bcr_reset_sync.sv rtl/bcr_clock_gate.sv rtl/apb_core_if.sv \
+              rtl/apb_regs.sv tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv \
+              tb/cells/ICGx1_ASAP7_75t_R.sv; do
     echo "$sources/$name"
   done
   echo "$root/tb/config_link_tb.sv"
