@@ -416,7 +416,7 @@ check-bad-compare:
 # The test command: what CI runs on every landing
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
   design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad \
-  gate-activity check-bad-gate-activity
+  gate-activity check-bad-gate-activity compare-release
 
 FORCE:
 

@@ -29,6 +29,13 @@ insertion and the frozen and equivalence rules, by working cases through the
 change. That reading gave R1.3-1 to R1.3-4, each fixed in the patch, the
 bench or the checks before the stage was run.
 
+Release 2.0's power recovery plan was read against the release 1.3 layouts,
+the clock tree stage, the synthesis script's rules on clock gates and the
+mutant draw, by working cases through the plan. That reading gave R2.0-1 to
+R2.0-5. Each fix is in the RTL, the flow or the checks; the runs on the
+release 2.0 layouts that some of them name are still to be made, and the
+row says so.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -203,3 +210,28 @@ bench or the checks before the stage was run.
      - The scan shift check stops on any spare flop with a live clock or scan enable, even when chained, and the spare check fails on every used spare input. The top's worst FF hold (+14.5 ps) is on a scan hop, and a metal-only stage can add no hold buffer.
      - The change needs no flop: five combinational spares (three ``or2``, one ``xor2``, one ``ao22``). The spare check takes the used spares from the patch table: every other spare stays tied and unloaded, and every used spare has each input on a driven logic net and its output loaded.
      - ``make checks-metal`` (spare check with ``flow/metal/bcr_top_gates.tsv``); ``make check-bad-spare-used``, which fails on a used spare left on its tie net; sign-off ``frozen`` of ``bcr_top_metal`` (run 16)
+   * - R2.0-1
+     - high
+     - The clock tree stage takes every SRAM's ``rclk`` and ``wclk`` off the tree and joins both to one buffer fed beside the nearest ``core_clk`` leaf. With release 2.0 that leaf's driver may be a gate or a buffer below another bank's gate, and the port gates would drive nothing.
+     - Each SRAM pin keeps its own gate, instantiated in the SRAM wrapper. The stage takes a gated pin's gate off the clock before the tree is built and hangs it afterwards on the net that feeds the nearest leaf outside every gated branch, with a buffer of release 1.3's size between gate and pin; pins without a gate keep the old step, and the 1.0 levels' tree databases come out byte-equal.
+     - ``flow/cts.tcl`` on the 1.0 levels (``cts.odb`` equal to run 16's); the sign-off's equivalence check on the macro clocks and the clock report of each SRAM pin on the release 2.0 top: not yet run
+   * - R2.0-2
+     - high
+     - Synthesis ties an inferred gate's test enable low, so in shift mode its bank is clocked only when its functional enable, computed from shifted bits, is high, and chains lose or repeat bits.
+     - Every gate is an instance of ``bcr_clock_gate`` with ``scan_en`` on its test enable, and synthesis infers none (78 and 52 gate cells in the netlists, equal to the instances). The scan check fails on a gate whose test enable does not come from ``scan_en`` through buffers.
+     - ``make check-bad-scan-gate`` (a gate on ``test_mode``, whose shift passes, fails on the gate); the scan shift check of both release 2.0 layouts: not yet run
+   * - R2.0-3
+     - high
+     - The partition catches 26 of 30 mutants at release 1.3, the least that passes, and the gates add enables to the control logic. A stuck-on enable of a bank that drives a partition port changes it only while its valid is low, which the top's bench never reads.
+     - No gate on a bank that drives a level's output port; each enable is the condition under which its bank must change (specification, Clock gates). The sign-off's coverage and mutant checks run on the gated RTL of both levels in CI. A survivor gets an own test or is listed with its reason (testbench guide, What the runs cannot see).
+     - ``make design-checks-lane_v2 design-checks-top_v2`` in CI: partition 26 of 30, top 27 of 30, coverage of both at or above 90%; the new top survivor ``lookahead_buf`` 110 fails ``tests/run_gate_activity.sh``
+   * - R2.0-4
+     - medium
+     - The partition's ungated core registers are 4,146, not about 7,000, and of the workload's 2,501 cycles only about 1,804 slots carry a word, so the saving comes mostly from the bench's start-up and tail.
+     - The goals stand on the whole run (16.7 and 162.6 mW); the power of both releases is also given over the burst window and the idle stretches by side runs of the power check with only ``from_ns`` and ``to_ns`` set, and release 2.0 may draw no more than release 1.3 in the burst window.
+     - run 17 (release 1.3: 18.14 / 180.66 mW whole, 20.45 / 182.00 mW in the burst window); ``make power-windows`` on release 2.0: not yet run
+   * - R2.0-5
+     - medium
+     - The 449 FEC output registers hold between payload words, so the plan's rule would gate them, but their insertion is capped at 280 ps for the 445 ps output delay, and a gate adds 40 to 65 ps at SS.
+     - The FEC output registers stay ungated (about 0.25 mW).
+     - RTL (``fec_out`` has no gate); the clock report of the FEC output registers and the FEC output slack at SS on the release 2.0 top: not yet run
