@@ -132,6 +132,7 @@ V2_BUILD := $(BUILD)/v2
 ifeq ($(RELEASE),2.0)
 SYNTH_RTL_bcr_lane := $(RTL_bcr_lane)
 SYNTH_RTL_bcr_top := $(RTL_bcr_top)
+release_settings = flow/release_2_0/$(1).tcl
 endif
 
 v2-%:
@@ -151,7 +152,7 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
-	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call flow_sdc,$(1)) \
+	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call flow_sdc,$(1)) RELEASE_SETTINGS=$(call release_settings,$(1)) \
 	  $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
@@ -159,7 +160,8 @@ endef
 # constraints, the previous stage's database or the netlist, and at the
 # top the partition's views
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(sort $(call sdc,$(1)) $(call flow_sdc,$(1))) \
+$(BUILD)/$(1)/$(2).sum: FORCE flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(call release_settings,$(1)) \
+    $(sort $(call sdc,$(1)) $(call flow_sdc,$(1))) \
     $(if $(3),$(BUILD)/$(1)/$(3).odb,$(call netlist,$(1))) \
     $(if $(filter scan_%,$(2)),flow/scan_trace.tcl) \
     $(if $(filter $(ROUTE_STAGES),$(2)),flow/corners.tcl) \
@@ -213,7 +215,7 @@ $(foreach level,$(LEVELS),\
 
 # Partition views for the top from the routed partition, one session for
 # each corner
-$(VIEW_DIR)/views.sum: FORCE flow/abstract.tcl $(FLOW_COMMON) flow/$(PARTITION).cfg.tcl \
+$(VIEW_DIR)/views.sum: FORCE flow/abstract.tcl $(FLOW_COMMON) flow/$(PARTITION).cfg.tcl $(call release_settings,$(PARTITION)) \
     $(call sdc,$(PARTITION)) $(BUILD)/$(PARTITION)/final.odb $(BUILD)/$(PARTITION)/final.spef
 	$(write_sum)
 
@@ -221,6 +223,7 @@ $(VIEW_LEF): $(VIEW_DIR)/views.sum
 	@mkdir -p $(BUILD)/$(PARTITION)/logs
 	for corner in $(CORNERS); do \
 	  LEVEL=$(PARTITION) NETLIST=$(call netlist,$(PARTITION)) SDC=$(call sdc,$(PARTITION)) CORNER=$$corner \
+	    RELEASE_SETTINGS=$(call release_settings,$(PARTITION)) \
 	    $(PNR) $(PNR_FLAGS) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(PARTITION)/logs/abstract_$$corner.log; \
 	done
 

@@ -129,3 +129,8 @@ foreach vt $vt_flavors {
 # reports
 set loop_from trk_jump*
 set loop_to trk_qoffset*
+
+# a later release's own settings, read over these
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}

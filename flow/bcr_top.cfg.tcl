@@ -139,3 +139,8 @@ foreach vt $vt_flavors {
 # reports
 set loop_from u_lane*/trk_jump*
 set loop_to u_lane%d/trk_qoffset*
+
+# a later release's own settings, read over these
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}

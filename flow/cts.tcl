@@ -203,13 +203,55 @@ if {[llength $sram_clocks] > 0} {
 }
 
 # A gated SRAM pin gets a buffer between its gate and the pin, beside the
-# pin, and the gate's clock comes from the net that feeds the nearest
-# ungated leaf
+# pin. The gate's clock is taken from the nearest ungated leaf or a net
+# above it, whichever brings the pin closest to the registers' median
+# arrival, because the gate and its buffer add more than a tree level's
+# delay and the nearest leaf can be late.
+proc pin_arrival {name} {
+  estimate_parasitics -placement
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Nets of the tree from a leaf upwards, while their driver stays within
+# reach of the pin, so that the gate's clock wire stays short
+proc tree_nets_above {leaf iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set nets [list [[$leaf findITerm Y] getNet]]
+  set inst $leaf
+  for {set level 0} {$level < 4} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > [dbu $::sram_gate_reach]} {
+      break
+    }
+    lappend nets [$input getNet]
+    set inst [$driver getInst]
+  }
+  return $nets
+}
+
+if {[llength $sram_gates] > 0} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock $sram_clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set sram_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "SRAM clock pins aimed at %.1f ps, the median of %d registers" $sram_target [llength $arrivals]]
+}
+
 foreach entry $sram_gates {
   lassign $entry gate iterm
-  set leaf [nearest_leaf_driver $iterm]
-  set feed [[$leaf findITerm A] getNet]
-  [$gate findITerm CLK] connect $feed
   set gated [$iterm getNet]
   set name sram_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
@@ -223,7 +265,24 @@ foreach entry $sram_gates {
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked by [$gate getName] and clkbuf_$name beside [$leaf getName]"
+
+  # try the leaf's net and the nets above it, against the registers' median
+  set leaf [nearest_leaf_driver $iterm]
+  set target $sram_target
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set best ""
+  foreach candidate [tree_nets_above $leaf $iterm] {
+    [$gate findITerm CLK] connect $candidate
+    set arrival [pin_arrival $pin]
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $candidate $miss $arrival]
+    }
+    [$gate findITerm CLK] disconnect
+  }
+  [$gate findITerm CLK] connect [lindex $best 0]
+  puts [format "%s clocked by %s and clkbuf_%s from %s, %.1f ps against %.1f ps at %s" $pin [$gate getName] \
+    $name [[lindex $best 0] getName] [lindex $best 2] $target [$leaf getName]]
 }
 
 if {[llength $sram_clocks] + [llength $sram_gates] > 0} {
