@@ -133,6 +133,11 @@ ifeq ($(RELEASE),2.0)
 SYNTH_RTL_bcr_lane := $(RTL_bcr_lane)
 SYNTH_RTL_bcr_top := $(RTL_bcr_top)
 release_settings = flow/release_2_0/$(1).tcl
+MAIN_BUILD := $(patsubst %/v2,%,$(BUILD))
+XCHECK_ROOT ?= .
+LANE_SIGNOFF ?= $(MAIN_BUILD)/signoff/bcr_lane_v2
+TOP_SIGNOFF ?= $(MAIN_BUILD)/signoff/bcr_top_v2
+TOP_CONFIG ?= signoff/bcr_top_v2.toml
 endif
 
 v2-%:
@@ -508,7 +513,7 @@ check-ir:
 	  2>&1 | tee $(CHECKS_DIR)/ir.log
 
 # Four-state run of the RTL: no control output unknown after reset
-check-xcheck: $(XCHECK_ROOT)/applied
+check-xcheck: $(if $(filter .,$(XCHECK_ROOT)),,$(XCHECK_ROOT)/applied)
 	@mkdir -p $(CHECKS_DIR)
 	TB_BUILD=$(abspath $(CHECKS_DIR))/tb $(XCHECK_ROOT)/tests/run_xcheck.sh 2>&1 | tee $(CHECKS_DIR)/xcheck.log
 

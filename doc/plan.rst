@@ -1169,6 +1169,17 @@ netlist of each level holds as many ``ICGx1`` cells as the RTL has
 ``bcr_clock_gate`` instances (78 in the partition, 52 in the top), and its
 register record names the gate in front of each gated register.
 
+The clock trees are balanced through the gates, which makes every
+``core_clk`` register of release 2.0 about 45 ps later than release 1.3's.
+Each SRAM clock pin keeps its own gate with a ``BUFx12f`` buffer beside the
+pin. The clock tree stage takes the gate's clock input off the tree before
+the tree is built, and afterwards hangs it on the ungated tree net within
+100 um of the pin that brings the pin closest to the median arrival of the
+top's registers. The FEC output registers are asked for 52 ps ahead of the
+tree (20 ps at release 1.3), so that they stay within their 280 ps for the
+445 ps output delay. The settings that differ from release 1.3's are in
+``flow/release_2_0/``.
+
 Reset
 -----
 
