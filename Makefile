@@ -284,6 +284,14 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	LEVEL=$* STAGE=final IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image_routed.log
 
+# Release 2.0's routed pictures, from its own build folder
+doc/images/%_v2_routed.png: $(V2_BUILD)/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* STAGE=final BUILD_ROOT=$(abspath $(V2_BUILD)) IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(V2_BUILD)/$*/logs/image_routed.log
+
+pictures-v2: doc/images/bcr_lane_v2_routed.png doc/images/bcr_top_v2_routed.png
+
 # Floorplan and scan check on a placed level
 CHECK_STAGE ?= scan_stitch
 
