@@ -363,8 +363,25 @@ define signoff_runs
 	for config in $(1); do cat $(BUILD)/signoff/$$config.log; done
 endef
 
-# The current release is 1.3 until release 2.0's configurations exist
-signoff: signoff-releases
+# The current release: release 2.0's levels in build/v2 from the main
+# line, each level's whole sign-off run (the partition first, since the
+# top reads its verdict) and the own checks of both levels there. Release
+# 1.3's layouts are built too, because the frozen check compares the pins
+# and outline with them.
+SIGNOFF_V2 := bcr_lane_v2 bcr_top_v2
+
+signoff: signoff-v2
+
+signoff-v2: release-sources gds-lane spare metal
+	$(MAKE) v2-gds-lane v2-views-lane v2-gds-top
+	status=0; \
+	mkdir -p $(BUILD)/signoff; \
+	for config in $(SIGNOFF_V2); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  cat $(BUILD)/signoff/$$config.log; \
+	done; \
+	$(MAKE) -k v2-checks-lane v2-checks-top || status=1; \
+	exit $$status
 
 signoff-releases: release-sources gds-lane views-lane gds-top eco spare metal
 	status=0; \
@@ -402,9 +419,9 @@ eco-benches: eco-sources base-sources
 gate-activity:
 	TB_BUILD=$(BUILD_ROOT)/tb tests/run_gate_activity.sh $(GATE_RECORDS)
 
-gate-activity-records: $(BUILD)/synth/$(TOP)_box/synth.v
-	$(MAKE) v2-lane-synth
-	$(MAKE) gate-activity GATE_RECORDS="$(V2_BUILD)/synth/$(PARTITION)/synth_registers.tsv $(BUILD)/synth/$(TOP)_box/synth_registers.tsv"
+gate-activity-records:
+	$(MAKE) v2-lane-synth v2-top-synth
+	$(MAKE) gate-activity GATE_RECORDS="$(V2_BUILD)/synth/$(PARTITION)/synth_registers.tsv $(V2_BUILD)/synth/$(TOP)/synth_registers.tsv"
 
 # An SRAM read gate left open after reset shows at no port, and must fail
 # here
@@ -436,7 +453,7 @@ ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design
 
 FORCE:
 
-.PHONY: signoff signoff-releases place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco \
+.PHONY: signoff signoff-v2 signoff-releases pictures-v2 place-lane place-top views-lane ci-flow check-floorplan-bad equiv-lane early-lane early-top design-checks-eco \
   eco-link eco-benches ci FORCE
 
 # ---------------------------------------------------------------------------
