@@ -31,6 +31,22 @@ bcr_lane_spare,setup_slack_ns,0.029763
 bcr_lane_spare,synth_cells,27347
 bcr_lane_spare,timed_endpoints,28522
 bcr_lane_spare,wire_length_um,160362
+bcr_lane_v2,bench_cycles,2501
+bcr_lane_v2,bench_symbols_per_cycle,16
+bcr_lane_v2,bench_symbols_per_word,4
+bcr_lane_v2,cell_area_um2,5261.73
+bcr_lane_v2,core_area_um2,8441.47
+bcr_lane_v2,die_area_um2,8929.96
+bcr_lane_v2,excepted_endpoints,496
+bcr_lane_v2,exceptions,18
+bcr_lane_v2,hold_slack_ns,0.000976
+bcr_lane_v2,max_delays_ns,0.7
+bcr_lane_v2,period_ns,0.8889
+bcr_lane_v2,power_mw,16.4642
+bcr_lane_v2,setup_slack_ns,0.026751
+bcr_lane_v2,synth_cells,28431
+bcr_lane_v2,timed_endpoints,28614
+bcr_lane_v2,wire_length_um,169134
 bcr_top,bench_cycles,2501
 bcr_top,bench_symbols_per_cycle,16
 bcr_top,bench_symbols_per_word,4
