@@ -1101,6 +1101,57 @@ window gains little, and release 2.0 must not draw more there than release
 1.3 (20.45 and 182.00 mW).
 
 
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's first layouts (run 19) meet both power targets over the
+whole workload and draw less than release 1.3 in every window. The side
+runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
+``bcr_top_v2``, with the windows above.
+
+.. table:: Power of both releases by window (mW)
+
+   ========================  =========  =======  =======  =======
+   figure                    start-up   burst    tail     whole
+   ========================  =========  =======  =======  =======
+   partition, release 1.3    11.04      20.45    10.48    18.14
+   partition, release 2.0    6.52       19.56    5.42     16.46
+   block, release 1.3        175.86     182.00   176.47   180.66
+   block, release 2.0        122.71     171.00   118.05   159.41
+   ========================  =========  =======  =======  =======
+
+The block's rows count the partitions at their whole runs' power, as the
+power check does. With each partition at its own window's power, release
+2.0's block draws 82.9, 183.4 and 73.9 mW (release 1.3: 147.5, 191.2 and
+145.9 mW).
+
+.. table:: Partition by kind and by unit, whole workload (mW)
+
+   ====================  ===========  ===========
+   figure                release 1.3  release 2.0
+   ====================  ===========  ===========
+   internal              12.16        10.64
+   switching             5.90         5.74
+   leakage               0.07         0.08
+   clock                 2.89         2.81
+   sequential            9.24         7.87
+   combinational         6.00         5.79
+   ``track``             7.18         6.57
+   clock tree            2.87         2.73
+   ``track_derotate``    2.67         2.48
+   ``track_atan12``      1.50         1.56
+   FIFO entries          1.19         1.20
+   ``lane_deskew``       1.03         0.92
+   ``freq_est``          1.05         0.43
+   ``lane_rx``, other    0.65         0.57
+   ====================  ===========  ===========
+
+At the block the eight SRAMs' Liberty power falls from 49.71 mW to
+36.57 mW, since each clock pin toggles only for the 1,822 of 2,501 slots that
+carry a word or fall in reset (``tests/run_gate_activity.sh``), and the
+partitions give 4 x 1.68 mW.
+
 Clocks
 ------
 
