@@ -616,6 +616,57 @@ and ``ao22`` (25.9 µm), whose nearest unused cell is now in a neighbouring
 cluster for a few cells beside clusters ``c02``, ``c04``, ``c56`` and
 ``c57`` (own spare check, run 16).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels in release 1.3's die, partition
+outlines, pins, pin order, supply pins, grid and feed points, so that it
+can take release 1.3's place in the chip. Its function at every port is
+release 1.3's, cycle for cycle. It is not yet released: the figures below
+are from its first sign-off runs (run 19), and the spare cells, the
+hand-off views and the release runs are still to come (Open items).
+
+The clocks of registers that hold, and of the SRAM ports, pass through
+clock gates whose test enable is ``scan_en``, so shift mode clocks every
+register and the chains are as long as before. Your tester must hold
+``scan_en`` high through the whole shift, as before. The gated branches
+make every ``core_clk`` register of the block about 45 ps later than at
+release 1.3, within the same budgets: insertion 262.2 to 340.6 ps and skew
+78.4 ps across both levels at SS, and the FEC output registers at 262.2 to
+278.0 ps, within their 280 ps for the 445 ps output delay (own clock tree
+check, run 19). The ``core_clk`` port's mean arrival that the constraints
+count from moves accordingly; ``lane_clk`` and ``apb_clk`` stay as they
+were.
+
+.. list-table:: Release 2.0 against release 1.3 for the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - release 1.3 (runs 16, 17)
+     - release 2.0 (run 19)
+   * - partition power, whole workload at TT
+     - 18.14 mW
+     - 16.46 mW
+   * - block power, whole workload at TT
+     - 180.66 mW
+     - 159.41 mW
+   * - partition / block power in the burst window
+     - 20.45 / 182.00 mW
+     - 19.56 / 171.00 mW
+   * - static drop, partition / top (VDD)
+     - 1.19% / 0.92%
+     - 1.23% / 0.70%
+   * - static drop, both levels together, VDD / VSS
+     - 2.11% / 2.02%
+     - 1.92% / 1.60%
+   * - setup at SS, partition / top
+     - +29.8 / +55.5 ps
+     - +26.8 ps / +22.2 ps (flat, own check)
+   * - hold at FF, partition / top
+     - +14.5 ps at the top
+     - +1.0 ps (shift) / -0.34 ps (one scan hop, open)
+
 Metal-only changes
 ------------------
 

@@ -1147,6 +1147,31 @@ power check does. With each partition at its own window's power, release
    ``lane_rx``, other    0.65         0.57
    ====================  ===========  ===========
 
+.. table:: Block by kind and by unit, whole workload (mW)
+
+   ============================  ===========  ===========
+   figure                        release 1.3  release 2.0
+   ============================  ===========  ===========
+   internal                      54.70        40.48
+   switching                     4.35         4.02
+   leakage                       1.06         1.06
+   clock                         2.47         2.14
+   sequential                    4.50         3.54
+   combinational                 3.43         3.30
+   macro                         170.25       150.43
+   four partitions               72.55        65.86
+   SRAMs, Liberty                49.71        36.57
+   SRAMs, limits' adder          48.00        48.00
+   ``window_xchg``               2.40         2.10
+   clock tree                    2.47         2.08
+   ``fec_out``                   1.83         1.89
+   ``lookahead_buf`` logic       1.55         1.65
+   ``est_combine``               0.86         0.11
+   ``apb_core_if``               0.47         0.24
+   ``burst_reader``              0.45         0.38
+   the rest                      0.37         0.54
+   ============================  ===========  ===========
+
 At the block the eight SRAMs' Liberty power falls from 49.71 mW to
 36.57 mW, since each clock pin toggles only for the 1,822 of 2,501 slots that
 carry a word or fall in reset (``tests/run_gate_activity.sh``), and the

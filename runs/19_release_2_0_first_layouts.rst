@@ -86,9 +86,30 @@ partition's record is in ``runs/signoff.csv``.
         at 0.2548, mean 0.3051; 149 of 452 port registers over
    fail gds/wires, gds/cells: the GDS was written before the last layout
 
-The top's power check gives 159.41 mW over the whole workload (cells and
-SRAMs 45.56 mW, the limits' 48 mW for the SRAMs, four partitions at
-16.46 mW), against the goal of 162.6 mW.
+The top's whole run was stopped after 45 minutes, once these failures
+were printed, because its DRC was judging the stale GDS and held back the
+power and IR checks. Those were run apart on the same layout, each with its
+own ``--out``::
+
+   signoff run signoff/bcr_top_v2.toml --only power,ir -j 4 --out build/signoff-v2-top-power
+   PASS  power        8 of 8 items passed, 280 s
+   PASS  ir           2 of 2 items passed, 625 s
+   figures: power_mw=159.41 (internal 40.48, switching 4.02, leakage 1.06, clock 2.14,
+            sequential 3.54, combinational 3.30, macro 150.43), ir_drop_pct=0.711
+
+   signoff run signoff/bcr_top_v2.toml --only lvs,drc -j 4 --out build/signoff-v2-top-gds
+   PASS  lvs          7 of 7 items passed, 488 s
+
+   own IR check of both levels together (make v2-check-ir TOP_SIGNOFF=build/signoff-v2-top-power)
+   pass  VDD both levels: 1.92%, at most 3.0%
+   pass  VSS both levels: 1.60%, at most 3.0%
+
+The block draws 159.41 mW over the whole workload (cells and SRAMs 45.56
+mW, the limits' 48 mW for the SRAMs, four partitions at 16.46 mW) against
+the goal of 162.6 mW; the side runs of ``make power-windows`` give 122.71,
+171.00 and 118.05 mW in the start-up, burst and tail windows (release 1.3:
+175.86, 182.00 and 176.47 mW), and the partition 6.52, 19.56 and 5.42 mW
+(11.04, 20.45 and 10.48 mW).
 
 The top misses in three places. One scan hop into the look-ahead buffer's
 write register misses hold at FF by 0.34 ps: the clock tree stage repairs
@@ -104,6 +125,9 @@ was written at the first layout: the stage sequence of the later tries
 rebuilt the routed top without its GDS (``make v2-top-final``), and the
 GDS was written again only after the run had read it.
 
-What was not done: the spare cells on both new layouts, the hand-off of
-release 2.0, the IR of both levels together on the release 2.0 layouts,
-and the release runs.
+What was not done: the DRC of the current top GDS had not ended when this
+record was written; the spare cells on both new layouts; the hand-off of
+release 2.0; a whole run of the top that passes; the release runs. The
+partition's own layout check fails on its floorplan utilization (57.6%
+against 56% within a point, with release 1.3's die) and its clock check on
+the ``core_clk`` insertion inside the partition (181.5 ps against 180 ps).
