@@ -801,3 +801,12 @@ The runs are numbered as in the run table.
    * - 15
      - Release 1.2: spare cells in both levels, their sign-off runs, own
        checks, slack before and after, timed trial and hand-off
+   * - 16
+     - Release 1.3: the metal-only change of the top, its sign-off runs and
+       hand-off
+   * - 17
+     - Release 1.3's power by kind, by unit and by workload window
+   * - 18
+     - Releases 1.0 to 1.3 signed off from sources derived from the main line
+   * - 19
+     - Release 2.0: the gated RTL, its first layouts and sign-off runs

@@ -38,13 +38,21 @@ are not measured before routing.
                   (PASS)
    16   1.3 top   metal-only, sign-    a42ad44      +55.5       0           +14.5            0         0      2,689        11,545
                   off (PASS)
+   18   1.0-1.3   sign-off of all six  1f3e2ba      as run 16   0           as run 16        0         0      as run 16    as run 16
+                  (PASS), derived
+   19   2.0 lane  sign-off (PASS)      370914d      +26.8       0           +1.0             0         0      5,262        28,431
+   19   2.0 top   sign-off (not        370914d      +22.2       0           -0.3             0         -      -            11,390
+                  signed off)
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
 after routing and extraction (flow runs) or at sign-off (runs 08, 09 and
 11). Runs 12 and 14, the soak and the longer benches at the releases, and
 run 17, release 1.3's power by kind, unit and window, have no layout
-figures. Run 13 rebuilt release 1.0 from a clean clone, with the
+figures. Run 18 signed off releases 1.0 to 1.3 from their sources derived
+from the main line, each record within its 2% of run 16. Run 19's top
+figures are its flat setup at SS (own check) and the sign-off's hold at
+FF; its whole run was stopped before DRC. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
 of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
