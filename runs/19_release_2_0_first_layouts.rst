@@ -99,6 +99,7 @@ own ``--out``::
 
    signoff run signoff/bcr_top_v2.toml --only lvs,drc -j 4 --out build/signoff-v2-top-gds
    PASS  lvs          7 of 7 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 2129 s
 
    own IR check of both levels together (make v2-check-ir TOP_SIGNOFF=build/signoff-v2-top-power)
    pass  VDD both levels: 1.92%, at most 3.0%
@@ -125,8 +126,7 @@ was written at the first layout: the stage sequence of the later tries
 rebuilt the routed top without its GDS (``make v2-top-final``), and the
 GDS was written again only after the run had read it.
 
-What was not done: the DRC of the current top GDS had not ended when this
-record was written; the spare cells on both new layouts; the hand-off of
+What was not done: the spare cells on both new layouts; the hand-off of
 release 2.0; a whole run of the top that passes; the release runs. The
 partition's own layout check fails on its floorplan utilization (57.6%
 against 56% within a point, with release 1.3's die) and its clock check on
