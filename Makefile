@@ -138,6 +138,15 @@ XCHECK_ROOT ?= .
 LANE_SIGNOFF ?= $(MAIN_BUILD)/signoff/bcr_lane_v2
 TOP_SIGNOFF ?= $(MAIN_BUILD)/signoff/bcr_top_v2
 TOP_CONFIG ?= signoff/bcr_top_v2.toml
+# The routed levels get a hold ECO stage before fill, and the partition is
+# repaired also against the shift mode's removal budget of its lane reset
+ROUTE_STAGES := cts route hold_eco final
+FLOW_SDC_bcr_lane := flow/constraints/bcr_lane.flow.sdc
+# Both levels then get their spare cells, and the own checks read the
+# layouts with them
+LAYOUT_DIR_lane ?= $(BUILD)/$(PARTITION)_spare
+LAYOUT_DIR_top ?= $(BUILD)/$(TOP)_spare
+PARTITION_LEF ?= $(BUILD)/$(PARTITION)_spare/abstract/$(PARTITION).lef
 endif
 
 v2-%:
@@ -208,7 +217,8 @@ previous_scan_stitch := global_place
 previous_detail_place := scan_stitch
 previous_cts := detail_place
 previous_route := cts
-previous_final := route
+previous_hold_eco := route
+previous_final := $(if $(filter hold_eco,$(ROUTE_STAGES)),hold_eco,route)
 
 $(foreach level,$(LEVELS),\
   $(foreach stage,$(STAGES) $(ROUTE_STAGES),\
@@ -284,10 +294,10 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/image.tcl
 	LEVEL=$* STAGE=final IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/$*/logs/image_routed.log
 
-# Release 2.0's routed pictures, from its own build folder
-doc/images/%_v2_routed.png: $(V2_BUILD)/%/final.def flow/image.tcl
+# Release 2.0's routed pictures, from its own build folder, with the spares
+doc/images/%_v2_routed.png: $(V2_BUILD)/%_spare/final.def flow/image.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* STAGE=final BUILD_ROOT=$(abspath $(V2_BUILD)) IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* STAGE=final BUILD_ROOT=$(abspath $(V2_BUILD))/release-1.2 IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl 2>&1 | tee $(V2_BUILD)/$*/logs/image_routed.log
 
 pictures-v2: doc/images/bcr_lane_v2_routed.png doc/images/bcr_top_v2_routed.png
@@ -373,7 +383,7 @@ SIGNOFF_V2 := bcr_lane_v2 bcr_top_v2
 signoff: signoff-v2
 
 signoff-v2: release-sources gds-lane spare metal
-	$(MAKE) v2-gds-lane v2-views-lane v2-gds-top
+	$(MAKE) v2-spare
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	for config in $(SIGNOFF_V2); do \
@@ -381,6 +391,8 @@ signoff-v2: release-sources gds-lane spare metal
 	  cat $(BUILD)/signoff/$$config.log; \
 	done; \
 	$(MAKE) -k v2-checks-lane v2-checks-top || status=1; \
+	$(MAKE) -k v2-check-spares-lane v2-check-spares-top v2-check-spare-targets-lane v2-check-spare-targets-top \
+	  v2-spare-plan-check || status=1; \
 	exit $$status
 
 signoff-releases: release-sources gds-lane views-lane gds-top eco spare metal
@@ -686,11 +698,39 @@ check-bad-spare-scan: $(BAD_INPUTS)/written
 	$(call expect_failure,spare_scan,OUT_DIR=$(BAD_DIR)/spare_scan scripts/scan_shift_sim.sh $(PARTITION) \
 	  $(BAD_INPUTS)/scan_spare_live_clock.v,scan_setup: spare flop)
 
-BAD_CHECKS += check-good-spares check-bad-spare-reach check-bad-spare-tie check-bad-spare-scan \
-  check-good-spares-used check-bad-spare-used
+# Each level's spare stage against its plan's targets, from the layout
+# before the stage
+check-spare-targets-lane check-spare-targets-top: check-spare-targets-%:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_spare_targets.py --level bcr_$* --start $(spare_start_bcr_$*)/final.def \
+	  --final $(call spare_dir,bcr_$*)/final.def --targets $(call spare_targets,bcr_$*) \
+	  2>&1 | tee $(CHECKS_DIR)/spare_targets_$*.log
 
-.PHONY: check-spares-lane check-spares-top check-good-spares check-bad-spare-reach check-bad-spare-tie \
-  check-bad-spare-scan check-good-spares-used check-bad-spare-used
+# The pin comparison of two abstracts: equal pins pass, and one pin moved
+# by a track fails
+check-bad-lef-pins: $(BAD_INPUTS)/written
+	python3 scripts/compare_lef_pins.py --macro $(PARTITION) --old $(BAD_INPUTS)/lef_pins.lef --new $(BAD_INPUTS)/lef_pins.lef
+	$(call expect_failure,lef_pins,python3 scripts/compare_lef_pins.py --macro $(PARTITION) \
+	  --old $(BAD_INPUTS)/lef_pins.lef --new $(BAD_INPUTS)/lef_pin_moved.lef,pins of 4 with another direction)
+
+# The spare stage against its plan's targets: the stage as planned passes,
+# and one that moved a cell of the start fails
+check-good-spare-targets: $(BAD_INPUTS)/written
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 scripts/check_spare_targets.py --level $(PARTITION) --start $(BAD_INPUTS)/spare_start.def \
+	  --final $(BAD_INPUTS)/spare_good.def --targets $(BAD_INPUTS)/spare_targets.toml \
+	  2>&1 | tee $(CHECKS_DIR)/bad/spare_targets_good.log
+
+check-bad-spare-targets: $(BAD_INPUTS)/written
+	$(call expect_failure,spare_targets,python3 scripts/check_spare_targets.py --level $(PARTITION) \
+	  --start $(BAD_INPUTS)/spare_start.def --final $(BAD_INPUTS)/spare_moved.def \
+	  --targets $(BAD_INPUTS)/spare_targets.toml,cells_moved: 1)
+
+BAD_CHECKS += check-good-spares check-bad-spare-reach check-bad-spare-tie check-bad-spare-scan \
+  check-good-spares-used check-bad-spare-used check-good-spare-targets check-bad-spare-targets check-bad-lef-pins
+
+.PHONY: check-spares-lane check-spares-top check-spare-targets-lane check-spare-targets-top check-good-spares check-bad-spare-reach check-bad-spare-tie \
+  check-bad-spare-scan check-good-spares-used check-bad-spare-used check-good-spare-targets check-bad-spare-targets check-bad-lef-pins
 
 check-bad:
 	$(call run_checks,$(BAD_CHECKS))
@@ -803,11 +843,12 @@ handoff-1.0: $(HANDOFF_FILES)
 	python3 scripts/handoff_reports.py finish --dir $(HANDOFF) $(HANDOFF_FILES) --corners $(CORNERS) --modes $(MODES)
 
 # Every release: 1.0 in build/handoff, 1.1 in build/handoff-1.1, 1.2 in
-# build/handoff-1.2 and 1.3 in build/handoff-1.3
+# build/handoff-1.2, 1.3 in build/handoff-1.3 and 2.0 in build/handoff-2.0
 handoff: handoff-1.0
 	$(MAKE) handoff-eco
 	$(MAKE) handoff-spare
 	$(MAKE) handoff-metal
+	$(MAKE) handoff-2.0
 
 .NOTPARALLEL: handoff handoff-1.0
 .PHONY: handoff handoff-1.0
@@ -946,9 +987,20 @@ SPARE_TOP := $(TOP)_spare
 RELEASE_1_2 := $(BUILD)/release-1.2
 spare_dir = $(BUILD)/$(1)_spare
 spare_start_$(PARTITION) := $(BUILD)/$(PARTITION)
-spare_start_$(TOP) := $(BUILD)/$(ECO_LEVEL)
 spare_netlist_$(PARTITION) := $(call netlist,$(PARTITION))
+ifeq ($(RELEASE),2.0)
+# Release 2.0 takes the same stage onto both of its routed levels, with a
+# plan of its own
+spare_start_$(TOP) := $(BUILD)/$(TOP)
+spare_netlist_$(TOP) := $(call netlist,$(TOP))
+SPARE_PLAN_DIR := flow/spare/release_2_0
+spare_targets = $(SPARE_PLAN_DIR)/$(1).targets.toml
+else
+spare_start_$(TOP) := $(BUILD)/$(ECO_LEVEL)
 spare_netlist_$(TOP) := $(ECO)/synth/synth.v
+SPARE_PLAN_DIR := flow/spare
+spare_targets = signoff/$(1)_spare.toml
+endif
 SPARE_VIEW_DIR := $(BUILD)/$(SPARE_LANE)/abstract
 SPARE_VIEW_LEF := $(SPARE_VIEW_DIR)/$(PARTITION).lef
 SPARE_VIEW_LIBS := $(foreach corner,$(CORNERS),$(SPARE_VIEW_DIR)/$(PARTITION)_$(corner).lib)
@@ -974,14 +1026,14 @@ spare_plan_args_$(TOP) := --halo 1.08 --tight quadrant 'pins:u_lane*/trk_qoffset
 spare_plan_lefs_$(PARTITION) := $(SPARE_LEFS)
 spare_plan_lefs_$(TOP) := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_LEF)
 spare_plan = python3 scripts/spare_plan.py --level $(1) --def $(spare_start_$(1))/final.def \
-  --lef $(spare_plan_lefs_$(1)) $(spare_plan_args_$(1)) --sites flow/spare/$(1).tcl \
-  --config signoff/$(1)_spare.toml --summary $(call spare_dir,$(1))/plan.txt $(2)
+  --lef $(spare_plan_lefs_$(1)) $(spare_plan_args_$(1)) --sites $(SPARE_PLAN_DIR)/$(1).tcl \
+  --config $(call spare_targets,$(1)) --summary $(call spare_dir,$(1))/plan.txt $(2)
 
-spare-plan: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(ECO_LEVEL)/final.def
+spare-plan: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(spare_start_$(TOP))/final.def
 	$(call spare_plan,$(PARTITION))
 	$(call spare_plan,$(TOP))
 
-spare-plan-check: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(BUILD)/$(ECO_LEVEL)/final.def
+spare-plan-check: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(spare_start_$(TOP))/final.def
 	status=0; \
 	$(call spare_plan,$(PARTITION),--check) || status=1; \
 	$(call spare_plan,$(TOP),--check) || status=1; \
@@ -1003,7 +1055,7 @@ spare_slack = LEVEL=$(1) BUILD_ROOT=$(2) NETLIST=$(spare_netlist_$(1)) SDC=flow/
 define spare_rules
 $(call spare_dir,$(1))/spare.sum: FORCE flow/spare.tcl flow/spare_slack.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl \
     $(call flow_sdc,$(1)) $(foreach mode,$(MODES),flow/constraints/$(1).$(mode).sdc) flow/corners.tcl \
-    flow/spare/$(1).tcl $(spare_start_$(1))/final.odb $(spare_start_$(1))/final.spef $(spare_views_$(1)) \
+    $(SPARE_PLAN_DIR)/$(1).tcl $(spare_start_$(1))/final.odb $(spare_start_$(1))/final.spef $(spare_views_$(1)) \
     | $(RELEASE_1_2)/linked
 	$$(write_sum)
 
@@ -1014,7 +1066,7 @@ $(call spare_dir,$(1))/final.odb: $(call spare_dir,$(1))/spare.sum
 	  $(call spare_slack,$(1),$(BUILD_ROOT),$(spare_start_$(1)),before_$$$$mode); \
 	done
 	$(call spare_env,$(1)) SDC=$(call flow_sdc,$(1)) SPARE_START=$(spare_start_$(1))/final.odb \
-	  SPARE_SITES=flow/spare/$(1).tcl $(PNR) $(PNR_FLAGS) flow/spare.tcl 2>&1 | tee $(call spare_dir,$(1))/logs/spare.log
+	  SPARE_SITES=$(SPARE_PLAN_DIR)/$(1).tcl $(PNR) $(PNR_FLAGS) flow/spare.tcl 2>&1 | tee $(call spare_dir,$(1))/logs/spare.log
 	for mode in $(MODES); do \
 	  $(call spare_slack,$(1),$(abspath $(RELEASE_1_2)),$(call spare_dir,$(1)),$$$$mode); \
 	done
@@ -1314,6 +1366,44 @@ handoff-metal: metal handoff-spare
 	grep -c "^changed\|^new" $(HANDOFF_1_3)/CHANGED.txt
 
 .PHONY: handoff-metal
+
+# ---------------------------------------------------------------------------
+# Release 2.0's hand-off: both levels laid out again, with their spares,
+# through the folder of release 2.0's build that links them under the
+# levels' names; the spare tables; the comparison of both abstracts' pins
+# with release 1.3's, which must be equal; and a list of the files that
+# differ from release 1.3's hand-off
+HANDOFF_2_0 := $(BUILD)/handoff-2.0
+RELEASE_2_0 := $(V2_BUILD)/release-1.2
+release_2_0_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.spef final.gds final.v,\
+  $(RELEASE_2_0)/$(level)/$(file))) $(RELEASE_2_0)/$(PARTITION)/abstract/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),$(RELEASE_2_0)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
+
+handoff-2.0: handoff-metal
+	$(MAKE) v2-spare
+	rm -f $(HANDOFF_2_0)/CHANGED.txt $(HANDOFF_2_0)/pins.txt
+	$(MAKE) v2-check-spares-lane v2-check-spares-top
+	mkdir -p $(HANDOFF_2_0)/spares
+	cp $(V2_BUILD)/checks/spares_lane.tsv $(HANDOFF_2_0)/spares/$(PARTITION)_spares.tsv
+	cp $(V2_BUILD)/checks/spares_top.tsv $(HANDOFF_2_0)/spares/$(TOP)_spares.tsv
+	$(MAKE) handoff-1.0 BUILD=$(RELEASE_2_0) HANDOFF=$(abspath $(HANDOFF_2_0)) CHECKS_DIR=$(V2_BUILD)/checks-handoff \
+	  LANE_SIGNOFF=$(BUILD)/signoff/bcr_lane_v2 TOP_SIGNOFF=$(BUILD)/signoff/bcr_top_v2 \
+	  TOP_CONFIG=signoff/bcr_top_v2.toml $(addprefix -o ,$(release_2_0_built))
+	status=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/compare_lef_pins.py --macro $$level --old $(HANDOFF_1_3)/lef/$$level.lef \
+	    --new $(HANDOFF_2_0)/lef/$$level.lef || status=1; \
+	done > $(HANDOFF_2_0)/pins.txt; \
+	cat $(HANDOFF_2_0)/pins.txt; \
+	cd $(HANDOFF_2_0) && for file in $$(find . -type f ! -name CHANGED.txt ! -name pins.txt | sort); do \
+	  if [ ! -e $(abspath $(HANDOFF_1_3))/$$file ]; then echo "new      $$file"; \
+	  elif cmp -s $$file $(abspath $(HANDOFF_1_3))/$$file; then echo "same     $$file"; \
+	  else echo "changed  $$file"; fi; \
+	done > CHANGED.txt; \
+	grep -c "^changed\|^new" CHANGED.txt; \
+	exit $$status
+
+.PHONY: handoff-2.0
 
 # ---------------------------------------------------------------------------
 # Where the power goes: each configuration's power by kind and by unit from

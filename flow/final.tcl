@@ -3,8 +3,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/corners.tcl
 
+# Start from the routed database, or from the stage that a release's
+# settings put after routing
 set clock_tree_built 1
-open_corners route
+open_corners [expr {[info exists final_start] ? $final_start : "route"}]
 
 # Fill the rows
 filler_placement $fill_cells

@@ -1,9 +1,9 @@
-# Release 2.0: the lane partition with clock gating, laid out again in release 1.3's outline
+# Release 2.0: the lane partition with clock gating, laid out again in release 1.3's outline, with spare cells
 include = "signoff/bcr_lane.base.toml"
 design = "designs/bcr_lane.json"
 
 [vars]
-layout = "build/v2/bcr_lane"
+layout = "build/v2/bcr_lane_spare"
 
 [files]
 synth = "build/v2/synth/bcr_lane/synth.v"

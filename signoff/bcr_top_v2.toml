@@ -1,11 +1,11 @@
-# Release 2.0: the top with clock gating and SRAM ports clocked only for words, laid out again in release 1.3's outline
+# Release 2.0: the top with clock gating and SRAM ports clocked only for words, laid out again in release 1.3's outline, with spare cells
 include = "signoff/bcr_top.base.toml"
 design = "design.json"
 
 [vars]
-lane = "build/v2/bcr_lane"
+lane = "build/v2/bcr_lane_spare"
 lane_run = "bcr_lane_v2"
-layout = "build/v2/bcr_top"
+layout = "build/v2/bcr_top_spare"
 
 [files]
 synth = "build/v2/synth/bcr_top/synth.v"
@@ -22,3 +22,12 @@ reason = "release 2.0 is laid out again from a new netlist in the outline and pi
 [[goal]]
 figure = "power_mw"
 max = 162.6
+
+# The FEC output registers are clocked ahead of the rest of core_clk for
+# the chip's pin timing: the architecture caps their insertion at 280 ps
+# for the 445 ps output delay, while the gated tree puts the mean arrival
+# of the top's registers near 305 ps, more than the 5% of the period from
+# the cap. Their port budgets still count from the mean arrival.
+[[timing.offset]]
+name = ["u_fec_out.*"]
+reason = "FEC output registers held under the architecture's 280 ps insertion cap for the 445 ps output delay, ahead of the gated tree's mean arrival"

@@ -13,3 +13,7 @@ set sram_gate_reach 100
 # Release 2.0 is signed off with at least 5 ps of hold at FF, and the
 # gated tree leaves the flow's hold about 5 ps from sign-off's
 set hold_margin 20
+
+# hold ECO on the routed top
+set eco_hold_margin 8
+set final_start hold_eco

@@ -472,6 +472,24 @@ def spare_layouts():
         strip.connect("metal_used_out", "u_core.flop_0", "D")
         layouts[name] = write_def(strip)
     layouts["spare_used.tsv"] = "gate\tfunction\tspare\ncheck\tnand2\tspare_c00_nand2\n"
+
+    # The spare stage's targets: the strip before the stage, the targets
+    # of its plan, and a copy in which the stage moved a cell of the start
+    strip = spare_strip()
+    for name in [name for name in strip.cells if name.startswith("spare_")]:
+        del strip.cells[name]
+    for name in [name for name in strip.nets if name.startswith("spare_")]:
+        del strip.nets[name]
+    layouts["spare_start.def"] = write_def(strip)
+    strip = spare_strip()
+    master, x, y, orient, status = strip.cells["u_logic.nand_3"]
+    strip.cells["u_logic.nand_3"] = (master, x + SITE, y, orient, status)
+    layouts["spare_moved.def"] = write_def(strip)
+    clusters = len(CLUSTER_SITES)
+    layouts["spare_targets.toml"] = "".join(
+        f"[[goal]]\nfigure = \"{figure}\"\nmax = {limit}\n\n" for figure, limit in (
+            ("cells_added", clusters * len(CLUSTER)), ("cells_removed", 0), ("cells_moved", 0),
+            ("cells_resized", 0), ("nets_rerouted", 2 * clusters)))
     return layouts
 
 
@@ -515,11 +533,27 @@ endmodule
     return text.replace("endmodule\n", spares)
 
 
+# Two abstracts of a small partition: the same pins, and a copy in which
+# one pin moved by a track
+def abstract(moved):
+    pins = []
+    for index, name in enumerate(("core_clk", "lane_word[0]", "lane_word[1]", "fec_valid")):
+        x = 10.0 + 0.144 * index + (0.144 if moved and name == "lane_word[1]" else 0.0)
+        direction = "OUTPUT" if name.startswith("fec") else "INPUT"
+        pins.append(f"  PIN {name}\n    DIRECTION {direction} ;\n    USE SIGNAL ;\n    PORT\n"
+                    f"      LAYER M4 ;\n        RECT {x:.3f} 0.000 {x + 0.024:.3f} 0.216 ;\n    END\n  END {name}\n")
+    return ("VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\nMACRO bcr_lane\n  CLASS BLOCK ;\n"
+            "  ORIGIN 0 0 ;\n  SIZE 50.112 BY 178.200 ;\n" + "".join(pins) +
+            "  OBS\n    LAYER M1 ;\n      RECT 0 0 50.112 178.2 ;\n  END\nEND bcr_lane\n\nEND LIBRARY\n")
+
+
 def main():
     target = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/cases")
     target.mkdir(parents=True, exist_ok=True)
     cases = {name: text[1:] for name, text in CASES.items()}
     cases.update(spare_layouts())
+    cases["lef_pins.lef"] = abstract(False)
+    cases["lef_pin_moved.lef"] = abstract(True)
     cases["scan_spare_tied.v"] = spare_netlist(live_clock=False)
     cases["scan_spare_live_clock.v"] = spare_netlist(live_clock=True)
     cases["clock_spare_untied.v"] = clock_spare_untied()
