@@ -995,6 +995,10 @@ spare_start_$(TOP) := $(BUILD)/$(TOP)
 spare_netlist_$(TOP) := $(call netlist,$(TOP))
 SPARE_PLAN_DIR := flow/spare/release_2_0
 spare_targets = $(SPARE_PLAN_DIR)/$(1).targets.toml
+# The plan's reach leaves 2 um for the placer, which moves a spare off a
+# supply strap that the plan does not see (60 cells of the partition were
+# up to 1.6 um out of the check's 20 um with a plan at 20 um)
+SPARE_PLAN_REACH := 18
 else
 spare_start_$(TOP) := $(BUILD)/$(ECO_LEVEL)
 spare_netlist_$(TOP) := $(ECO)/synth/synth.v
@@ -1027,7 +1031,8 @@ spare_plan_lefs_$(PARTITION) := $(SPARE_LEFS)
 spare_plan_lefs_$(TOP) := $(SPARE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEW_LEF)
 spare_plan = python3 scripts/spare_plan.py --level $(1) --def $(spare_start_$(1))/final.def \
   --lef $(spare_plan_lefs_$(1)) $(spare_plan_args_$(1)) --sites $(SPARE_PLAN_DIR)/$(1).tcl \
-  --config $(call spare_targets,$(1)) --summary $(call spare_dir,$(1))/plan.txt $(2)
+  --config $(call spare_targets,$(1)) --summary $(call spare_dir,$(1))/plan.txt \
+  $(if $(SPARE_PLAN_REACH),--reach $(SPARE_PLAN_REACH)) $(2)
 
 spare-plan: $(RELEASE_1_2)/linked $(BUILD)/$(PARTITION)/final.def $(spare_start_$(TOP))/final.def
 	$(call spare_plan,$(PARTITION))

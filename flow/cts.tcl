@@ -79,6 +79,29 @@ if {$role eq "top"} {
   puts "took [llength $sram_clocks] SRAM clock pins and [llength $sram_gates] SRAM clock gates off the clock"
 }
 
+# Give the clock gates the masters that the release's settings name, of
+# the same footprint: a faster flavour shortens every gated branch, and
+# with it the insertion that the tree balances the free branches to
+if {[info exists clock_gate_masters]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $clock_gate_masters $name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [dict get $clock_gate_masters $name]]
+    if {$master eq "NULL"} {
+      error "no cell [dict get $clock_gate_masters $name] for the clock gates"
+    }
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "[$master getName] is not as wide as $name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "gave $swapped clock gates their release's masters"
+}
+
 # Ask for some registers ahead of the rest of their tree, as skew that the
 # tree builds in. At the top the FEC output registers count their clock
 # into the output budget, which caps their insertion below what the

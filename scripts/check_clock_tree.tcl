@@ -234,8 +234,42 @@ if {$level eq "bcr_lane"} {
   if {[llength $srams] > 0} {
     lassign [spread $srams] earliest latest
     puts [format "SRAM clock pins: %d, %.1f to %.1f ps" [llength $srams] $earliest $latest]
+    # Each SRAM clock pin, the write pins too (they time no register, so
+    # the registers above leave them out), with the buffer that drives it,
+    # the cell in front of that buffer (the pin's own clock gate, where it
+    # has one), its arrival and its latest rising slew
+    foreach inst [lsort [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] {get_full_name $cell}]] {
+      foreach name {rclk wclk} {
+        set pin [get_pins $inst/$name]
+        set buffer [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set front ""
+        if {$buffer ne ""} {
+          set input [lindex [get_pins -of_objects [$buffer instance] -filter "direction == input"] 0]
+          set front [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max_rise]
+        if {$buffer eq "" || $front eq "" || ![string is double -strict $slew] || ![string is double -strict $arrival]} {
+          verdict 0 "$inst/$name: no buffer, cell in front of it, arrival or slew found"
+          continue
+        }
+        puts [format "  %s/%s: %.1f ps, slew %.1f ps, buffer %s (%s), fed by %s (%s)" $inst $name \
+          $arrival $slew [get_full_name [$buffer instance]] [get_property [$buffer instance] ref_name] \
+          [get_full_name [$front instance]] [get_property [$front instance] ref_name]]
+      }
+    }
   } else {
     verdict 0 "no SRAM clock pin is clocked by core_clk"
+  }
+
+  # The FEC output slack at this corner, against the output budget
+  set fec_path [find_timing_paths -path_delay max -to [get_ports fec_*]]
+  if {[llength $fec_path] == 0} {
+    verdict 0 "no timed path ends at the fec_* outputs"
+  } else {
+    set path [lindex $fec_path 0]
+    puts [format "FEC output slack at %s: %.1f ps (%s to %s)" $corner [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 
   # Each partition's share of the core tree and its lane tree

@@ -397,6 +397,7 @@ def goals_block(clusters):
 
 
 def main():
+    global REACH_UM
     parser = argparse.ArgumentParser(description="Plan the spare clusters of a level from its start layout.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="defs", required=True)
@@ -410,7 +411,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--summary")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--reach", type=float, default=20.0,
+                        help="reach that the plan gives each cluster, in um; below the check's 20 um it leaves "
+                             "room for the placer's moves of spares off the supply straps")
     arguments = parser.parse_args()
+    REACH_UM = arguments.reach
     arguments.tight = [(label, patterns.split(",")) for label, patterns in arguments.tight]
 
     try:

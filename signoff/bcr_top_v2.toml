@@ -25,9 +25,11 @@ max = 162.6
 
 # The FEC output registers are clocked ahead of the rest of core_clk for
 # the chip's pin timing: the architecture caps their insertion at 280 ps
-# for the 445 ps output delay, while the gated tree puts the mean arrival
-# of the top's registers near 305 ps, more than the 5% of the period from
-# the cap. Their port budgets still count from the mean arrival.
+# for the 445 ps output delay, and the tree builder, asked for 52 ps ahead,
+# puts them about 40 ps before the mean arrival of the top's registers,
+# which is near the 5% of the period that the port skew allows. Their port
+# budgets still count from the mean arrival, and their output slack at SS
+# is reported by the own clock check.
 [[timing.offset]]
 name = ["u_fec_out.*"]
 reason = "FEC output registers held under the architecture's 280 ps insertion cap for the 445 ps output delay, ahead of the gated tree's mean arrival"
