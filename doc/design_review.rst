@@ -214,24 +214,24 @@ row says so.
      - high
      - The clock tree stage takes every SRAM's ``rclk`` and ``wclk`` off the tree and joins both to one buffer fed beside the nearest ``core_clk`` leaf. With release 2.0 that leaf's driver may be a gate or a buffer below another bank's gate, and the port gates would drive nothing.
      - Each SRAM pin keeps its own gate, instantiated in the SRAM wrapper. The stage takes a gated pin's gate off the clock before the tree is built and hangs it afterwards on the net that feeds the nearest leaf outside every gated branch, with a buffer of release 1.3's size between gate and pin; pins without a gate keep the old step, and the 1.0 levels' tree databases come out byte-equal.
-     - ``flow/cts.tcl`` on the 1.0 levels (``cts.odb`` equal to run 16's, run 18); the sign-off's equivalence check of ``bcr_top_v2`` (6 of 6 items, run 19); the stage's log gives each SRAM pin's gate, buffer and arrival (315.2 to 327.6 ps at SS, own clock check, run 19); the SRAM pins' slew is not yet reported
+     - ``flow/cts.tcl`` on the 1.0 levels (``cts.odb`` equal to run 16's, run 18); the sign-off's equivalence check of ``bcr_top_v2`` (6 of 6 items, run 19); the own clock check of ``bcr_top_v2`` lists each SRAM pin's gate, buffer, arrival and slew: 16 pins, each on its own ``ICGx1`` gate and ``BUFx12f`` buffer, 275.6 to 307.2 ps at SS, slew 25.7 to 26.5 ps (run 20); the equivalence check of ``bcr_top_v2`` proves the macros' 2,692 inputs, the clocks among them (run 20)
    * - R2.0-2
      - high
      - Synthesis ties an inferred gate's test enable low, so in shift mode its bank is clocked only when its functional enable, computed from shifted bits, is high, and chains lose or repeat bits.
      - Every gate is an instance of ``bcr_clock_gate`` with ``scan_en`` on its test enable, and synthesis infers none (78 and 52 gate cells in the netlists, equal to the instances). The scan check fails on a gate whose test enable does not come from ``scan_en`` through buffers.
-     - ``make check-bad-scan-gate`` (a gate on ``test_mode``, whose shift passes, fails on the gate); the scan shift check of both release 2.0 layouts: 27 chains shift, 78 and 52 gates on ``scan_en`` (run 19)
+     - ``make check-bad-scan-gate`` (a gate on ``test_mode``, whose shift passes, fails on the gate); the scan shift check of both release 2.0 layouts: 27 chains shift, 78 and 52 gates on ``scan_en`` (runs 19 and 20, the latter on the spare layouts)
    * - R2.0-3
      - high
      - The partition catches 26 of 30 mutants at release 1.3, the least that passes, and the gates add enables to the control logic. A stuck-on enable of a bank that drives a partition port changes it only while its valid is low, which the top's bench never reads.
      - No gate on a bank that drives a level's output port; each enable is the condition under which its bank must change (specification, Clock gates). The sign-off's coverage and mutant checks run on the gated RTL of both levels in CI. A survivor gets an own test or is listed with its reason (testbench guide, What the runs cannot see).
-     - ``make design-checks-lane_v2 design-checks-top_v2`` in CI: partition 26 of 30, top 27 of 30, coverage of both at or above 90%; the new top survivor ``lookahead_buf`` 110 fails ``tests/run_gate_activity.sh``
+     - ``make design-checks-lane_v2 design-checks-top_v2`` in CI, and the release run (run 20): partition 26 of 30, top 27 of 30, coverage of both at or above 90%; the new top survivor ``lookahead_buf`` 110 fails ``tests/run_gate_activity.sh``
    * - R2.0-4
      - medium
      - The partition's ungated core registers are 4,146, not about 7,000, and of the workload's 2,501 cycles only about 1,804 slots carry a word, so the saving comes mostly from the bench's start-up and tail.
      - The goals stand on the whole run (16.7 and 162.6 mW); the power of both releases is also given over the burst window and the idle stretches by side runs of the power check with only ``from_ns`` and ``to_ns`` set, and release 2.0 may draw no more than release 1.3 in the burst window.
-     - run 17 (release 1.3: 18.14 / 180.66 mW whole, 20.45 / 182.00 mW in the burst window); run 19 (release 2.0: 16.46 / 159.41 mW whole, 19.56 / 171.00 mW in the burst window)
+     - run 17 (release 1.3: 18.14 / 180.66 mW whole, 20.45 / 182.00 mW in the burst window); run 19 (release 2.0's first layouts: 16.46 / 159.41 mW whole, 19.56 / 171.00 mW in the burst window); run 20 (the release layouts: 16.46 / 159.77 mW whole, not measured in the burst window)
    * - R2.0-5
      - medium
      - The 449 FEC output registers hold between payload words, so the plan's rule would gate them, but their insertion is capped at 280 ps for the 445 ps output delay, and a gate adds 40 to 65 ps at SS.
      - The FEC output registers stay ungated (about 0.25 mW).
-     - RTL (``fec_out`` has no gate); own clock check of ``bcr_top_v2``: 262.2 to 278.0 ps at SS (run 19), which sits 50.3 ps before the mean arrival and fails the sign-off's port skew (44.4 ps), still open; the FEC output slack at SS is not yet reported
+     - RTL (``fec_out`` has no gate); own clock check of ``bcr_top_v2``: 450 FEC output registers at 233.6 to 244.6 ps at SS, under the 280 ps cap, and the FEC output slack at SS +164.0 ps (run 20); the configuration lists them as clocked apart for the sign-off's port skew, with its reason, and the sign-off ``clocks`` check passes (run 20)

@@ -621,51 +621,59 @@ Release 2.0
 
 Release 2.0 is a new layout of both levels in release 1.3's die, partition
 outlines, pins, pin order, supply pins, grid and feed points, so that it
-can take release 1.3's place in the chip. Its function at every port is
-release 1.3's, cycle for cycle. It is not yet released: the figures below
-are from its first sign-off runs (run 19), and the spare cells, the
-hand-off views and the release runs are still to come (Open items).
+can take release 1.3's place in the chip (sign-off ``frozen`` of both
+levels: 0 changes to pins, pin order and outline, run 20; the hand-off's
+``pins.txt`` compares the LEF pins with release 1.3's). Its function at
+every port is release 1.3's, cycle for cycle. The figures below are from
+its release run (run 20); ``make handoff-2.0`` writes its views with
+``CHANGED.txt``, the list of files that differ from release 1.3's.
 
 The clocks of registers that hold, and of the SRAM ports, pass through
 clock gates whose test enable is ``scan_en``, so shift mode clocks every
 register and the chains are as long as before. Your tester must hold
 ``scan_en`` high through the whole shift, as before. The gated branches
-make every ``core_clk`` register of the block about 45 ps later than at
-release 1.3, within the same budgets: insertion 262.2 to 340.6 ps and skew
-78.4 ps across both levels at SS, and the FEC output registers at 262.2 to
-278.0 ps, within their 280 ps for the 445 ps output delay (own clock tree
-check, run 19). The ``core_clk`` port's mean arrival that the constraints
-count from moves accordingly; ``lane_clk`` and ``apb_clk`` stay as they
-were.
+make most ``core_clk`` registers of the block later than at release 1.3,
+within the same budgets: insertion 233.6 to 312.0 ps and skew 78.4 ps
+across both levels at SS, and the FEC output registers at 233.6 to
+244.6 ps, within their 280 ps for the 445 ps output delay, with +164.0 ps
+of output slack at SS (own clock tree check, run 20). The ``core_clk``
+port's mean arrival that the constraints count from moves accordingly;
+the FEC outputs keep their budgets from it. ``lane_clk`` and ``apb_clk``
+stay as they were. Each level carries release 1.2's spare stage again
+(partition 684 cells in 38 clusters, top 1,188 in 66), with new spare
+tables in the hand-off; the rules for metal-only changes below apply.
 
 .. list-table:: Release 2.0 against release 1.3 for the chip
    :header-rows: 1
    :widths: 30 35 35
 
    * - figure
-     - release 1.3 (runs 16, 17)
-     - release 2.0 (run 19)
+     - release 1.3 (runs 15 to 17)
+     - release 2.0 (run 20)
    * - partition power, whole workload at TT
      - 18.14 mW
      - 16.46 mW
    * - block power, whole workload at TT
      - 180.66 mW
-     - 159.41 mW
+     - 159.77 mW
    * - partition / block power in the burst window
      - 20.45 / 182.00 mW
-     - 19.56 / 171.00 mW
+     - 19.56 / 171.00 mW (run 19, first layouts)
    * - static drop, partition / top (VDD)
      - 1.19% / 0.92%
-     - 1.23% / 0.70%
+     - 1.16% / 0.76%
    * - static drop, both levels together, VDD / VSS
      - 2.11% / 2.02%
-     - 1.92% / 1.60%
+     - 1.92% / 1.59%
    * - setup at SS, partition / top
      - +29.8 / +55.5 ps
-     - +26.8 ps / +22.2 ps (flat, own check)
+     - +25.0 / +77.7 ps (flat across both levels +19.8 ps, own check)
    * - hold at FF, partition / top
      - +14.5 ps at the top
-     - +1.0 ps (shift) / -0.34 ps (one scan hop, open)
+     - +9.6 / +18.7 ps (flat +10.2 ps); partition shift-mode removal +18.6 ps
+   * - SLVT share, partition / top
+     - 14.2% / 8.2% (run 15)
+     - 12.8% / 11.0%
 
 Metal-only changes
 ------------------

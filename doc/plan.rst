@@ -1253,8 +1253,18 @@ the tree is built, and afterwards hangs it on the ungated tree net within
 100 um of the pin that brings the pin closest to the median arrival of the
 top's registers. The FEC output registers are asked for 52 ps ahead of the
 tree (20 ps at release 1.3), so that they stay within their 280 ps for the
-445 ps output delay. The settings that differ from release 1.3's are in
-``flow/release_2_0/``.
+445 ps output delay: they stand 233.6 to 244.6 ps at SS, about 40 ps
+before the mean arrival of the top's registers, and the top's sign-off
+configuration lists them as clocked apart for its port skew, with their
+output slack at SS reported by the own clock check (+164.0 ps, run 20).
+The gates stand in the RTL and the netlist as ``ICGx1`` of the regular
+flavour; the clock tree stage takes them in the super-low flavour of the
+same footprint, which shortens each gated branch and brings the
+partition's ``core_clk`` insertion to 155.6 to 174.4 ps, under its own
+180 ps (run 20). A hold ECO stage on the routed layout of each level
+repairs hold at FF to +5 ps with a margin (partition +10.2 ps, top
++18.7 ps at the flow's extraction). The settings that differ from release
+1.3's are in ``flow/release_2_0/``.
 
 Reset
 -----

@@ -43,6 +43,8 @@ are not measured before routing.
    19   2.0 lane  sign-off (PASS)      370914d      +26.8       0           +1.0             0         0      5,262        28,431
    19   2.0 top   sign-off (not        370914d      +22.2       0           -0.3             0         -      -            11,390
                   signed off)
+   20   2.0 lane  sign-off (PASS)      0fa39ea      +25.0       0           +9.6             0         0      5,355        28,431
+   20   2.0 top   sign-off (PASS)      0fa39ea      +77.7       0           +18.7            0         0      2,798        11,336
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
