@@ -623,10 +623,13 @@ Release 2.0 is a new layout of both levels in release 1.3's die, partition
 outlines, pins, pin order, supply pins, grid and feed points, so that it
 can take release 1.3's place in the chip (sign-off ``frozen`` of both
 levels: 0 changes to pins, pin order and outline, run 20; the hand-off's
-``pins.txt`` compares the LEF pins with release 1.3's). Its function at
-every port is release 1.3's, cycle for cycle. The figures below are from
-its release run (run 20); ``make handoff-2.0`` writes its views with
-``CHANGED.txt``, the list of files that differ from release 1.3's.
+``pins.txt`` compares the LEF pins with release 1.3's: size, class and
+all 712 and 1,113 pins equal, run 21). Its function at every port is
+release 1.3's, cycle for cycle. The figures below are from its sign-off
+(run 20, repeated with the same figures and the release runs in run 21);
+``make handoff-2.0`` writes its views with ``CHANGED.txt``, the list of
+files that differ from release 1.3's (run 21: 60 changed, 6 the same,
+among them the partition's LEF).
 
 The clocks of registers that hold, and of the SRAM ports, pass through
 clock gates whose test enable is ``scan_en``, so shift mode clocks every
@@ -649,7 +652,7 @@ tables in the hand-off; the rules for metal-only changes below apply.
 
    * - figure
      - release 1.3 (runs 15 to 17)
-     - release 2.0 (run 20)
+     - release 2.0 (runs 20 and 21)
    * - partition power, whole workload at TT
      - 18.14 mW
      - 16.46 mW
@@ -658,7 +661,7 @@ tables in the hand-off; the rules for metal-only changes below apply.
      - 159.77 mW
    * - partition / block power in the burst window
      - 20.45 / 182.00 mW
-     - 19.56 / 171.00 mW (run 19, first layouts)
+     - 19.58 / 171.39 mW (run 21)
    * - static drop, partition / top (VDD)
      - 1.19% / 0.92%
      - 1.16% / 0.76%

@@ -1105,10 +1105,12 @@ window gains little, and release 2.0 must not draw more there than release
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's first layouts (run 19) meet both power targets over the
+Release 2.0's signed-off layouts (run 21, rebuilt from a clean clone of
+the release commit with run 20's sign-off figures) meet both power targets over the
 whole workload and draw less than release 1.3 in every window. The side
 runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
-``bcr_top_v2``, with the windows above.
+``bcr_top_v2``, with the windows above; the whole-run figures are the
+sign-off's own power check.
 
 .. table:: Power of both releases by window (mW)
 
@@ -1116,14 +1118,14 @@ runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
    figure                    start-up   burst    tail     whole
    ========================  =========  =======  =======  =======
    partition, release 1.3    11.04      20.45    10.48    18.14
-   partition, release 2.0    6.52       19.56    5.42     16.46
+   partition, release 2.0    6.43       19.58    5.36     16.46
    block, release 1.3        175.86     182.00   176.47   180.66
-   block, release 2.0        122.71     171.00   118.05   159.41
+   block, release 2.0        122.96     171.39   118.28   159.77
    ========================  =========  =======  =======  =======
 
 The block's rows count the partitions at their whole runs' power, as the
 power check does. With each partition at its own window's power, release
-2.0's block draws 82.9, 183.4 and 73.9 mW (release 1.3: 147.5, 191.2 and
+2.0's block draws 82.8, 183.9 and 73.9 mW (release 1.3: 147.5, 191.2 and
 145.9 mW).
 
 .. table:: Partition by kind and by unit, whole workload (mW)
@@ -1131,51 +1133,58 @@ power check does. With each partition at its own window's power, release
    ====================  ===========  ===========
    figure                release 1.3  release 2.0
    ====================  ===========  ===========
-   internal              12.16        10.64
-   switching             5.90         5.74
-   leakage               0.07         0.08
-   clock                 2.89         2.81
-   sequential            9.24         7.87
-   combinational         6.00         5.79
-   ``track``             7.18         6.57
-   clock tree            2.87         2.73
-   ``track_derotate``    2.67         2.48
+   internal              12.16        10.65
+   switching             5.90         5.75
+   leakage               0.07         0.07
+   clock                 2.89         2.87
+   sequential            9.24         7.84
+   combinational         6.00         5.76
+   ``track``             7.18         6.61
+   clock tree            2.87         2.76
+   ``track_derotate``    2.67         2.47
    ``track_atan12``      1.50         1.56
-   FIFO entries          1.19         1.20
-   ``lane_deskew``       1.03         0.92
+   FIFO entries          1.19         1.22
+   ``lane_deskew``       1.03         0.86
    ``freq_est``          1.05         0.43
-   ``lane_rx``, other    0.65         0.57
+   ``lane_rx``, other    0.65         0.55
    ====================  ===========  ===========
+
+``lane_rx``, other holds the rest of ``lane_rx`` with the synchronizers of
+both receiving units, the boundary registers and the spare cells.
 
 .. table:: Block by kind and by unit, whole workload (mW)
 
    ============================  ===========  ===========
    figure                        release 1.3  release 2.0
    ============================  ===========  ===========
-   internal                      54.70        40.48
-   switching                     4.35         4.02
-   leakage                       1.06         1.06
-   clock                         2.47         2.14
-   sequential                    4.50         3.54
-   combinational                 3.43         3.30
-   macro                         170.25       150.43
-   four partitions               72.55        65.86
-   SRAMs, Liberty                49.71        36.57
+   internal                      54.70        40.75
+   switching                     4.35         4.10
+   leakage                       1.06         1.07
+   clock                         2.47         2.34
+   sequential                    4.50         3.27
+   combinational                 3.43         3.73
+   macro                         170.25       150.44
+   four partitions               72.55        65.85
+   SRAMs, Liberty                49.71        36.58
    SRAMs, limits' adder          48.00        48.00
-   ``window_xchg``               2.40         2.10
-   clock tree                    2.47         2.08
-   ``fec_out``                   1.83         1.89
-   ``lookahead_buf`` logic       1.55         1.65
-   ``est_combine``               0.86         0.11
-   ``apb_core_if``               0.47         0.24
-   ``burst_reader``              0.45         0.38
-   the rest                      0.37         0.54
+   ``window_xchg``               2.40         2.08
+   clock tree                    2.47         2.27
+   ``fec_out``                   1.83         1.78
+   ``lookahead_buf`` logic       1.55         1.83
+   ``est_combine``               0.86         0.16
+   ``apb_core_if``               0.47         0.25
+   ``burst_reader``              0.45         0.39
+   the rest                      0.37         0.59
    ============================  ===========  ===========
 
 At the block the eight SRAMs' Liberty power falls from 49.71 mW to
-36.57 mW, since each clock pin toggles only for the 1,822 of 2,501 slots that
+36.58 mW, since each clock pin toggles only for the 1,822 of 2,501 slots that
 carry a word or fall in reset (``tests/run_gate_activity.sh``), and the
-partitions give 4 x 1.68 mW.
+partitions give 4 x 1.68 mW. Against run 19's first layouts (16.46 and
+159.41 mW), the clock gates in the super-low flavour and the FEC output
+registers' earlier clock move power between the kinds (the block's clock
+kind from 2.14 to 2.34 mW, its sequential kind from 3.54 to 3.27 mW) and
+add 0.36 mW to the block; the burst window rose from 171.00 to 171.39 mW.
 
 Clocks
 ------

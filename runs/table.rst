@@ -45,6 +45,10 @@ are not measured before routing.
                   signed off)
    20   2.0 lane  sign-off (PASS)      0fa39ea      +25.0       0           +9.6             0         0      5,355        28,431
    20   2.0 top   sign-off (PASS)      0fa39ea      +77.7       0           +18.7            0         0      2,798        11,336
+   21   2.0 lane  release run (PASS)   7cb70f8      +25.0       0           +9.6             0         0      5,355        28,431
+   21   2.0 top   release run (PASS)   7cb70f8      +77.7       0           +18.7            0         0      2,798        11,336
+   21   1.0-1.3   sign-off of all six  7cb70f8      as run 16   0           as run 16        0         0      as run 16    as run 16
+                  (PASS), derived
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
@@ -54,7 +58,9 @@ run 17, release 1.3's power by kind, unit and window, have no layout
 figures. Run 18 signed off releases 1.0 to 1.3 from their sources derived
 from the main line, each record within its 2% of run 16. Run 19's top
 figures are its flat setup at SS (own check) and the sign-off's hold at
-FF; its whole run was stopped before DRC. Run 13 rebuilt release 1.0 from a clean clone, with the
+FF; its whole run was stopped before DRC. Run 21 rebuilt release 2.0 and releases 1.0
+to 1.3 from a clean clone of the release commit, with run 20's figures,
+and ran the release runs, the power windows and the hand-off. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
 of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a

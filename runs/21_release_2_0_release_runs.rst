@@ -1,0 +1,150 @@
+Release 2.0: the release runs
+=============================
+
+A clean clone of commit 7cb70f8 (run 20's commit 0fa39ea with only
+records, documents and pictures added), with ``build`` linked to an empty
+folder, ran ``make -j3 signoff`` without flags. Every stage's inputs
+equal run 20's, and so do its figures: synthesis 28,431 and 11,336 cells,
+power 16.463 and 159.77 mW, setup at SS +25.0 and +77.7 ps, hold at FF
++9.6 and +18.7 ps. On that build it then ran, each with its own ``--out``:
+``signoff run --release`` of ``bcr_top_v2`` and of ``bcr_lane_v2``,
+``make signoff-releases`` for releases 1.0 to 1.3, ``make power-windows``
+and ``make power-tables`` for ``bcr_lane_v2`` and ``bcr_top_v2``, and
+``make handoff-2.0``.
+
+Release runs
+------------
+
+::
+
+   SIGNOFF PASS bcr_top_v2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS bcr_lane_v2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+``record`` passed 20 of 20 items for the top and 18 of 18 for the
+partition, each figure within 2% of run 20's recorded row. The top's DRC
+passed 3 of 3 items on 115 of the die's 575 windows; its
+mutant check caught 27 of 30 (control 15 of 20), the partition's 26 of 30
+(control 17 of 20), as in run 20, with the same survivors.
+
+The ``make signoff`` run
+------------------------
+
+``bcr_lane_v2`` SIGNOFF PASS (29 checks, ``record`` 18 of 18). The first
+run of ``bcr_top_v2`` was killed by the kernel's out-of-memory killer
+after 27 of its checks had passed, in its DRC, while five top runs (it,
+the top's release run and the four release 1.x tops of
+``make signoff-releases``, about 6 GB each) shared the machine's 47 GB;
+``make signoff`` therefore exited 2, besides the floorplan utilization
+below. It was run again alone afterwards with the same command and
+output folder:
+
+::
+
+   SIGNOFF PASS bcr_top_v2: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``record`` 20 of 20 and the same figures as the release run.
+
+The own checks of ``make signoff`` gave run 20's figures: flat timing
+setup +19.8 ps at SS and hold +10.2 ps at FF; ``core_clk`` 233.6 to
+312.0 ps, skew 78.4 ps; partition ``core_clk`` 155.6 to 174.4 ps; FEC
+output registers 233.6 to 244.6 ps; ``lane_clk`` from each port 146.8 to
+164.0 ps, skew 11.1 ps; IR of both levels 1.92% VDD and 1.59% VSS; SLVT
+12.8% and 11.0%; scan shift of 6 and 27 chains; spare coverage 18.5 and
+17.8 um; spare targets and plan check. All passed but one:
+
+::
+
+   FAIL  bcr_lane: utilization 57.6% at the floorplan, target 56% within 1 point (build/v2/bcr_lane/scan_swap.def)
+
+Releases 1.0 to 1.3
+-------------------
+
+``make signoff-releases`` exited 0. Each record check compares with run
+16's figures:
+
+::
+
+   SIGNOFF PASS bcr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bcr_lane_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bcr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bcr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS bcr_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS bcr_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed 18 of 18 items for each partition and 20 of 20 for each
+top; the own checks of the earlier releases (layouts, clocks, scan, IR,
+the ECO, spare and metal-only checks and the spare trial) passed.
+
+Power over the workload's windows
+---------------------------------
+
+Side runs of the power check with only ``from_ns`` and ``to_ns`` added
+(``make power-windows POWER_CONFIGS="bcr_lane_v2 bcr_top_v2"``), each a
+``PARTIAL`` verdict with its power check passed, and the whole runs from
+the sign-off:
+
+.. table:: Release 2.0's power by window (mW); release 1.3's from run 17
+
+   ==========  ========  =======  =======  =======
+   figure      start-up  burst    tail     whole
+   ==========  ========  =======  =======  =======
+   partition   6.43      19.58    5.36     16.46
+   (1.3)       11.04     20.45    10.48    18.14
+   block       122.96    171.39   118.28   159.77
+   (1.3)       175.86    182.00   176.47   180.66
+   ==========  ========  =======  =======  =======
+
+In the burst window release 2.0 draws 0.87 mW less than release 1.3 in
+the partition and 10.61 mW less in the block. The tables by kind and by
+unit (``make power-tables``) are in the specification (Power, Power of
+release 2.0). The first run of ``power-tables`` stopped on the top, whose
+whole run had been killed (no ``report.json``); the figures for the
+top's whole run were read from its release run, which has the same power
+check, and ``make power-tables`` ran again once the top's run had ended, exited
+0 and gave the same tables.
+
+Hand-off
+--------
+
+``make handoff-2.0`` exited 0. It wrote release 2.0's views (65 files in
+``MANIFEST.txt``: GDS, LEF, Liberty of both levels at each corner,
+netlists, parasitics, constraints, scan chains, spare tables and reports)
+from the spare layouts, and compared them with release 1.3's hand-off:
+
+::
+
+   pass  pins of bcr_lane: build/handoff-1.3/lef/bcr_lane.lef against build/handoff-2.0/lef/bcr_lane.lef, 0 failed
+   pass  pins of bcr_top: build/handoff-1.3/lef/bcr_top.lef against build/handoff-2.0/lef/bcr_top.lef, 0 failed
+
+Both LEFs keep their size (50.112 x 178.2 um and 249.264 x 226.53 um),
+class and every pin (712 and 1,113; none gone, added, or with another
+direction, use or shape). ``CHANGED.txt`` lists 60 files as changed and 6
+as the same: the partition's LEF, its scan chain table and the four
+constraint files. The hand-off's own timing of each level with the
+partition's views, and flat with both netlists, at its parasitics:
+
+::
+
+   level     mode   corner  setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+   bcr_lane  func   ss      19.4       0.0        0        25.6      0.0       0
+   bcr_lane  func   ff      136.6      0.0        0        10.2      0.0       0
+   bcr_top   func   ss      68.0       0.0        0        38.9      0.0       0
+   bcr_top   func   ff      298.9      0.0        0        18.7      0.0       0
+   flat      func   ss      19.4       0.0                   25.6      0.0
+   flat      func   ff      288.6      0.0                   10.2      0.0
+
+The partition's timing views were written one corner a session, from
+constraints without driving cells, as before.
+
+What failed or was not checked
+------------------------------
+
+* The partition's floorplan utilization, 57.6% against 56% within a point.
+* The first ``bcr_top_v2`` run of ``make signoff`` was killed for want of
+  memory, as above; five top runs at once do not fit the machine.
+* The look-ahead SRAMs have typical-only timing and no layout; their
+  timing, power and IR figures are estimates.
+* Glitch power is left out: the activity comes from a run without cell
+  delays.
+* No ATPG patterns and no fault coverage; the LVS check traces metal to the
+  cells' pins, as the kit has no LVS deck.
