@@ -1,10 +1,10 @@
 Release 2.0: the release runs
 =============================
 
-A clean clone of commit 7cb70f8 (run 20's commit 0fa39ea with only
-records, documents and pictures added), with ``build`` linked to an empty
-folder, ran ``make -j3 signoff`` without flags. Every stage's inputs
-equal run 20's, and so do its figures: synthesis 28,431 and 11,336 cells,
+A clean clone of commit 7cb70f8, with ``build`` linked to an empty
+folder, ran ``make -j3 signoff`` without flags. From commit 0fa39ea only
+documents, pictures and the sign-off's records had changed, and the
+figures equal run 20's: synthesis 28,431 and 11,336 cells,
 power 16.463 and 159.77 mW, setup at SS +25.0 and +77.7 ps, hold at FF
 +9.6 and +18.7 ps. On that build it then ran, each with its own ``--out``:
 ``signoff run --release`` of ``bcr_top_v2`` and of ``bcr_lane_v2``,
