@@ -56,6 +56,15 @@ output registers 233.6 to 244.6 ps; ``lane_clk`` from each port 146.8 to
 
    FAIL  bcr_lane: utilization 57.6% at the floorplan, target 56% within 1 point (build/v2/bcr_lane/scan_swap.def)
 
+Cell area in the partition's sized floorplan (``scan_swap.def``, cells
+without taps and fill, summed from the DEFs of both releases' builds by
+the masters' LEF sizes, with a one-off script that is not in the
+repository): 4,818.0 um2 against release 1.3's 4,695.1. The clock gates
+add 12.1 um2 and the flops 1.4 um2; the rest, 109.5 um2 (+5.1% of the
+combinational logic), is logic whose cells synthesis leaves unnamed, not
+traced to units here. At release 1.3's rows, 57.0% would need about
+53 um2 less.
+
 Releases 1.0 to 1.3
 -------------------
 
