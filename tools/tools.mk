@@ -20,3 +20,7 @@ VERILATE ?= poppy verilate
 # Only exit 0 is a pass.
 EQUIV ?= tclsh tools/eqcheck.tcl
 EQUIV_CHECKER ?= eqcheck
+
+# Synthesis with units kept apart, for their areas:
+# $(SYNTH_UNITS) TOP SOURCES SDC OUT [UNIT...]
+SYNTH_UNITS ?= gatesyn tools/synth_units.tcl
