@@ -1460,6 +1460,48 @@ power-tables:
 	  done; \
 	done
 
+# Area of the partition's units, release 1.3 against release 2.0: side
+# runs of synthesis from the sources that each release's flow reads, flat
+# as the flow builds it and with the units kept apart, which gives each
+# unit's cells and area. Four runs side by side.
+SYNTH_UNITS_LANE := lane_rx lane_deskew freq_est track track_derotate track_atan12
+UNITS_DIR := $(BUILD)/synth-units
+
+synth-units: release-sources
+	mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(addprefix $(BASE_SRC)/,$(RTL_$(PARTITION))) > $(UNITS_DIR)/sources_1.3.f
+	printf '%s\n' $(RTL_$(PARTITION)) > $(UNITS_DIR)/sources_2.0.f
+	status=0; \
+	for release in 1.3 2.0; do \
+	  for kind in flat units; do \
+	    units=""; [ $$kind = flat ] || units="$(SYNTH_UNITS_LANE)"; \
+	    rm -rf $(UNITS_DIR)/$${release}_$$kind; \
+	    $(SYNTH_UNITS) $(PARTITION) $(UNITS_DIR)/sources_$$release.f $(call sdc,$(PARTITION)) \
+	      $(UNITS_DIR)/$${release}_$$kind $$units > $(UNITS_DIR)/$${release}_$$kind.log 2>&1 & \
+	  done; \
+	done; \
+	for run in 1 2 3 4; do wait -n || status=1; done; \
+	[ $$status = 0 ] || { tail -n 3 $(UNITS_DIR)/*.log; exit 1; }
+	python3 scripts/unit_areas.py $(UNITS_DIR) | tee $(UNITS_DIR)/unit_areas.txt
+
+.PHONY: synth-units
+
+# The unit table must fail on a table without the whole level's row
+check-bad-unit-areas:
+	for run in 1.3_flat 1.3_units 2.0_flat 2.0_units; do \
+	  mkdir -p $(CHECKS_DIR)/bad/units/$$run; \
+	  printf 'unit\tcells\tarea_um2\nwhole\t10\t1.0\n' > $(CHECKS_DIR)/bad/units/$$run/unit_areas.tsv; \
+	done
+	printf 'unit\tcells\tarea_um2\ntrack\t10\t1.0\n' > $(CHECKS_DIR)/bad/units/2.0_units/unit_areas.tsv
+	@if python3 scripts/unit_areas.py $(CHECKS_DIR)/bad/units > $(CHECKS_DIR)/bad/unit_areas.log 2>&1; then \
+	  echo "unit areas: passed a table without the whole level"; exit 1; \
+	else \
+	  echo "unit areas: failed as it must: $$(tail -n 1 $(CHECKS_DIR)/bad/unit_areas.log)"; \
+	fi
+
+BAD_CHECKS += check-bad-unit-areas
+.PHONY: check-bad-unit-areas
+
 # The breakdown must fail on a run whose report is cut short
 check-bad-power-breakdown:
 	mkdir -p $(CHECKS_DIR)/bad/power_run/power
