@@ -61,9 +61,36 @@ without taps and fill, summed from the DEFs of both releases' builds by
 the masters' LEF sizes, with a one-off script that is not in the
 repository): 4,818.0 um2 against release 1.3's 4,695.1. The clock gates
 add 12.1 um2 and the flops 1.4 um2; the rest, 109.5 um2 (+5.1% of the
-combinational logic), is logic whose cells synthesis leaves unnamed, not
-traced to units here. At release 1.3's rows, 57.0% would need about
-53 um2 less.
+combinational logic), is logic whose cells synthesis leaves unnamed. At
+release 1.3's rows, 57.0% would need about 53 um2 less.
+
+``make synth-units`` (at commit 3213fba, on the sources of this build)
+synthesizes the partition of both releases with the flow's script, flat
+and with its six units kept apart:
+
+::
+
+   unit              cells 1.3  cells 2.0   area 1.3   area 2.0    change
+   lane_deskew            1787       1787      261.8      261.8      +0.0
+   lane_rx                3125       3125      849.1      849.1      +0.0
+   track_atan12           1957       1958      240.7      240.5      -0.2
+   track_derotate          686        700       88.5       89.7      +1.2
+   track                 11202      11556     1624.5     1655.5     +31.0
+   freq_est               3321       3185      392.1      387.4      -4.8
+   bcr_lane                  9          9        0.8        0.8      +0.0
+   whole                 28846      29178     4318.1     4353.5     +35.4
+   flat, as built        27347      28431     4190.8     4313.7    +123.0
+
+With the units apart, release 2.0 adds 35.4 um2, gates included, most of
+it in ``track``; built flat, as the flow does, it adds 123.0 um2, since
+flat synthesis takes 127.3 um2 off release 1.3's units but only 39.8 um2
+off release 2.0's. Both flat runs miss their clock by 274 ps on the
+synthesis estimate, on a path from the core reset register across the
+partition, so synthesis aims at a relaxed clock and its netlist shifts
+with small changes of its input: the same release 2.0 files listed under
+absolute paths gave 4,340.0 um2. The gap beyond the RTL's own 35.4 um2 is
+therefore synthesis's, not the gates'; no synthesis setting was changed
+in this run.
 
 Releases 1.0 to 1.3
 -------------------
