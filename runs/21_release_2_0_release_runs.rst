@@ -89,8 +89,12 @@ synthesis estimate, on a path from the core reset register across the
 partition, so synthesis aims at a relaxed clock and its netlist shifts
 with small changes of its input: the same release 2.0 files listed under
 absolute paths gave 4,340.0 um2. The gap beyond the RTL's own 35.4 um2 is
-therefore synthesis's, not the gates'; no synthesis setting was changed
-in this run.
+therefore synthesis's, not the gates'. One side run with a copy of the
+synthesis script that only added a false path from the core reset
+register (not committed, and not a setting of the flow) moved the worst
+path to the lane reset synchronizer and left the gap: 4,308.6 um2 for
+release 2.0 against 4,163.6 um2 for release 1.3, flat. No setting of the
+flow's synthesis was changed in this run.
 
 Releases 1.0 to 1.3
 -------------------
