@@ -96,6 +96,31 @@ path to the lane reset synchronizer and left the gap: 4,308.6 um2 for
 release 2.0 against 4,163.6 um2 for release 1.3, flat. No setting of the
 flow's synthesis was changed in this run.
 
+How far the flat area moves with the netlist's shape alone: the same
+unit synthesis, run with one unit kept apart at a time (``synth_units.tcl``
+with one unit name, outside make, commands not committed), gave the whole
+partition:
+
+::
+
+   unit kept apart   release 1.3   release 2.0   change (um2)
+   (none, flat)      4190.8        4313.7        +123.0
+   freq_est          4160.7        4345.0        +184.2
+   lane_deskew       4234.4        4356.3        +121.9
+   lane_rx           4202.0        4255.2        +53.2
+   track             4335.8        4401.5        +65.7
+   track_atan12      4316.4        4352.8        +36.4
+   track_derotate    4202.6        4336.4        +133.7
+
+Release 1.3's partition alone spans 4,160.7 to 4,335.8 um2 (4.2%) by
+which unit is kept apart, and release 2.0 stands 36 to 184 um2 above it,
+so the area that the floorplan utilization measures moves by more than
+the 53 um2 that the target lacks under changes that alter no function.
+A fix that holds needs a cause in synthesis, judged through to a routed
+layout; one candidate, not tested, is that its aim is out of reach by
+274 ps, so that it may spend area on delay everywhere. This run tried no
+fix.
+
 Releases 1.0 to 1.3
 -------------------
 
