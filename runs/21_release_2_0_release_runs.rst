@@ -118,8 +118,11 @@ so the area that the floorplan utilization measures moves by more than
 the 53 um2 that the target lacks under changes that alter no function.
 A fix that holds needs a cause in synthesis, judged through to a routed
 layout; one candidate, not tested, is that its aim is out of reach by
-274 ps, so that it may spend area on delay everywhere. This run tried no
-fix.
+274 ps, so that it may spend area on delay everywhere. A side run that
+asked synthesis to weigh area first (a copy of the script, not committed)
+kept the same netlist for both releases (28,431 and 27,347 cells), since
+that setting also builds the default and keeps the better. This run
+tried no fix in the flow.
 
 Releases 1.0 to 1.3
 -------------------
