@@ -121,7 +121,9 @@ layout; one candidate, not tested, is that its aim is out of reach by
 274 ps, so that it may spend area on delay everywhere. A side run that
 asked synthesis to weigh area first (a copy of the script, not committed)
 kept the same netlist for both releases (28,431 and 27,347 cells), since
-that setting also builds the default and keeps the better. This run
+that setting also builds the default and keeps the better; one at a
+higher effort kept the default build of release 2.0 too (the other rated
+12.7% worse by synthesis's estimate). This run
 tried no fix in the flow.
 
 Releases 1.0 to 1.3
