@@ -22,6 +22,8 @@ package bcr_pkg;
   localparam int FIFO_PTR_BITS = 6;
   localparam int FIFO_ENTRY_BITS = PAYLOAD_BITS + 3;
   localparam int PARK_MIN_RUN = 32;
+  localparam int PARK_START_GAP = 31;
+  localparam int PARK_QUIET = 64;
   localparam int PARK_TIMEOUT = 16;
   // An idle is dropped once every lane shows DROP_MARK words above the
   // steady fill of the lagging lane, which is the read in flight plus one

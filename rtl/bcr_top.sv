@@ -92,7 +92,9 @@ module bcr_top
   // synchronize the APB reset
   logic apb_sync_rst_n;
 
-  bcr_reset_sync u_apb_reset_sync (
+  bcr_reset_sync #(
+    .STAGED(1'b1)
+  ) u_apb_reset_sync (
     .clk(apb_clk),
     .rst_n_in(apb_rst_n),
     .test_mode(test_mode),
@@ -151,6 +153,7 @@ module bcr_top
   logic                                 queue_head_aborted;
   logic                                 queue_head_estimated;
   logic [PHASE_BITS-1:0]                queue_head_delta;
+  logic                                 queue_head_decided;
 
   // tracking slots
   logic [LANES-1:0]                     trk_slot_data;
@@ -530,12 +533,16 @@ module bcr_top
   );
 
   // delay the words in the look-ahead buffer
+  // A burst is decided once it is aborted, or accepted with its estimate
+  assign queue_head_decided = queue_head_aborted | (queue_head_accepted & queue_head_estimated);
+
   lookahead_buf u_lookahead_buf (
     .core_clk(core_clk),
     .core_rst_n(top_core_rst_n),
     .buf_wvalid(buf_wvalid[0]),
     .buf_wdata(buf_wdata),
     .buf_write_flags(buf_write_flags),
+    .queue_head_decided(queue_head_decided),
     .buf_rdata(buf_rdata),
     .buf_read_flags(buf_read_flags),
     .scan_en(scan_en)

@@ -145,10 +145,14 @@ module burst_aligner
           flush_next = 1'b1;
         end
       end
+      // Stop the search when ENABLE is cleared, and leave the FIFOs unread
+      // as WAIT does
       SEARCH: begin
         if (lane_lost) begin
           state_next = WAIT;
           flush_next = 1'b1;
+        end else if (!cfg_enable) begin
+          state_next = WAIT;
         end else if (&aln_parked) begin
           state_next = ALIGNED;
           release_next = 1'b1;

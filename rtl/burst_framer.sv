@@ -125,13 +125,15 @@ module burst_framer
   // Point the estimate at its entry
   // The estimate arrives about 20 cycles after the last preamble word. The
   // target moves only at the next preamble end, which for a kept burst comes
-  // at least 32 slots later. A loss clears it, because the burst it cuts off
-  // is short.
+  // at least 32 slots later. A loss leaves it, because only a whole preamble
+  // gives an estimate, and a burst accepted before the loss waits for its
+  // own at the buffer's read side. A new burst that takes the target's
+  // entry clears it, so that a late estimate never lands on that burst.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_estimate_valid <= 1'b0;
       queue_estimate_index <= '0;
-    end else if (slot_loss) begin
+    end else if (write_first && alloc_index == queue_estimate_index) begin
       queue_estimate_valid <= 1'b0;
     end else if (preamble_done) begin
       queue_estimate_valid <= live;

@@ -79,7 +79,9 @@ module lane_deskew
   logic [OVERFLOW_BITS-1:0]      overflow_seen;
 
   // Hold the read side in reset while the lane side is in reset
-  bcr_reset_sync u_reset_sync (
+  bcr_reset_sync #(
+    .STAGED (1'b1)
+  ) u_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (lane_side_rst_n),
     .test_mode (test_mode),

@@ -23,6 +23,8 @@ module lane_rx
 );
 
   localparam int RUN_BITS = $clog2(PARK_MIN_RUN + 1);
+  localparam int GAP_BITS = $clog2(PARK_START_GAP + 1);
+  localparam int QUIET_BITS = $clog2(PARK_QUIET + 1);
 
   // The lane reset clears the read pointer synchronizer asynchronously and
   // every other flop synchronously, which is intended.
@@ -45,6 +47,10 @@ module lane_rx
   logic                          write;
   logic                          overflow;
   logic [RUN_BITS-1:0]           data_run;
+  logic [GAP_BITS-1:0]           start_gap;
+  logic [QUIET_BITS-1:0]         quiet;
+  logic                          idle_candidate;
+  logic                          start_candidate;
   logic                          candidate;
   logic [FIFO_ENTRY_BITS-1:0]    write_data;
   logic [OVERFLOW_BITS-1:0]      overflow_count;
@@ -53,7 +59,9 @@ module lane_rx
   logic [FIFO_DEPTH-1:0]         entry_clk;
 
   // Hold the lane side in reset while either the lane or the core is in reset
-  bcr_reset_sync u_reset_sync (
+  bcr_reset_sync #(
+    .STAGED (1'b1)
+  ) u_reset_sync (
     .clk       (lane_clk),
     .rst_n_in  (lane_rst_n & core_rst_n),
     .test_mode (test_mode),
@@ -113,17 +121,40 @@ module lane_rx
   assign write = store & ~full;
   assign overflow = store & full;
 
-  // Mark candidate idles
-  assign candidate = in_idle & (data_run == RUN_BITS'(PARK_MIN_RUN));
+  // Mark park candidates
+  // An idle word is a candidate after a long run of data words, and a burst
+  // start after a long stretch without one, so that streams whose idles lie
+  // close together still align. Every count restarts at a lane reset or a
+  // discarded word, so a lane marks a word only where a lane that saw the
+  // same stream without a hole marks it too, and two candidates of one lane
+  // are at least 32 entries apart.
+  assign idle_candidate = in_idle & (data_run == RUN_BITS'(PARK_MIN_RUN))
+                        & (start_gap == GAP_BITS'(PARK_START_GAP));
+  assign start_candidate = ~in_idle & in_burst_start
+                         & (start_gap == GAP_BITS'(PARK_START_GAP))
+                         & (quiet == QUIET_BITS'(PARK_QUIET));
+  assign candidate = idle_candidate | start_candidate;
 
   always_ff @(posedge lane_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || overflow) begin
       data_run <= '0;
+      start_gap <= '0;
+      quiet <= '0;
     end else if (write) begin
       if (in_idle) begin
         data_run <= '0;
       end else if (data_run != RUN_BITS'(PARK_MIN_RUN)) begin
         data_run <= data_run + 1'b1;
+      end
+      if (~in_idle & in_burst_start) begin
+        start_gap <= '0;
+      end else if (start_gap != GAP_BITS'(PARK_START_GAP)) begin
+        start_gap <= start_gap + 1'b1;
+      end
+      if (idle_candidate) begin
+        quiet <= '0;
+      end else if (quiet != QUIET_BITS'(PARK_QUIET)) begin
+        quiet <= quiet + 1'b1;
       end
     end
   end

@@ -11,6 +11,9 @@ module lookahead_buf
   input  logic [LANES-1:0][PAYLOAD_BITS-1:0]   buf_wdata,
   input  logic [BUF_FLAG_BITS-1:0]             buf_write_flags,
 
+  // burst queue
+  input  logic                                 queue_head_decided,
+
   // read side
   output logic [LANES-1:0][PAYLOAD_BITS-1:0]   buf_rdata,
   output logic [LANES-1:0][BUF_FLAG_BITS-1:0]  buf_read_flags,
@@ -23,21 +26,6 @@ module lookahead_buf
   localparam int FLAG_LSB = PAYLOAD_BITS;
   localparam int USED_BITS = PAYLOAD_BITS + BUF_FLAG_BITS;
   localparam logic [ENTRY_BITS-1:0] ENTRY_MASK = {{(ENTRY_BITS-USED_BITS){1'b0}}, {USED_BITS{1'b1}}};
-
-  // Count the addresses
-  // The read address runs 112 slots behind the write address.
-  logic [BUF_ADDR_BITS-1:0]    write_address;
-  logic [BUF_ADDR_BITS-1:0]    read_address;
-
-  assign read_address = write_address - BUF_ADDR_BITS'(BUF_DELAY);
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      write_address <= '0;
-    end else begin
-      write_address <= write_address + 1'b1;
-    end
-  end
 
   // Register the write entries
   // A lane changes its word only when it reads one, so the data follow lane
@@ -77,28 +65,71 @@ module lookahead_buf
     end
   end
 
-  // Mark the slots that hold an entry
-  // A slot is written only when it carries a flag, and its mark is written
-  // at every pass of the write address. A read is made only where the mark
-  // is set, and its flags count only after such a read, so an entry from an
-  // earlier pass or from before reset is never taken for a word.
+  // Store only the slots that carry a flag
+  // Entries take consecutive addresses and are read back in order, so a
+  // slot without data takes no room.
   localparam int SLOTS = 2 ** BUF_ADDR_BITS;
+  localparam int FLAG_FIRST = 1;
 
-  logic [SLOTS-1:0]            slot_used;
+  logic [BUF_ADDR_BITS-1:0]    write_address;
+  logic [BUF_ADDR_BITS-1:0]    read_address;
   logic                        write_slot;
-  logic                        read_slot;
-  logic                        read_done;
 
   assign write_slot = (write_flags != '0);
 
+  // Mark the slots that were written, by time
+  // An entry falls due 112 slots after its write, as it left a buffer that
+  // delayed every slot by that much. The mark of each slot is written at
+  // every pass of the time count and read one cycle ahead.
+  logic [BUF_ADDR_BITS-1:0]    time_address;
+  logic [SLOTS-1:0]            slot_used;
+  logic                        fell_due;
+  logic [BUF_ADDR_BITS-1:0]    due_count;
+  logic                        head_due;
+
+  assign head_due = (due_count != '0) | fell_due;
+
+  // Hold the read at a burst's first word until its burst is decided
+  // Entries behind it fall due meanwhile and are read back to back once it
+  // goes, so the buffer catches up on the slots without data. The queue
+  // moves on to the next burst two cycles after a first word is read, so
+  // the next first word waits for that too.
+  logic [SLOTS-1:0]            slot_first;
+  logic                        read_first;
+  logic                        first_read;
+  logic                        first_popping;
+  logic                        read_slot;
+  logic                        read_done;
+
+  assign read_first = slot_first[read_address];
+  assign read_slot = head_due & (~read_first | (queue_head_decided & ~first_read & ~first_popping));
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      write_address <= '0;
+      read_address <= '0;
+      time_address <= '0;
       slot_used <= '0;
-      read_slot <= 1'b0;
+      slot_first <= '0;
+      fell_due <= 1'b0;
+      due_count <= '0;
+      first_read <= 1'b0;
+      first_popping <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      slot_used[write_address] <= write_slot;
-      read_slot <= slot_used[read_address + 1'b1];
+      if (write_slot) begin
+        write_address <= write_address + 1'b1;
+        slot_first[write_address] <= write_flags[FLAG_FIRST];
+      end
+      time_address <= time_address + 1'b1;
+      slot_used[time_address] <= write_slot;
+      fell_due <= slot_used[time_address - BUF_ADDR_BITS'(BUF_DELAY - 1)];
+      due_count <= due_count + BUF_ADDR_BITS'(fell_due) - BUF_ADDR_BITS'(read_slot);
+      if (read_slot) begin
+        read_address <= read_address + 1'b1;
+      end
+      first_read <= read_slot & read_first;
+      first_popping <= first_read;
       read_done <= read_slot;
     end
   end

@@ -114,7 +114,7 @@ reason = "the core reset, registered at the boundary, also holds the lane side's
 
 [[crossing]]
 scheme = "reset"
-from = ["u_lane_rx.u_reset_sync.stage2*"]
+from = ["u_lane_rx.u_reset_sync.stage*"]
 to = ["u_lane_deskew.u_reset_sync.stage*"]
 modes = ["func"]
 reason = "the lane side's reset holds the read side's reset synchronizer"

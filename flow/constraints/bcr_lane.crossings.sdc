@@ -29,9 +29,9 @@ set_false_path -hold -from [get_cells u_lane_rx.g_entry*.entry_n*] -to [get_cloc
 # Lane-side reset, lane_clk to core_clk
 # The lane side's synchronized reset clears the read side's reset
 # synchronizer asynchronously.
-set_max_delay 700 -ignore_clock_latency -from [get_cells u_lane_rx.u_reset_sync.stage2*] -to [get_cells u_lane_deskew.u_reset_sync.stage*]
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_lane_rx.u_reset_sync.stage*] -to [get_cells u_lane_deskew.u_reset_sync.stage*]
 # The clocks are unrelated, so a removal check would mean nothing.
-set_false_path -hold -from [get_cells u_lane_rx.u_reset_sync.stage2*] -to [get_cells u_lane_deskew.u_reset_sync.stage*]
+set_false_path -hold -from [get_cells u_lane_rx.u_reset_sync.stage*] -to [get_cells u_lane_deskew.u_reset_sync.stage*]
 
 # Read pointer, core_clk to lane_clk
 # The Gray-coded pointer enters a two-flop synchronizer.
