@@ -309,9 +309,10 @@ check-floorplan-%: $(BUILD)/bcr_%/$(CHECK_STAGE).odb
 	LEVEL=bcr_$* DEF=$(BUILD)/bcr_$*/$(CHECK_STAGE).def FLOORPLAN_DEF=$(BUILD)/bcr_$*/scan_swap.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan with its lane pins on the wrong edge
+# The check must fail on a floorplan with its lane pins on the wrong edge,
+# with no miss taken as listed
 check-floorplan-bad:
-	@if LEVEL=$(PARTITION) DEF=tests/cases/lane_pins_north.def FLOORPLAN_DEF=tests/cases/lane_pins_north.def \
+	@if LEVEL=$(PARTITION) DEF=tests/cases/lane_pins_north.def FLOORPLAN_DEF=tests/cases/lane_pins_north.def PENDING=/dev/null \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "the check passed a bad floorplan"; exit 1; \
 	else \
@@ -338,8 +339,10 @@ design-checks-%: release-sources
 design-checks-lane design-checks-top: DESIGN_CHECKS = lock,design,bench
 
 # Equivalence of the stitched partition with its RTL
-equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb $(BASE)/bcr_lane.json
-	$(EQUIV) $(BASE)/bcr_lane.json $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
+EQUIV_DESIGN := $(if $(filter 2.0,$(RELEASE)),designs/bcr_lane.json,$(BASE)/bcr_lane.json)
+
+equiv-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb $(EQUIV_DESIGN)
+	$(EQUIV) $(EQUIV_DESIGN) $(BUILD)/$(PARTITION)/scan_stitch.v $(BUILD)/synth/$(PARTITION)/stages
 
 # The top with black-box partitions, for its early constraint check
 $(BUILD)/synth/$(TOP)_box/synth.v: tools/synth.tcl $(RTL_$(TOP)) $(call sdc,$(TOP))
@@ -348,11 +351,13 @@ $(BUILD)/synth/$(TOP)_box/synth.v: tools/synth.tcl $(RTL_$(TOP)) $(call sdc,$(TO
 	$(SYNTH) $(TOP) $(@D)/sources.f $(call sdc,$(TOP)) $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Early constraint and tap checks
+EARLY_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_v2)
+
 early-lane: $(BUILD)/$(PARTITION)/scan_stitch.odb release-sources
-	$(SIGNOFF) run signoff/bcr_lane.toml --early $(BUILD)/$(PARTITION)/scan_stitch.def --out $(BUILD)/signoff-lane-early
+	$(SIGNOFF) run signoff/bcr_lane$(EARLY_SUFFIX).toml --early $(BUILD)/$(PARTITION)/scan_stitch.def --out $(BUILD)/signoff-lane-early
 
 early-top: $(BUILD)/synth/$(TOP)_box/synth.v release-sources
-	$(SIGNOFF) run signoff/bcr_top.toml --early $< --out $(BUILD)/signoff-top-early
+	$(SIGNOFF) run signoff/bcr_top$(EARLY_SUFFIX).toml --early $< --out $(BUILD)/signoff-top-early
 
 # Every level of releases 1.0 to 1.3 from the sources to GDS, then the
 # whole sign-off run of each level and the own checks. A partition's run
@@ -460,7 +465,8 @@ check-bad-compare:
 
 # The test command: what CI runs on every landing
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
-  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before ci-flow equiv-lane early-lane early-top check-bad \
+  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
+  v2-ci-flow v2-equiv-lane v2-early-lane v2-early-top check-bad \
   gate-activity check-bad-gate-activity compare-release
 
 FORCE:

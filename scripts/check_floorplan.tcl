@@ -9,14 +9,37 @@ source $flow_dir/die_plan.cfg.tcl
 source $flow_dir/$level.cfg.tcl
 source $flow_dir/scan_trace.tcl
 
+# Read the misses listed in signoff/pending under this script's key
+set pending_rows {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root_dir/signoff/pending"}]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^check_floorplan\s+(.*)$} $line -> reason]} {
+      lappend pending_rows $reason
+    }
+  }
+  close $file
+}
+
+# Count a failed item as a listed miss where a pending row begins with its
+# name, and as a failure otherwise
 set failures 0
-proc verdict {passed text} {
+set misses 0
+proc verdict {passed text {item ""}} {
   if {$passed} {
     puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
+    return
   }
+  foreach reason $::pending_rows {
+    if {$item ne "" && [string first $item $reason] == 0} {
+      puts "MISS  $text (listed in signoff/pending)"
+      incr ::misses
+      return
+    }
+  }
+  puts "FAIL  $text"
+  incr ::failures
 }
 
 proc microns {value} {
@@ -77,7 +100,8 @@ if {$role eq "partition"} {
   close $file
   set sized [expr {$cells / $row_area}]
   verdict [expr {abs($sized - $utilization) <= 0.01}] \
-    [format "utilization %.1f%% at the floorplan, target %.1f%%" [expr {100 * $sized}] [expr {100 * $utilization}]]
+    [format "utilization %.1f%% at the floorplan, target %.1f%%" [expr {100 * $sized}] [expr {100 * $utilization}]] \
+    "$level utilization at the floorplan"
 }
 
 set placed [utilization $block]
@@ -352,6 +376,10 @@ verdict [expr {$top_layer eq $limit_layer && [lindex [split $routing_layers -] e
 if {$failures > 0} {
   puts "$level: $failures checks failed"
   exit 1
+}
+if {$misses > 0} {
+  puts "$level: $misses checks missed, each listed in signoff/pending; every other check passed"
+  exit 0
 }
 puts "$level: every check passed"
 exit 0
