@@ -136,12 +136,15 @@ module burst_aligner
     case (state)
       // Keep the FIFOs empty while a lane or the configuration is not
       // ready, so that the lanes still running never overflow behind a lane
-      // in reset. With ENABLE clear they are left to fill and overflow.
+      // in reset. With ENABLE clear they are left to fill and overflow, and
+      // once it is set they are flushed until the overflows stop. A search
+      // starts with a flush too, so that the lanes search from empty FIFOs
+      // and the skew bounds which words they can park on.
       WAIT: begin
         if (start_allowed) begin
           state_next = SEARCH;
-          search_next = 1'b1;
-        end else if (!(&sts_lanes_ready) || !cfg_loaded) begin
+          flush_next = 1'b1;
+        end else if (!(&sts_lanes_ready) || !cfg_loaded || cfg_enable) begin
           flush_next = 1'b1;
         end
       end

@@ -101,8 +101,20 @@ module lookahead_buf
   logic                        read_slot;
   logic                        read_done;
 
+  // Give a first word up as undecided when the buffer is nearly full
+  // A burst that is never decided (its lanes out of step, so its estimate
+  // never comes) would otherwise hold the read until the write address
+  // laps it. Traffic within the specification never fills the buffer so
+  // far.
+  localparam int GIVE_UP_FILL = 120;
+
+  logic [BUF_ADDR_BITS-1:0]    stored;
+  logic                        give_up;
+
+  assign stored = write_address - read_address;
+  assign give_up = (stored >= BUF_ADDR_BITS'(GIVE_UP_FILL));
   assign read_first = slot_first[read_address];
-  assign read_slot = head_due & (~read_first | (queue_head_decided & ~first_read & ~first_popping));
+  assign read_slot = head_due & (~read_first | ((queue_head_decided | give_up) & ~first_read & ~first_popping));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
