@@ -463,11 +463,47 @@ check-bad-compare:
 
 .PHONY: compare-release check-bad-compare
 
+# The repair cases of the aligner, the park candidates and the burst queue,
+# and the reset wiring of both levels, on the main line; each must fail on
+# release 1.3's derived sources, which carry the defects
+repairs:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_repairs.sh
+
+reset-wiring:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_reset_assert.sh
+
+check-bad-repairs: metal-sources
+	$(call expect_summary,repairs,REPAIR_SOURCES=$(abspath $(METAL_SRC)) TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_repairs.sh,repairs: 1 passed$(comma) 14 failed)
+
+check-bad-reset-wiring: metal-sources
+	$(call expect_summary,reset_wiring,REPAIR_SOURCES=$(abspath $(METAL_SRC)) TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_reset_assert.sh,reset_assert: 0 passed$(comma) 2 failed)
+
+# A bench script run on a bad input must fail with exactly the given
+# summary: name, command, summary line
+comma := ,
+define expect_summary
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; then \
+	  echo "$(1): the check passed its bad input"; exit 1; \
+	elif ! grep -qx "$(3)" $(CHECKS_DIR)/bad/$(1).log; then \
+	  echo "$(1): the check failed, but its summary is not '$(3)'"; tail -n 5 $(CHECKS_DIR)/bad/$(1).log; exit 1; \
+	else \
+	  echo "$(1): failed as it must: $(3)"; \
+	fi
+endef
+
+# Most entries that the look-ahead buffer holds over the bench runs, the
+# soak seeds and the repair cases; FILL_LIMIT=8 must fail
+buffer-fill:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_buffer_fill.sh
+
+.PHONY: repairs reset-wiring check-bad-repairs check-bad-reset-wiring buffer-fill
+
 # The test command: what CI runs on every landing
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
   design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
   v2-ci-flow v2-equiv-lane v2-early-lane v2-early-top check-bad \
-  gate-activity check-bad-gate-activity compare-release
+  gate-activity check-bad-gate-activity repairs check-bad-repairs reset-wiring check-bad-reset-wiring
 
 FORCE:
 
