@@ -181,8 +181,10 @@ of 2 cycles.
      - The core logic of the top and of all partitions, and both sides of
        every lane FIFO.
      - Bursts in flight are lost. Reads of ``STATUS``, ``DELTA`` and the
-       counters complete with ``apb_pslverr`` until the core is back. The aligner searches again
-       once the APB side has resent the configuration.
+       counters complete with ``apb_pslverr`` until the APB side has loaded
+       the core copy again after the reset, at most 7 APB cycles after
+       ``core_rst_n`` rises (15 while ``DROP_MARK`` is not 1). The aligner
+       searches again once the APB side has resent the configuration.
    * - ``lane_rst_nN``
      - ``lane_clkN``
      - Both sides of lane N's FIFO.
@@ -198,7 +200,12 @@ of 2 cycles.
 The core reset passes three register stages after its synchronizer, so the
 top and the four partitions leave reset in the same ``core_clk`` cycle. It
 also holds the reset synchronizer of every lane, so a lane cannot leave
-reset before the core.
+reset before the core. The APB reset passes one ``apb_clk`` stage after its
+synchronizer, the lane side one ``lane_clk`` stage, and the partition's read
+side one ``core_clk`` stage after its synchronizer of the lane side's reset.
+Every domain therefore enters and leaves reset at a clock edge of its own,
+an APB reset leaves the core copy of the configuration as it was, and a lane
+reset never presents a word that was not received.
 
 No order of release is required for correct operation, because the aligner
 searches only when all four lanes are out of reset, ``CTRL.ENABLE`` is set
@@ -488,10 +495,13 @@ core by the same commands, with no command for the mark
 
 ``DROP_MARK`` sets the idle-drop mark M, 1 to 5, reset value 1. At M = 1
 the aligner drops a common idle word as soon as every lane holds one word
-above its steady fill. A larger M lets each lane hold up to M - 1 words of
-gain before the first drop, which you may want where a PHY sends gaps
-(slots without a word): each gap stalls the read once, and at M = 1 the
-next common idle is then dropped, so the FEC output moves by a cycle. Each
+above its steady fill. A lane's level can also step up and back by one while
+its clock edges pass the core's, so at M = 1 a gained word can give more
+than one drop, each further drop followed by a stall. A larger M lets each
+lane hold up to M - 1 words of gain before the first drop, which you may
+want where a PHY sends gaps (slots without a word): each gap stalls the read
+once, and at M = 1 the next common idle is then dropped, so the FEC output
+moves by a cycle. Each
 step of M can add a cycle to the frequency estimate, which stays within
 its 40-cycle deadline up to M = 5 (32.2 cycles measured at M = 5 with the
 FIFOs held at the mark, run 14). You can write ``DROP_MARK`` at any time,
@@ -624,9 +634,24 @@ outlines, pins, pin order, supply pins, grid and feed points, so that it
 can take release 1.3's place in the chip (sign-off ``frozen`` of both
 levels: 0 changes to pins, pin order and outline, run 20; the hand-off's
 ``pins.txt`` compares the LEF pins with release 1.3's: size, class and
-all 712 and 1,113 pins equal, run 21). Its function at every port is
-release 1.3's, cycle for cycle. The figures below are from its sign-off
-(run 20, repeated with the same figures and the release runs in run 21);
+all 712 and 1,113 pins equal, run 21). Release 2.0 is not signed off
+while the partition's floorplan utilization stands at 57.6% against the
+specification's 56% within a point (an own layout check, listed in
+``signoff/pending``). The sign-off command itself passes both levels.
+
+Its function at every port is release 1.3's except at five points
+(specification, Deskew, Look-ahead buffer and Reset): clearing
+``CTRL.ENABLE`` stops a search, a word lost at a full FIFO clears the
+lane's candidate counts, a ``burst_start`` word can be a park candidate, a
+burst's first word waits in the look-ahead buffer until the burst is
+decided, and every reset of synchronous-reset flops asserts and releases at
+a clock edge, so the APB side enters and leaves reset one ``apb_clk`` cycle
+later than in release 1.3. Releases 1.0 to 1.3 stay as released, and each
+of them carries the five defects that these points remove. Release 1.0
+shows the first four in the same way as releases 1.1 to 1.3.
+
+The figures below are from its sign-off runs (run 20, repeated with the
+same figures and the release runs in run 21);
 ``make handoff-2.0`` writes its views with ``CHANGED.txt``, the list of
 files that differ from release 1.3's (run 21: 60 changed, 6 the same,
 among them the partition's LEF).
@@ -733,8 +758,10 @@ What the spares cost
 Open items
 ----------
 
-Both levels are signed off (run 11). Some checks cannot be run with this
-kit or were not run, and a few margins are thin.
+Releases 1.0 to 1.3 are signed off (run 18). Release 2.0 is not signed off
+while the partition's floorplan utilization stands at 57.6% (see Release
+2.0). Some checks cannot be run with this kit or were not run, and a few
+margins are thin.
 
 .. list-table:: Not checked, estimated or thin
    :header-rows: 1
@@ -783,6 +810,8 @@ kit or were not run, and a few margins are thin.
      - A drop can be followed by a stall
      - A lane that carries the data of a slower lane sends gaps, and each
        gap stalls the read once and lets the next common idle be dropped.
+       At M = 1 a lane's level can also step up and back by one while its
+       clock edges pass the core's, which gives a further drop and a stall.
        No word is lost, but the FEC output moves by a cycle each time
        (specification, Deskew).
 

@@ -63,13 +63,13 @@ edge; all others on the north edge, in the order of the top units above them.
    core_rst_n               in         1         synchronous core reset from the top, active low
    cfg_preamble_len         in         7         P, from the core copy of ``PREAMBLE_LEN``
    sts_overflow             out        1         one-cycle pulse per word lost at a full FIFO
-   aln_search               in         1         search: read towards a candidate idle and park
-   aln_release              in         1         release: read the parked idle and start reading together
+   aln_search               in         1         search: read towards a candidate and park
+   aln_release              in         1         release: read the parked candidate and start reading together
    aln_read                 in         1         read one entry
    aln_drop                 in         1         read two entries (idle and the next word)
    aln_flush                in         1         empty the FIFO and leave the aligned state
    aln_ready                out        1         both sides of the FIFO out of reset
-   aln_parked               out        1         a candidate idle at the head, parked
+   aln_parked               out        1         a candidate at the head, parked
    aln_level                out        6         entries visible to the read side, 0 to 32
    aln_head_idle            out        1         the head entry is an idle word
    aln_next_idle            out        1         the entry after the head is an idle word
@@ -154,7 +154,9 @@ APB registers
 -------------
 
 Accesses take at least one wait state. Reserved bits read 0 and ignore
-writes. An access to an unmapped address completes with ``pslverr``.
+writes. Only the word addresses in the table are mapped. Any other address,
+0x001 for example, completes with ``pslverr``. Writes to ID, STATUS and
+DELTA are ignored and complete without ``pslverr``.
 
 .. table:: Register map
 
@@ -162,21 +164,33 @@ writes. An access to an unmapped address completes with ``pslverr``.
    address  name              type  content
    =======  ================  ====  ==========================================================
    0x000    ID                RO    0x4243_5204 (last byte: S)
-   0x004    CTRL              RW    bit 0 ENABLE (default 1): the aligner may search
+   0x004    CTRL              RW    bit 0 ENABLE (default 1): the aligner may search.
+                                    Clearing ENABLE stops a search and leaves the FIFOs
+                                    unread. An aligned link keeps reading until it loses
+                                    alignment.
    0x008    PREAMBLE_LEN      RW    bits 6:0 P, 16 to 64 (default 32); other values: pslverr
-   0x010    STATUS            RO    bit 0 aligned, bits 4:1 lanes ready, bit 5 searching
-   0x014    BURST_COUNT       RO    bursts delivered to the FEC
+   0x010    STATUS            RO    bit 0 aligned, bits 4:1 lanes ready (bit 1 + N is lane N),
+                                    bit 5 searching
+   0x014    BURST_COUNT       RO    bursts delivered to the FEC. A burst is counted when its
+                                    first word is read from the look-ahead buffer and sent,
+                                    P + 17 core cycles before its ``fec_first`` where the
+                                    preamble carries no slot without data.
    0x018    ABORT_COUNT       RO    bursts aborted or discarded
    0x01C    LOSS_COUNT        RO    losses of alignment
    0x020    DROP_COUNT        RO    idle drops
    0x024    OVERFLOW_COUNT    RO    words lost at full FIFOs, all lanes
-   0x028    DELTA             RO    bits 15:0 Δ of the last estimate
+   0x028    DELTA             RO    bits 15:0 Δ of the last estimate, that of the last burst
+                                    whose preamble completed, also one that is aborted or
+                                    discarded. 0 after a core reset until the first estimate.
    0x034    DROP_MARK         RW    bits 2:0 M, 1 to 5 (default 1); other values: pslverr
    =======  ================  ====  ==========================================================
 
 Counters are 32 bits, saturate, and clear when their register is written (any
 value). Reading or clearing a counter, and reading STATUS or DELTA, needs the
 core domain: while it is in reset such an access completes with ``pslverr``.
+These accesses complete with ``pslverr`` until the APB side has loaded the
+core copy again after the reset, at most 7 APB cycles after ``core_rst_n``
+rises (15 while DROP_MARK is not 1, because the mark's command goes first).
 
 CTRL, PREAMBLE_LEN and DROP_MARK are configuration registers. Writes to them
 are accepted in any case, also during a core reset. The APB side keeps them
@@ -216,12 +230,15 @@ Where requests meet
    ======================================  ===================================================================
    case                                    outcome
    ======================================  ===================================================================
-   SRAM read against write, one address    cannot occur: the read address is always D = 112 behind the write
+   SRAM read against write, one address    cannot occur: an entry is read 112 cycles after its write at the
+                                           earliest, and the buffer never fills its 128 entries
    idle drop against stall                 a stall wins: a drop needs two entries in every lane
    burst start inside a preamble           the earlier burst is aborted and counted; the new one proceeds
    APB access during core reset            status and counters: ``pslverr``; configuration: accepted, sent
                                            after the reset
-   PREAMBLE_LEN write under traffic        takes effect at the next burst start
+   PREAMBLE_LEN write under traffic        the core copy is loaded at most 1 APB cycle after ``apb_pready``, or
+                                           6 with a DROP_MARK command ahead of it; a burst whose first word
+                                           reaches the aligner after that latches the new P
    DROP_MARK write under traffic           takes effect once the core copy is loaded, a few APB cycles after
                                            ``apb_pready``, and one core cycle later at the aligner; alignment
                                            is kept, and a lower mark drops the next common idles
@@ -236,4 +253,6 @@ Where requests meet
    lane reset during a burst               the burst ends (truncated, or aborted if short); words are
                                            discarded until the first burst start after realignment
    two APB writes to one register          applied in order; the core copy takes the last
+   counter clear against an event          a clear and an event of that counter in the same core cycle: the
+                                           event counts after the clear
    ======================================  ===================================================================

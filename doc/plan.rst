@@ -20,9 +20,13 @@ changes no function (Floorplan, Spare cells).
 Release 1.3 is a metal-only change of the top that closes the
 short-core-reset window of the configuration link and leaves the register
 map unchanged (Deskew).
-Release 2.0 gates the clocks of both levels and of the SRAMs to save power,
-and keeps release 1.3's function cycle for cycle at every port (Clocks,
-Power).
+Release 2.0 gates the clocks of both levels and of the SRAMs to save power
+(Clocks, Power). Its function differs from release 1.3's in five points:
+clearing ``CTRL.ENABLE`` stops a search, a word lost at a full FIFO clears
+the lane's candidate counts, a ``burst_start`` word can be a park candidate
+(Deskew), a burst's first word waits in the look-ahead buffer until the
+burst is decided (Look-ahead buffer), and every reset of synchronous-reset
+flops asserts at a clock edge (Reset).
 
 Sizing
 ------
@@ -44,7 +48,8 @@ per polarization and 16 symbols per cycle.
    lane word                            128 bits    20S symbol bits and three flags
    FIFO entry                           83 bits     20S + 3
    FIFO depth                           32          7 words of skew, 16-word park time-out, margin (R3)
-   look-ahead delay D                   112 cycles  P max 64 + 16 short-burst margin + 32 for the estimate
+   look-ahead delay D                   112 cycles  at least, P max 64 + 16 short-burst margin + 32 for the estimate
+   look-ahead entries                   128         at most 112 in use (run 22)
    SRAMs                                8           two 128 x 64 per lane, one per half word
    estimate deadline                    40 cycles   from the last preamble word at the earliest lane's pins
    ===================================  ==========  ====================================
@@ -97,8 +102,8 @@ A burst is aborted, counted in ``ABORT_COUNT`` and never sent to the FEC when
 it has fewer than P + 16 data words, or when a ``burst_start`` arrives inside
 its preamble. A burst that arrives while four bursts are already held in the
 look-ahead buffer is discarded and counted as aborted. Bursts of at least
-P + 16 data words never reach that limit, because four of them span more than
-112 cycles.
+P + 16 data words never reach that limit, because four of them span more
+entries than the look-ahead buffer ever holds.
 
 Signal path
 -----------
@@ -183,6 +188,7 @@ The block phase is φ = arg(-W)/4, an 8-bit angle in -32 to 32:
 φ = (ATAN12(-W.I, -W.Q) + 32) >>> 6, where ATAN12 is the CORDIC above on
 16-bit values with ten steps, its result z taken as a 12-bit signed phase
 (4,096 units a turn) and T12 = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1.
+For ATAN12, step 1 sets z = 2048 (half a turn of its 4,096).
 For W = 0 the block phase is 0.
 
 Unwrapping compares φ with the previous block's φ of the same polarization
@@ -227,12 +233,22 @@ Lane side (partition, ``lane_clk``)
 The input register takes the word from the PHY. The write side discards gaps
 and writes data and idle words into a 32-entry flop FIFO, one clock gate per
 entry. Each entry stores the 20S symbol bits, ``burst_start``, ``idle`` and
-``candidate``. An idle word is a candidate for parking when at least 32 data
-words were written since the previous idle word (``PARK_MIN_RUN``); the count
-starts at zero after a lane reset. The write pointer crosses to core and the
-read pointer back, each as a 6-bit Gray code through a two-flop synchronizer.
-A write into a full FIFO discards the word and raises ``sts_overflow``, which
-the aligner takes as a loss of alignment.
+``candidate``. Two kinds of word are candidates for parking, and all four
+lanes carry each of them in the same word:
+
+- an idle word, when at least 32 data words were written since the previous
+  idle word (``PARK_MIN_RUN``) and at least 31 entries since the previous
+  ``burst_start`` word (``PARK_START_GAP``),
+- a data word with ``burst_start``, when at least 31 entries were written
+  since the previous ``burst_start`` word and at least 64 entries since the
+  previous idle candidate (``PARK_QUIET``).
+
+Every count starts at zero after a lane reset or an overflow, so a lane marks
+a word only where every lane that saw the same stream without a hole would
+mark it too. The write pointer crosses to core and the read pointer back,
+each as a 6-bit Gray code through a two-flop synchronizer. A write into a
+full FIFO discards the word and raises ``sts_overflow``, which the aligner
+takes as a loss of alignment.
 
 .. table:: Clock gates of the lane side
 
@@ -253,15 +269,29 @@ The search starts only when all four lanes report ``aln_ready``,
 While a lane is not ready or the configuration is not loaded, the aligner
 holds all four FIFOs flushed, so words arriving on the lanes that are running
 are discarded without an overflow. While ``CTRL.ENABLE`` is clear it leaves
-them unread, so arriving words overflow and are counted. In search, each lane reads and discards entries until a
-candidate idle is at its head, and parks there. When all four lanes are
-parked, the aligner releases them in the same cycle: each reads its parked
-idle, and from then on all four FIFOs are read together. If the four are not
-all parked within 16 cycles of the first, all four FIFOs are flushed (read
-pointer set to the synchronized write pointer) and the search starts again.
-Because candidates on one lane are at least 33 entries apart, while the skew
-is at most 7 words and the time-out 16, two lanes can never park on different
-idle words.
+them unread, so arriving words overflow and are counted. Clearing
+``CTRL.ENABLE`` stops a search and leaves the FIFOs unread, without a flush.
+An aligned link keeps reading until it loses alignment. Once ``CTRL.ENABLE``
+is set again, the aligner flushes the FIFOs until no overflow is seen, and
+every search starts with a flush, so that the lanes search from empty FIFOs
+and the skew alone sets which words they can reach.
+
+In search, each lane reads and discards entries until a candidate is at its
+head, and parks there. When all four lanes are parked, the aligner releases
+them in the same cycle: each reads its parked word, and from then on all four
+FIFOs are read together. If the four are not all parked within 16 cycles of
+the first, all four FIFOs are flushed (read pointer set to the synchronized
+write pointer) and the search starts again.
+
+Any two candidates on one lane are at least 32 entries apart (an idle after
+an idle 33, a ``burst_start`` word after a ``burst_start`` word 32, an idle
+after a ``burst_start`` word 32, a ``burst_start`` word after an idle 65).
+The skew is at most 7 words and the time-out 16, so two lanes can never park
+on different words. Where idle words lie closer together than 33 entries, the
+``burst_start`` words serve, so every stream that the requirements allow
+aligns once a burst starts at least 31 entries after the previous one. When
+the lanes park on a ``burst_start`` word, the release reads it as the burst's
+first word, so that burst is delivered whole.
 
 Once aligned, the aligner reads all four lanes whenever every lane holds at
 least one entry, and stalls (no word that cycle) otherwise, so the FIFOs drain
@@ -292,9 +322,11 @@ so they stay as a reserve that the level never shows. A lane that runs faster
 than the core adds to that level one word at a time, and the next common idle
 is dropped once every lane shows M words above its steady fill. The first
 M - 1 words of gain therefore fill the lanes without a drop, and from then on
-each gained word gives one drop. At +60 ppm, the slowest offset of the soak's
-first seed, a word is gained every 16,700 cycles, so a 40,000-cycle run at
-M = 1 sees two drops.
+drops less stalls equal the words gained. At M = 1 a lane's level can step up
+and back by one while its clock edges pass the core's, so a gained word can
+give more than one drop, each further drop followed by a stall. At +60 ppm,
+the slowest offset of the soak's first seed, a word is gained every 16,700
+cycles, so a 40,000-cycle run at M = 1 sees at least two drops.
 
 A lane that sends a gap (no word in a slot) makes the read stall once its
 FIFO runs empty, and every other lane is then one word fuller. Once the fill
@@ -402,7 +434,9 @@ value, because a drop needs an idle word at all four heads.
 Alignment is lost when the heads read together disagree on ``idle``, on an
 overflow, on a lane leaving ``aln_ready`` (a lane reset), or on a core reset.
 A loss is counted in ``LOSS_COUNT``, ends the current burst, flushes all four
-FIFOs and starts a new search.
+FIFOs and starts a new search. Bursts already complete in the look-ahead
+buffer are delivered. An overflow while the lanes are not aligned counts only
+in ``OVERFLOW_COUNT``.
 
 The read side and the aligner have no clock gate. Their registers drive the
 partition's outputs to the top, belong to a synchronizer or are only a few
@@ -438,36 +472,58 @@ Look-ahead buffer (top)
 
 The aligned word of each lane (20S symbol bits) and four flags go to that
 lane's two SRAMs (``fakeregfile_128x64``, bits 0 to 63 in the low one and 64
-to 127 in the high one) at a common write address, which counts every cycle.
-The flags are ``data`` (a data word of a burst that is not discarded),
-``first``, ``pre`` (preamble) and ``end`` (this slot ends the previous
-burst). A slot is read back D = 112 cycles later, so a read and a write never
-meet on one address. D is a constant, so a change of P never skips or
-repeats a slot.
+to 127 in the high one) at a common address. The flags are ``data`` (a data
+word of a burst that is not discarded), ``first``, ``pre`` (preamble) and
+``end`` (this slot ends the previous burst). Only a slot that carries a flag
+is written, at the next write address, so slots without data (idle, gap or
+stall) take no entry. The entries are read back in order.
 
-Only a slot with a flag set is written, and only such a slot is read. Each
-SRAM clock pin (``wclk``, ``rclk``) has a clock gate of its own in the wrapper
-``bcr_sram_128x64``, and the port enables are tied high, so a port works at
-exactly the edges that its gate passes. The read data therefore hold between
-reads. The partitions use them only on slots with the ``data`` flag, as
-release 1.3 does.
+An entry falls due D = 112 cycles after its write, and the read side reads
+the next entry once it is due. At a burst's first word it also waits until
+the burst's queue entry is decided, that is aborted, or accepted (P + 16 data
+words seen) with its estimate, and a first word that follows the previous
+one within two cycles waits for the queue to move on. The entries that fell
+due meanwhile are then read back to back, so the buffer catches up on the
+slots without data. D leaves a burst decided before its first word falls due
+for every P up to 64, unless slots without data stretch its first P + 16
+data words or its preamble. A burst whose P + 16th data word or estimate
+comes late, for example because its preamble carries idle words, is
+delivered whole all the same, and the only aborts are those of the framing
+rule (Burst framing).
 
-.. table:: Slot marks of the look-ahead buffer
+The buffer holds the entries written in the last 112 cycles, and more only
+while a first word waits past its due time. It held at most 112 entries (run
+22), under its 128, so a read and a write never meet on one address and the
+write address never reaches an entry that is still to be read. A first word
+that still waits when the buffer holds 120 entries is read undecided, and
+its burst is sent as slots without data and counted in ``ABORT_COUNT``.
+Traffic within this specification never comes so far, but a burst whose
+lanes are out of step never gets its estimate and would otherwise hold the
+read until the write address laps it.
 
-   =============  =====  ==========================================================================
-   register       width  content
-   =============  =====  ==========================================================================
-   ``slot_used``  128    1 where the slot was written on the last pass of the write address; it is
-                         written at every pass and cleared by reset
-   ``read_slot``  1      the mark of the slot that the coming edge reads, taken one cycle ahead
-   ``read_done``  1      the read data belong to a slot that was written; else the flags read as 0
-   =============  =====  ==========================================================================
+Each SRAM clock pin (``wclk``, ``rclk``) has a clock gate of its own in the
+wrapper ``bcr_sram_128x64``, and the port enables are tied high, so a port
+works at exactly the edges that its gate passes. The read data therefore
+hold between reads. The partitions use them only on slots with the ``data``
+flag, as release 1.3 does.
 
-A slot whose mark is 0 gives zero flags, whatever the SRAM holds, so neither
-an entry from an earlier pass nor the content of a memory that was never
-written since reset is taken for a word. The write data register follows lane
-0's read strobe, because a lane changes ``buf_wdata`` only when it reads an
-entry, and every slot with the ``data`` flag carries that strobe.
+.. table:: Marks of the look-ahead buffer
+
+   ==============  =====  ==========================================================================
+   register        width  content
+   ==============  =====  ==========================================================================
+   ``slot_used``   128    1 where a slot of the time count was written, so that its entry falls due
+                          112 cycles later; written at every pass and cleared by reset
+   ``slot_first``  128    1 where the entry holds a burst's first word, at which the read side waits
+   ``read_done``   1      the read data belong to an entry read in the cycle before; else the flags
+                          read as 0
+   ==============  =====  ==========================================================================
+
+Only stored entries are read, and their flags count only after a read, so
+the content of a memory that was never written since reset is never taken
+for a word. The write data register follows lane 0's read strobe, because a
+lane changes ``buf_wdata`` only when it reads an entry, and every slot with
+the ``data`` flag carries that strobe.
 
 .. table:: Clock gates of the look-ahead buffer
 
@@ -478,8 +534,8 @@ entry, and every slot with the ``data`` flag carries that strobe.
                                                 ``buf_wvalid``)
    core_clk  ``wclk`` of each SRAM,      64     the slot carries a flag                 shallow logic: 4 registers
              8 gates                            (``write_flags`` not 0)
-   core_clk  ``rclk`` of each SRAM,      64     the slot read was written               register
-             8 gates                            (``read_slot``)
+   core_clk  ``rclk`` of each SRAM,      64     an entry is read (``read_slot``)        shallow logic: the read decision
+             8 gates
    ========  ==========================  =====  ======================================  ===================================
 
 Burst queue and ramp (top ``burst_ctrl``, ``est_combine``)
@@ -487,10 +543,13 @@ Burst queue and ramp (top ``burst_ctrl``, ``est_combine``)
 
 Each burst takes a queue entry at its first word. The entry receives Δ when
 the estimate arrives and is marked aborted when the burst is found short. The
-entry is popped when the burst's first word is read from the buffer. If the
-burst is aborted, or still undecided (neither P + 16 data words nor an end
-seen), its slots are sent to the partitions as slots without data. Otherwise
-the top sends each data slot with Δ and each lane's ramp base.
+entry is popped when the burst's first word is read from the buffer, which
+waits until the entry is decided (Look-ahead buffer). If the burst is
+aborted, its slots are sent to the partitions as slots without data.
+Otherwise the top sends each data slot with Δ and each lane's ramp base. A
+loss of alignment leaves the estimate's target entry as it is, because only a
+complete preamble gives an estimate, so a burst accepted before the loss
+keeps its estimate.
 
 The combiner's stages load only with an estimate on its way, and the ramp
 registers only when a burst is delivered or a data slot advances the ramp.
@@ -539,8 +598,8 @@ they feed ``trk_phi`` and ``trk_jump`` in every cycle. The angles of symbol
 S-1 of each polarization (bits 48 to 63 of each angle bus) stay free for the
 same reason: their quadrants drive ``trk_qlast``. The first two stages
 (``word_s0``, ``word_s1``) are free as well, because the slot control
-arrives a cycle after the word. With these gates every output of the
-partition equals release 1.3's in every cycle, for the same inputs.
+arrives a cycle after the word. These gates change no output of the
+partition in any cycle.
 
 .. table:: Clock gates of the tracking path
 
@@ -659,8 +718,12 @@ Latency
    ==================================================================  ======
 
 The deadline is 40 cycles from the last preamble word at the earliest lane's
-pins. No stage may be added to this path. The look-ahead delay D = 112 leaves
-the estimate ready before a burst's first word is read, for every P up to 64.
+pins. No stage may be added to this path. The look-ahead delay D = 112
+leaves the estimate ready before a burst's first word falls due, for every
+P up to 64, while the preamble carries no slot without data. Otherwise the
+first word waits for the burst's decision, so the FEC output of a burst
+starts at the later of its first word's due time and its decision
+(Look-ahead buffer).
 
 The deskew margin in the table holds at M = 1. Each step of the drop mark
 above 1 can leave one more word ahead of the last preamble word in the
@@ -1105,9 +1168,13 @@ window gains little, and release 2.0 must not draw more there than release
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's signed-off layouts (run 21, rebuilt from a clean clone of
-the release commit with run 20's sign-off figures) meet both power targets over the
-whole workload and draw less than release 1.3 in every window. The side
+Release 2.0 is not signed off while the partition's floorplan utilization
+stands at 57.6% against the 56% within a point that sized the die at
+release 1.0 (an own layout check, listed in ``signoff/pending``). The
+sign-off command itself passes both levels. Its layouts (run 21, rebuilt
+from a clean clone of the release commit with run 20's sign-off figures)
+meet both power targets over the whole workload and draw less than release
+1.3 in every window. The side
 runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
 ``bcr_top_v2``, with the windows above; the whole-run figures are the
 sign-off's own power check.
@@ -1228,12 +1295,13 @@ The rules below hold for every gate:
 - No gate is placed on a synchronizer, a reset synchronizer, the destination
   of a Gray pointer, or a bank that drives an output port of its level.
 
-In the partition the core gates keep every output equal to release 1.3's in
-every cycle, for the same inputs. A bank that must hold between loads (the
-estimate's sums, the pending word's last angles, the exchange, the queue,
-the ramp and the counters) changes the function if its gate is stuck open.
-A pipeline stage that only carries a word onward does not, because the stage
-after it takes the word only with the same tag.
+In the partition the core gates change no output in any cycle: for the same
+inputs, every output equals that of the same logic without gates. A bank
+that must hold between loads (the estimate's sums, the pending word's last
+angles, the exchange, the queue, the ramp and the counters) changes the
+function if its gate is stuck open. A pipeline stage that only carries a
+word onward does not, because the stage after it takes the word only with
+the same tag.
 
 .. table:: Clock gates by level (release 2.0)
 
@@ -1283,6 +1351,24 @@ its domain, because ASAP7 has no scan flop with an asynchronous reset. Only
 the synchronizer flops are reset asynchronously, and they stay out of the scan
 chains.
 
+Every reset that feeds synchronous-reset flops asserts and releases at a
+clock edge. Its synchronizer asserts asynchronously and releases through two
+flops, and at least one plain register stage of the same domain follows it
+before any synchronous-reset flop:
+
+- the core reset, three ``core_clk`` stages before the top's logic and
+  before each partition's logic, the partition's third stage at its
+  boundary,
+- the APB reset, one ``apb_clk`` stage in ``bcr_top`` before the APB
+  registers,
+- the lane side, one ``lane_clk`` stage after its synchronizer in
+  ``lane_rx``,
+- the partition's read side, one ``core_clk`` stage after its synchronizer
+  of ``lane_up`` in ``lane_deskew``.
+
+The asynchronous-reset flops (the synchronizers themselves and the pointer
+synchronizers) take the synchronizer output directly.
+
 .. table:: Reset of one domain alone
 
    ==============  ===============================================================================
@@ -1291,11 +1377,14 @@ chains.
    core_rst_n      Core logic of the top and all partitions restarts; both sides of every FIFO
                    restart; bursts in flight are lost; the APB side sends its configuration again
                    before the aligner may search; status reads complete with ``pslverr`` meanwhile.
+                   A core reset clears every counter and counts no loss. ``fec_valid`` is low
+                   from the fourth rising ``core_clk`` edge after ``core_rst_n`` falls.
    lane_rst_nN     Both sides of lane N's FIFO restart; ``aln_ready`` of lane N falls, so the
                    aligner loses alignment, ends the current burst and searches again once the
-                   lane is back.
+                   lane is back. A lane reset never presents a word that was not received.
    apb_rst_n       APB registers restart and then reload the configuration from the core copy;
-                   the core keeps running with its copy; ``apb_pready`` stays low until reloaded.
+                   the core keeps running with its copy, which an APB reset leaves as it was;
+                   ``apb_pready`` stays low until reloaded.
    ==============  ===============================================================================
 
 While a domain is in reset its port accepts nothing: lane words are discarded,
