@@ -499,10 +499,17 @@ buffer-fill:
 
 .PHONY: repairs reset-wiring check-bad-repairs check-bad-reset-wiring buffer-fill
 
+# The main line's partition through scan stitching, its proof and the early
+# checks of both levels, in one make so that they share its stages
+ci-main-line:
+	$(MAKE) BUILD=$(V2_BUILD) RELEASE=2.0 ci-flow equiv-lane early-lane early-top
+
+.PHONY: ci-main-line
+
 # The test command: what CI runs on every landing
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
   design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
-  v2-ci-flow v2-equiv-lane v2-early-lane v2-early-top check-bad \
+  ci-main-line check-bad \
   gate-activity check-bad-gate-activity repairs check-bad-repairs reset-wiring check-bad-reset-wiring
 
 FORCE:
