@@ -634,10 +634,14 @@ outlines, pins, pin order, supply pins, grid and feed points, so that it
 can take release 1.3's place in the chip (sign-off ``frozen`` of both
 levels: 0 changes to pins, pin order and outline, run 20; the hand-off's
 ``pins.txt`` compares the LEF pins with release 1.3's: size, class and
-all 712 and 1,113 pins equal, run 21). Release 2.0 is not signed off
-while the partition's floorplan utilization stands at 57.6% against the
-specification's 56% within a point (an own layout check, listed in
-``signoff/pending``). The sign-off command itself passes both levels.
+all 712 and 1,113 pins equal, run 21). Release 2.0 is not signed off.
+Laid out again with the repairs below (run 22), its partition draws
+16.79 mW over the workload against a goal of 16.7 mW, so the sign-off
+of both levels is open, and its floorplan utilization stands at 57.4%
+against the specification's 56% within a point. The spare plans of both
+levels date from run 20's layouts, and one repair buffer of the top stands
+25.1 um from a spare cluster, beyond 20 um. Each miss is listed in
+``signoff/pending``.
 
 Its function at every port is release 1.3's except at five points
 (specification, Deskew, Look-ahead buffer and Reset): clearing
@@ -759,8 +763,7 @@ Open items
 ----------
 
 Releases 1.0 to 1.3 are signed off (run 18). Release 2.0 is not signed off
-while the partition's floorplan utilization stands at 57.6% (see Release
-2.0). Some checks cannot be run with this kit or were not run, and a few
+(see Release 2.0, and ``signoff/pending``). Some checks cannot be run with this kit or were not run, and a few
 margins are thin.
 
 .. list-table:: Not checked, estimated or thin

@@ -1168,13 +1168,15 @@ window gains little, and release 2.0 must not draw more there than release
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is not signed off while the partition's floorplan utilization
-stands at 57.6% against the 56% within a point that sized the die at
-release 1.0 (an own layout check, listed in ``signoff/pending``). The
-sign-off command itself passes both levels. Its layouts (run 21, rebuilt
-from a clean clone of the release commit with run 20's sign-off figures)
-meet both power targets over the whole workload and draw less than release
-1.3 in every window. The side
+Release 2.0 is not signed off (``signoff/pending``). The tables below are
+from its layouts before the repairs of the main line (run 21, rebuilt from
+a clean clone of that release commit with run 20's sign-off figures),
+which met both power targets over the whole workload and drew less than
+release 1.3 in every window. Laid out again with the repairs (run 22), the
+partition draws 16.79 mW over the workload, above its goal of 16.7 mW,
+and the block 161.55 mW, within 162.6 mW. In the burst window they draw
+20.05 and 173.42 mW, start-up 6.38 and 124.22 mW, tail 5.31 and
+119.64 mW, each below release 1.3's. The side
 runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
 ``bcr_top_v2``, with the windows above; the whole-run figures are the
 sign-off's own power check.

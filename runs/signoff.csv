@@ -31,22 +31,22 @@ bcr_lane_spare,setup_slack_ns,0.029763
 bcr_lane_spare,synth_cells,27347
 bcr_lane_spare,timed_endpoints,28522
 bcr_lane_spare,wire_length_um,160362
-bcr_lane_v2,bench_cycles,2501
+bcr_lane_v2,bench_cycles,2506
 bcr_lane_v2,bench_symbols_per_cycle,16
 bcr_lane_v2,bench_symbols_per_word,4
-bcr_lane_v2,cell_area_um2,5355
+bcr_lane_v2,cell_area_um2,5328.06
 bcr_lane_v2,core_area_um2,8441.47
 bcr_lane_v2,die_area_um2,8929.96
 bcr_lane_v2,excepted_endpoints,496
 bcr_lane_v2,exceptions,18
-bcr_lane_v2,hold_slack_ns,0.009627
+bcr_lane_v2,hold_slack_ns,0.009738
 bcr_lane_v2,max_delays_ns,0.7
 bcr_lane_v2,period_ns,0.8889
-bcr_lane_v2,power_mw,16.4635
-bcr_lane_v2,setup_slack_ns,0.024999
-bcr_lane_v2,synth_cells,28431
-bcr_lane_v2,timed_endpoints,28614
-bcr_lane_v2,wire_length_um,169583
+bcr_lane_v2,power_mw,16.7907
+bcr_lane_v2,setup_slack_ns,0.01834
+bcr_lane_v2,synth_cells,28101
+bcr_lane_v2,timed_endpoints,28670
+bcr_lane_v2,wire_length_um,167528
 bcr_top,bench_cycles,2501
 bcr_top,bench_symbols_per_cycle,16
 bcr_top,bench_symbols_per_word,4
@@ -119,21 +119,21 @@ bcr_top_spare,setup_slack_ns,0.05542
 bcr_top_spare,synth_cells,11538
 bcr_top_spare,timed_endpoints,14819
 bcr_top_spare,wire_length_um,262663
-bcr_top_v2,bench_cycles,2501
+bcr_top_v2,bench_cycles,2506
 bcr_top_v2,bench_symbols_per_cycle,16
 bcr_top_v2,bench_symbols_per_word,4
-bcr_top_v2,cell_area_um2,2797.62
+bcr_top_v2,cell_area_um2,2984.1
 bcr_top_v2,core_area_um2,55442.7
 bcr_top_v2,die_area_um2,56465.8
 bcr_top_v2,die_aspect,1.10036
 bcr_top_v2,excepted_endpoints,216
 bcr_top_v2,exceptions,17
 bcr_top_v2,full_rate,1
-bcr_top_v2,hold_slack_ns,0.018727
+bcr_top_v2,hold_slack_ns,0.017765
 bcr_top_v2,max_delays_ns,0.7
 bcr_top_v2,period_ns,0.8889
-bcr_top_v2,power_mw,159.77
-bcr_top_v2,setup_slack_ns,0.077716
-bcr_top_v2,synth_cells,11336
-bcr_top_v2,timed_endpoints,15413
-bcr_top_v2,wire_length_um,259304
+bcr_top_v2,power_mw,161.547
+bcr_top_v2,setup_slack_ns,0.031167
+bcr_top_v2,synth_cells,12248
+bcr_top_v2,timed_endpoints,16021
+bcr_top_v2,wire_length_um,276316

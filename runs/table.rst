@@ -49,6 +49,10 @@ are not measured before routing.
    21   2.0 top   release run (PASS)   7cb70f8      +77.7       0           +18.7            0         0      2,798        11,336
    21   1.0-1.3   sign-off of all six  7cb70f8      as run 16   0           as run 16        0         0      as run 16    as run 16
                   (PASS), derived
+   22   2.0 lane  sign-off (OPEN),     96c83f8      +18.3       0           +9.7             0         0      5,328        28,101
+                  repaired RTL
+   22   2.0 top   sign-off (OPEN),     96c83f8      +31.2       0           +17.8            0         0      2,984        12,248
+                  repaired RTL
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
