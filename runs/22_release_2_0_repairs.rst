@@ -128,7 +128,12 @@ and run 22's spare stage placed the clusters as written; a plan written
 from run 22's layouts would add a cluster to the partition (7 cells out of
 reach of the old lattice) and cover the top's repair buffer, but it was not
 made, because the spare stage and both sign-off runs would then have to
-run again. Every other own check passed: clocks, Gray pointers, scan shift
+run again. A side run on the same build wrote the plans again (``make
+v2-spare-plan``), ran the spare stage and the spare checks: 37 clusters
+(666 cells) in the partition and 70 (1,260 cells) in the top, every cell
+within 18.0 and 17.7 um of a whole cluster, and the coverage check passed
+at both levels. Those plans and layouts were not committed or signed
+off. Every other own check passed: clocks, Gray pointers, scan shift
 of every chain, four-state simulation, IR drop of both levels (VDD 1.89%,
 VSS 1.65%), SLVT 10.4% (partition) and 9.7% (top), routing layers,
 channels, the partition's spare coverage (17.7 um) and both levels' spare
