@@ -182,9 +182,9 @@ of 2 cycles.
        every lane FIFO.
      - Bursts in flight are lost. Reads of ``STATUS``, ``DELTA`` and the
        counters complete with ``apb_pslverr`` until the APB side has loaded
-       the core copy again after the reset, at most 7 APB cycles after
-       ``core_rst_n`` rises (15 while ``DROP_MARK`` is not 1). The aligner
-       searches again once the APB side has resent the configuration.
+       the core copy again after the reset, within the bound that the
+       interface description gives (APB registers). The aligner searches again once
+       the APB side has resent the configuration.
    * - ``lane_rst_nN``
      - ``lane_clkN``
      - Both sides of lane N's FIFO.

@@ -190,7 +190,8 @@ value). Reading or clearing a counter, and reading STATUS or DELTA, needs the
 core domain: while it is in reset such an access completes with ``pslverr``.
 These accesses complete with ``pslverr`` until the APB side has loaded the
 core copy again after the reset, at most 7 APB cycles after ``core_rst_n``
-rises (15 while DROP_MARK is not 1, because the mark's command goes first).
+rises (15 while DROP_MARK is not 1 or a DROP_MARK write waits to be sent,
+because the mark's command goes first).
 
 CTRL, PREAMBLE_LEN and DROP_MARK are configuration registers. Writes to them
 are accepted in any case, also during a core reset. The APB side keeps them
