@@ -463,9 +463,12 @@ check-bad-compare:
 
 .PHONY: compare-release check-bad-compare
 
-# The repair cases of the aligner, the park candidates and the burst queue,
-# and the reset wiring of both levels, on the main line; each must fail on
-# release 1.3's derived sources, which carry the defects
+# The repair cases of the aligner, the park candidates, the burst queue,
+# the estimate's target and the APB port in reset, and the reset wiring of
+# both levels, on the main line. Release 1.3's derived sources carry the
+# defects, so the cases must fail there, except the three APB runs whose
+# reset falls before the transfer's access phase: release 1.3's registers
+# take that reset an edge earlier and never complete the transfer.
 repairs:
 	TB_BUILD=$(BUILD_ROOT)/tb tests/run_repairs.sh
 
@@ -473,7 +476,7 @@ reset-wiring:
 	TB_BUILD=$(BUILD_ROOT)/tb tests/run_reset_assert.sh
 
 check-bad-repairs: metal-sources
-	$(call expect_summary,repairs,REPAIR_SOURCES=$(abspath $(METAL_SRC)) TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_repairs.sh,repairs: 1 passed$(comma) 14 failed)
+	$(call expect_summary,repairs,REPAIR_SOURCES=$(abspath $(METAL_SRC)) TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_repairs.sh,repairs: 4 passed$(comma) 24 failed)
 
 check-bad-reset-wiring: metal-sources
 	$(call expect_summary,reset_wiring,REPAIR_SOURCES=$(abspath $(METAL_SRC)) TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_reset_assert.sh,reset_assert: 0 passed$(comma) 2 failed)

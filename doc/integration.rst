@@ -195,7 +195,9 @@ of 2 cycles.
      - ``apb_clk``
      - The APB registers, which then reload the configuration from the core
        copy.
-     - ``apb_pready`` stays low until the reload. The core keeps running.
+     - ``apb_pready`` and ``apb_pslverr`` fall with ``apb_rst_n`` and stay
+       low until the reload. A transfer held over the reset completes after
+       it. The core keeps running.
 
 The core reset passes three register stages after its synchronizer, so the
 top and the four partitions leave reset in the same ``core_clk`` cycle. It

@@ -142,7 +142,9 @@ the partition adds U(4(θn - θn-1) mod 256) to its complex sum (18-bit signed
 I and Q). The sum is cleared at the burst's first word, so pairs never span
 two words. When the P-th preamble word has been added, the partition
 presents the sum with ``fe_valid`` for one cycle. A ``burst_start`` inside the
-preamble clears the sum and starts again.
+preamble clears the sum and starts again. The collection ends where the
+burst ends, after 16 slots without a data word or at a flush, so data words
+outside a burst never complete a short burst's preamble.
 
 Estimate combiner (top ``est_combine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,6 +152,10 @@ Estimate combiner (top ``est_combine``)
 The top adds the four lanes' sums (X, Y, 20-bit signed) and takes
 A = ATAN16(X, Y), a 16-bit phase. The per-symbol phase step is
 Δ = A >>> 2 (16-bit). Δ enters a four-entry queue that follows burst order.
+The combined estimate of a preamble reaches the queue exactly 14 core cycles
+after the preamble's last word on the aligned stream (``ESTIMATE_DELAY``).
+The framer marks that cycle for every burst whose preamble it counted whole,
+and the top takes an estimate into the queue and into ``DELTA`` only then.
 
 ATAN16 is a CORDIC in vectoring mode on 24-bit signed values:
 
@@ -546,10 +552,11 @@ the estimate arrives and is marked aborted when the burst is found short. The
 entry is popped when the burst's first word is read from the buffer, which
 waits until the entry is decided (Look-ahead buffer). If the burst is
 aborted, its slots are sent to the partitions as slots without data.
-Otherwise the top sends each data slot with Δ and each lane's ramp base. A
-loss of alignment leaves the estimate's target entry as it is, because only a
-complete preamble gives an estimate, so a burst accepted before the loss
-keeps its estimate.
+Otherwise the top sends each data slot with Δ and each lane's ramp base. The
+estimate's target entry is set when a live burst's preamble completes and
+dropped once its estimate is due, or when a new burst takes the entry. A
+loss of alignment leaves the target as it is, so a burst accepted before the
+loss keeps its estimate.
 
 The combiner's stages load only with an estimate on its way, and the ramp
 registers only when a burst is delivered or a data slot advances the ramp.
@@ -573,7 +580,8 @@ sign of its Y).
              6 gates                     54,
                                          52,
                                          19
-   core_clk  ``sts_delta``               16     ``estimate_strobe``                     register
+   core_clk  ``sts_delta``               16     ``estimate_strobe`` while the estimate  shallow logic: stage 6 and framer
+                                                is due                                  registers
    core_clk  Δ of queue entry e,         16     the estimate goes to entry e, which is  shallow logic: queue registers
              4 gates                            not popped in the same cycle
    core_clk  ``burst_delta``,            34     ``deliver``                             shallow logic: queue registers
@@ -1371,6 +1379,12 @@ before any synchronous-reset flop:
 The asynchronous-reset flops (the synchronizers themselves and the pointer
 synchronizers) take the synchronizer output directly.
 
+The APB registers take the reset one ``apb_clk`` edge after the pin falls,
+so ``bcr_top`` gates ``apb_pready`` and ``apb_pslverr`` with the APB
+synchronizer's second stage, which clears with the pin. A transfer that
+the registers take in that edge therefore never completes during the
+reset, and the master holds it until the configuration is reloaded.
+
 .. table:: Reset of one domain alone
 
    ==============  ===============================================================================
@@ -1386,7 +1400,8 @@ synchronizers) take the synchronizer output directly.
                    lane is back. A lane reset never presents a word that was not received.
    apb_rst_n       APB registers restart and then reload the configuration from the core copy;
                    the core keeps running with its copy, which an APB reset leaves as it was;
-                   ``apb_pready`` stays low until reloaded.
+                   ``apb_pready`` and ``apb_pslverr`` fall with the pin and stay low until
+                   reloaded, and a transfer held over the reset then completes.
    ==============  ===============================================================================
 
 While a domain is in reset its port accepts nothing: lane words are discarded,

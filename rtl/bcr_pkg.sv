@@ -41,6 +41,9 @@ package bcr_pkg;
   localparam int PREAMBLE_DEFAULT = 32;
   localparam int SHORT_MARGIN = 16;
   localparam int END_GAP_SLOTS = 16;
+  // cycles from a preamble's last word on the aligned stream to the
+  // combined estimate at the burst queue
+  localparam int ESTIMATE_DELAY = 14;
   localparam int BURST_QUEUE_DEPTH = 4;
 
   // look-ahead buffer

@@ -6,7 +6,8 @@ module bcr_reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic stage1;
@@ -26,6 +27,9 @@ module bcr_reset_sync #(
       stage2 <= stage1;
     end
   end
+
+  // Give the second stage out too, which falls with the pin
+  assign rst_n_early = stage2;
 
   // Assert the reset at an edge too where synchronous resets take it
   // The two stages above clear at any moment, so a flop that takes them as

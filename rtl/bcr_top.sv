@@ -71,7 +71,8 @@ module bcr_top
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_sync_rst_n)
+    .rst_n_out(core_sync_rst_n),
+    .rst_n_early()
   );
 
   // The stages copy the reset itself, so an unknown reset stays unknown in
@@ -91,6 +92,7 @@ module bcr_top
 
   // synchronize the APB reset
   logic apb_sync_rst_n;
+  logic apb_port_rst_n;
 
   bcr_reset_sync #(
     .STAGED(1'b1)
@@ -98,7 +100,8 @@ module bcr_top
     .clk(apb_clk),
     .rst_n_in(apb_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(apb_sync_rst_n)
+    .rst_n_out(apb_sync_rst_n),
+    .rst_n_early(apb_port_rst_n)
   );
 
   // configuration, events and status
@@ -147,6 +150,7 @@ module bcr_top
   logic [1:0]                           queue_mark_index;
   logic                                 queue_estimate_valid;
   logic [1:0]                           queue_estimate_index;
+  logic                                 queue_estimate_due;
   logic                                 queue_pop;
   logic [2:0]                           queue_count;
   logic                                 queue_head_accepted;
@@ -451,6 +455,9 @@ module bcr_top
     .scan_out(scan_out[PART_SCAN_CHAINS*3 +: PART_SCAN_CHAINS])
   );
   // connect the APB registers
+  logic apb_ready_reg;
+  logic apb_error_reg;
+
   apb_regs u_apb_regs (
     .apb_clk(apb_clk),
     .apb_rst_n(apb_sync_rst_n),
@@ -460,8 +467,8 @@ module bcr_top
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
+    .apb_pready(apb_ready_reg),
+    .apb_pslverr(apb_error_reg),
     .core_clk(core_clk),
     .core_rst_n(top_core_rst_n),
     .cfg_enable(cfg_enable),
@@ -479,6 +486,14 @@ module bcr_top
     .sts_delta(sts_delta),
     .scan_en(scan_en)
   );
+
+  // Close the APB port as the reset pin falls
+  // The registers take the reset an edge after the fall, so a transfer
+  // taken in that edge would otherwise complete during the reset and be
+  // lost. The ready and error outputs fall with the synchronizer's second
+  // stage instead, and the master holds the transfer until the reload.
+  assign apb_pready = apb_ready_reg & apb_port_rst_n;
+  assign apb_pslverr = apb_error_reg & apb_port_rst_n;
 
   // run the aligner, framing and slot control
   burst_ctrl u_burst_ctrl (
@@ -517,6 +532,7 @@ module bcr_top
     .queue_mark_index(queue_mark_index),
     .queue_estimate_valid(queue_estimate_valid),
     .queue_estimate_index(queue_estimate_index),
+    .queue_estimate_due(queue_estimate_due),
     .queue_pop(queue_pop),
     .queue_count(queue_count),
     .queue_head_accepted(queue_head_accepted),
@@ -562,6 +578,7 @@ module bcr_top
     .queue_mark_index(queue_mark_index),
     .queue_estimate_valid(queue_estimate_valid),
     .queue_estimate_index(queue_estimate_index),
+    .queue_estimate_due(queue_estimate_due),
     .queue_pop(queue_pop),
     .queue_count(queue_count),
     .queue_head_accepted(queue_head_accepted),

@@ -50,6 +50,7 @@ module burst_ctrl
   output logic [1:0]                         queue_mark_index,
   output logic                               queue_estimate_valid,
   output logic [1:0]                         queue_estimate_index,
+  output logic                               queue_estimate_due,
   output logic                               queue_pop,
   input  logic [2:0]                         queue_count,
   input  logic                               queue_head_accepted,
@@ -120,6 +121,7 @@ module burst_ctrl
     .queue_mark_index     (queue_mark_index),
     .queue_estimate_valid (queue_estimate_valid),
     .queue_estimate_index (queue_estimate_index),
+    .queue_estimate_due   (queue_estimate_due),
     .queue_count          (queue_count)
   );
 

@@ -25,6 +25,7 @@ module burst_framer
   output logic [1:0]                         queue_mark_index,
   output logic                               queue_estimate_valid,
   output logic [1:0]                         queue_estimate_index,
+  output logic                               queue_estimate_due,
   input  logic [2:0]                         queue_count
 );
 
@@ -122,13 +123,38 @@ module burst_framer
     end
   end
 
+  // Time the estimate of each whole preamble
+  // The lanes' sums reach the queue exactly ESTIMATE_DELAY cycles after the
+  // preamble's last word, and only an estimate that comes then is taken, so
+  // a sum that the lanes formed from words outside a burst, or from a word
+  // that the aligner lost, is never stored or shown. The next preamble ends
+  // at least PREAMBLE_MIN slots later, so one timer serves.
+  localparam int DELAY_BITS = $clog2(ESTIMATE_DELAY);
+
+  logic                  estimate_pending;
+  logic [DELAY_BITS-1:0] estimate_timer;
+
+  assign queue_estimate_due = estimate_pending & (estimate_timer == DELAY_BITS'(ESTIMATE_DELAY - 1));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      estimate_pending <= 1'b0;
+      estimate_timer <= '0;
+    end else if (preamble_done) begin
+      estimate_pending <= 1'b1;
+      estimate_timer <= '0;
+    end else if (queue_estimate_due) begin
+      estimate_pending <= 1'b0;
+    end else if (estimate_pending) begin
+      estimate_timer <= estimate_timer + 1'b1;
+    end
+  end
+
   // Point the estimate at its entry
-  // The estimate arrives about 20 cycles after the last preamble word. The
-  // target moves only at the next preamble end, which for a kept burst comes
-  // at least 32 slots later. A loss leaves it, because only a whole preamble
-  // gives an estimate, and a burst accepted before the loss waits for its
-  // own at the buffer's read side. A new burst that takes the target's
-  // entry clears it, so that a late estimate never lands on that burst.
+  // A loss leaves the target, because a burst accepted before the loss
+  // waits for its own estimate at the buffer's read side. The target is
+  // dropped once its estimate is due, and when a new burst takes its entry,
+  // so that an estimate lands only on its own burst.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_estimate_valid <= 1'b0;
@@ -138,6 +164,8 @@ module burst_framer
     end else if (preamble_done) begin
       queue_estimate_valid <= live;
       queue_estimate_index <= burst_index;
+    end else if (queue_estimate_due) begin
+      queue_estimate_valid <= 1'b0;
     end
   end
 

@@ -21,6 +21,7 @@ module est_combine
   input  logic [1:0]                           queue_mark_index,
   input  logic                                 queue_estimate_valid,
   input  logic [1:0]                           queue_estimate_index,
+  input  logic                                 queue_estimate_due,
   input  logic                                 queue_pop,
   output logic [2:0]                           queue_count,
   output logic                                 queue_head_accepted,
@@ -338,7 +339,10 @@ module est_combine
   end
 
   // Take the last three angle steps and scale
+  // An estimate is taken only when the framer has it due, exactly
+  // ESTIMATE_DELAY cycles after a whole preamble.
   logic                               estimate_strobe;
+  logic                               estimate_taken;
   logic [PHASE_BITS-1:0]              angle;
   logic [PHASE_BITS-1:0]              delta;
   logic                               last_clockwise;
@@ -352,6 +356,7 @@ module est_combine
   };
 
   assign estimate_strobe = g_stage[CORDIC_STAGES-1].valid_q;
+  assign estimate_taken = estimate_strobe & queue_estimate_due;
   assign last_clockwise = ~g_stage[CORDIC_STAGES-1].y_q[y_bits(CORDIC_STEPS-1)-1];
   assign angle = g_stage[CORDIC_STAGES-1].z_q
                + LAST_ANGLE[{g_stage[CORDIC_STAGES-1].turn_q, last_clockwise}];
@@ -359,7 +364,7 @@ module est_combine
 
   bcr_clock_gate u_delta_gate (
     .clk     (core_clk),
-    .enable  (~core_rst_n | estimate_strobe),
+    .enable  (~core_rst_n | estimate_taken),
     .scan_en (scan_en),
     .gclk    (delta_clk)
   );
@@ -411,7 +416,7 @@ module est_combine
     assign allocate = queue_alloc & (tail == 2'(e));
     assign release_entry = pop & (head == 2'(e));
     assign mark = entry_valid[e] & (queue_mark_index == 2'(e));
-    assign estimate = entry_valid[e] & estimate_strobe & queue_estimate_valid
+    assign estimate = entry_valid[e] & estimate_taken & queue_estimate_valid
                     & (queue_estimate_index == 2'(e));
 
     // Store the estimate

@@ -37,22 +37,33 @@ module freq_est
   assign burst_start = data_word & word_flags[1];
 
   // count the preamble words of a burst
-  logic       collecting;
-  logic [6:0] length;
-  logic [6:0] count;
-  logic [6:0] count_next;
-  logic       take;
-  logic       take_last;
+  localparam int GAP_BITS = $clog2(END_GAP_SLOTS);
+
+  logic                collecting;
+  logic [6:0]          length;
+  logic [6:0]          count;
+  logic [6:0]          count_next;
+  logic [GAP_BITS-1:0] gap_count;
+  logic                gap_end;
+  logic                take;
+  logic                take_last;
 
   assign take = burst_start | (data_word & collecting);
   assign count_next = burst_start ? 7'd1 : count + 7'd1;
   assign take_last = take & (count_next == (burst_start ? preamble_len : length));
+
+  // End the collection where the framer ends the burst
+  // A burst ends after END_GAP_SLOTS slots without a data word, and data
+  // words after that belong to no burst, so they must not complete a short
+  // burst's preamble.
+  assign gap_end = collecting & ~data_word & (gap_count == GAP_BITS'(END_GAP_SLOTS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collecting <= 1'b0;
       length <= 7'd0;
       count <= 7'd0;
+      gap_count <= '0;
     end else begin
       if (burst_start) begin
         length <= preamble_len;
@@ -60,10 +71,15 @@ module freq_est
       if (take) begin
         count <= count_next;
       end
-      if (flush) begin
+      if (flush || gap_end) begin
         collecting <= 1'b0;
       end else if (take) begin
         collecting <= ~take_last;
+      end
+      if (data_word || !collecting) begin
+        gap_count <= '0;
+      end else begin
+        gap_count <= gap_count + 1'b1;
       end
     end
   end

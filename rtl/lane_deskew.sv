@@ -85,7 +85,8 @@ module lane_deskew
     .clk       (core_clk),
     .rst_n_in  (lane_side_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (lane_up)
+    .rst_n_out (lane_up),
+    .rst_n_early ()
   );
 
   assign rst_n = core_rst_n & lane_up;

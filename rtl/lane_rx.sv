@@ -65,7 +65,8 @@ module lane_rx
     .clk       (lane_clk),
     .rst_n_in  (lane_rst_n & core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n)
+    .rst_n_out (rst_n),
+    .rst_n_early ()
   );
 
   assign lane_side_rst_n = rst_n;

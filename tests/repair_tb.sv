@@ -57,6 +57,7 @@ module repair_tb;
   // core copy of ENABLE and lane readiness at the aligner, read only
   wire core_enable = dut.cfg_enable;
   wire [LANES-1:0] core_lanes_ready = dut.sts_lanes_ready;
+  wire [6:0] core_preamble = dut.cfg_preamble_len;
 
   string case_name = "";
   int preamble = PREAMBLE_DEFAULT;
@@ -78,9 +79,8 @@ module repair_tb;
   outcome_e new_outcome = PREFIX;
   longint first_due_fs [int];
 
-  // +case=enable_search, overflow_repark, idle_spacing or preamble_idles;
-  // +variant, +offset, +runs, +idle_slots, +length and +traffic_cycles pick
-  // a variant of a case
+  // +case=enable_search, overflow_repark, idle_spacing, preamble_idles,
+  // estimate_target or apb_reset_ready; the other plusargs pick a variant
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
@@ -90,6 +90,8 @@ module repair_tb;
       "overflow_repark": run_overflow_repark();
       "idle_spacing":   run_idle_spacing();
       "preamble_idles": run_preamble_idles();
+      "estimate_target": run_estimate_target();
+      "apb_reset_ready": run_apb_reset_ready();
       default:          fail($sformatf("unknown case '%s'", case_name));
     endcase
     conclude();
@@ -661,6 +663,295 @@ module repair_tb;
       fail($sformatf("ABORT_COUNT %0d, expected 0", aborts));
     if (losses != 0)
       fail($sformatf("LOSS_COUNT %0d, expected 0", losses));
+  endtask
+
+  // Burst A, long enough to keep, then burst B, shorter than its preamble
+  // and ended by idles, then data words without burst_start. The loose
+  // words belong to no burst, so they never complete B's preamble, and A
+  // keeps its own estimate. +between=aborted sends burst C between A and B,
+  // whose preamble completes but which is aborted as short, so DELTA must
+  // end at C's estimate.
+  task automatic run_estimate_target();
+    string between = "none";
+    int length_a;
+    int length_b;
+    int length_c = 0;
+    int idles;
+    int loose;
+    int last_slot;
+    int expected_delta;
+    int loose_delta;
+    string owner;
+    lane_word_t slot [LANES];
+    lane_word_t joined [$];
+    bcr_burst burst_a;
+    bcr_burst burst_b;
+    bcr_burst burst_c;
+    logic [31:0] delta;
+    logic [31:0] aborts;
+    longint first_slot;
+
+    // pick the shape
+    preamble = random_range(16, 22);
+    void'($value$plusargs("preamble=%d", preamble));
+    length_a = random_range(preamble + SHORT_MARGIN, 75 - preamble);
+    length_b = random_range(1, preamble - 1);
+    idles = random_range(END_GAP_SLOTS, END_GAP_SLOTS + 4);
+    void'($value$plusargs("length_a=%d", length_a));
+    void'($value$plusargs("length_b=%d", length_b));
+    void'($value$plusargs("idles=%d", idles));
+    loose = random_range(preamble - length_b, preamble - length_b + 6);
+    void'($value$plusargs("loose=%d", loose));
+    void'($value$plusargs("between=%s", between));
+    if (between == "aborted")
+      length_c = random_range(preamble, preamble + SHORT_MARGIN - 1);
+    else if (between != "none")
+      fail($sformatf("unknown +between=%s", between));
+    for (int k = 0; k < LANES; k++)
+      lane_skew[k] = random_range(0, 3);
+    u_harness.watchdog_cycles = 6000;
+
+    // align the lanes, then let them go quiet
+    u_harness.start();
+    u_harness.set_preamble(preamble);
+    u_harness.wait_searching();
+    u_harness.train();
+    u_harness.wait_aligned();
+    u_harness.wait_drained();
+    u_harness.wait_cycles(200);
+
+    // A, then C and its idles, then B and its idles
+    first_slot = source_slots;
+    burst_a = random_burst(preamble, length_a, 0.2);
+    send_burst(burst_a);
+    if (length_c > 0) begin
+      burst_c = random_burst(preamble, length_c, 0.2);
+      send_burst(burst_c);
+      repeat (idles)
+        send_idle();
+    end
+    burst_b = random_burst(preamble, length_b, 0.2);
+    send_burst(burst_b);
+    repeat (idles)
+      send_idle();
+
+    // Keep the loose words, so that the estimate they would give with B's
+    // words as one preamble can be named if DELTA differs.
+    joined = burst_b.words;
+    for (int i = 0; i < loose; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        slot[k] = filler_word();
+        joined.push_back(slot[k]);
+      end
+      push_slot(slot);
+      source_since_idle++;
+    end
+    last_slot = int'(source_slots - first_slot) - 1;
+    repeat (2 * END_GAP_SLOTS)
+      send_idle();
+    loose_delta = estimate_delta(preamble, joined);
+
+    if (length_c > 0)
+      note($sformatf("P = %0d: A %0d data words (burst %0d), C %0d (burst %0d), %0d idles, B %0d (burst %0d), %0d idles, %0d loose data words in slots %0d to %0d",
+                     preamble, length_a, burst_a.id, length_c, burst_c.id, idles, length_b, burst_b.id, idles, loose,
+                     last_slot - loose + 1, last_slot));
+    else
+      note($sformatf("P = %0d: A %0d data words (burst %0d), B %0d (burst %0d), %0d idles, %0d loose data words in slots %0d to %0d",
+                     preamble, length_a, burst_a.id, length_b, burst_b.id, idles, loose, last_slot - loose + 1,
+                     last_slot));
+    if (burst_a.outcome != DELIVER || burst_b.outcome != ABORT || (length_c > 0 && burst_c.outcome != ABORT))
+      fail("the model does not keep A and abort the short bursts, so the shape is wrong");
+
+    u_harness.wait_delivered(2000);
+    void'(settle_bursts());
+    u_harness.check_counters();
+    read_register(ADDR_ABORT_COUNT, "ABORT_COUNT", aborts);
+    read_register(ADDR_DELTA, "DELTA", delta);
+
+    // DELTA against the last burst whose preamble completed
+    owner = length_c > 0 ? "C" : "A";
+    expected_delta = length_c > 0 ? burst_c.estimate() : burst_a.estimate();
+    result($sformatf("P = %0d, A %0d, C %0d, B %0d data words, %0d loose: A %0d of %0d payload words, %0d unlike the model, %0d FEC words in %0d bursts, ABORT_COUNT %0d, DELTA 0x%04h, %s's estimate 0x%04h",
+                     preamble, length_a, length_c, length_b, loose, burst_a.seen, burst_a.expected.size(),
+                     u_harness.u_monitor.mismatches, fec_words, fec_firsts, aborts, delta[15:0], owner, expected_delta));
+    if (delta[15:0] !== 16'(expected_delta)) begin
+      if (delta[15:0] === 16'(loose_delta))
+        fail($sformatf("DELTA 0x%04h, %s's estimate 0x%04h: DELTA is the estimate of B's words and the loose words as one preamble",
+                       delta[15:0], owner, expected_delta));
+      else
+        fail($sformatf("DELTA 0x%04h, %s's estimate 0x%04h (B with the loose words would give 0x%04h)", delta[15:0],
+                       owner, expected_delta, loose_delta));
+    end
+
+    // A must have reached the FEC whole, and nothing else
+    if (burst_a.seen == 0)
+      fail($sformatf("burst A (burst %0d): no payload word reached the FEC", burst_a.id));
+    if (fec_firsts != 1 || fec_words != burst_a.expected.size())
+      fail($sformatf("%0d FEC words in %0d bursts, expected A's %0d in one", fec_words, fec_firsts,
+                     burst_a.expected.size()));
+    if (aborts != (length_c > 0 ? 2 : 1))
+      fail($sformatf("ABORT_COUNT %0d, expected %0d", aborts, length_c > 0 ? 2 : 1));
+  endtask
+
+  // APB edge k after the setup edge n
+  function automatic string edge_name(int k);
+    return k == 0 ? "n" : $sformatf("n+%0d", k);
+  endfunction
+
+  // A write of PREAMBLE_LEN whose access phase meets an APB reset. With
+  // +fall=access apb_rst_n falls between edges n and n+1 (n is the edge of
+  // the setup phase), with +fall=ready between n+1 and n+2. The bench
+  // drives the APB pins itself and holds the transfer until pready, which
+  // must stay low at every edge of the reset. The held write must then land.
+  task automatic run_apb_reset_ready();
+    string fall = "";
+    int fall_after;
+    int reset_cycles;
+    int held;
+    int written;
+    int percent;
+    int edge_index = 0;
+    int completed_at = -1;
+    int edges_in_reset = 0;
+    bit in_reset;
+    bit completed_in_reset = 1'b0;
+    logic completed_error = 1'b0;
+    string when;
+    longint fall_fs;
+    longint rise_fs;
+    longint limit;
+    logic [31:0] data;
+
+    // pick the reset and the values
+    if (!$value$plusargs("fall=%s", fall))
+      fall = random_range(0, 1) == 1 ? "ready" : "access";
+    if (fall != "access" && fall != "ready") begin
+      fail($sformatf("unknown +fall=%s", fall));
+      return;
+    end
+    fall_after = fall == "ready" ? 1 : 0;
+    reset_cycles = random_range(4, 10);
+    held = random_range(PREAMBLE_MIN, PREAMBLE_MAX);
+    written = random_range(PREAMBLE_MIN, PREAMBLE_MAX - 1);
+    if (written >= held)
+      written++;
+    percent = random_range(5, 40) + 50 * random_range(0, 1);
+    void'($value$plusargs("percent=%d", percent));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("held=%d", held));
+    void'($value$plusargs("written=%d", written));
+    if (written == held)
+      fail($sformatf("+written=%0d equals +held, so a lost write would not show", written));
+    u_harness.watchdog_cycles = 8000;
+
+    // PREAMBLE_LEN holds its value in both copies
+    u_harness.start();
+    u_harness.set_preamble(held);
+    u_harness.read_expect(ADDR_PREAMBLE_LEN, held, "PREAMBLE_LEN before the reset");
+    limit = core_cycle + 400;
+    while (core_preamble != 7'(held) && core_cycle < limit)
+      @(posedge core_clk);
+    if (core_preamble != 7'(held)) begin
+      fail($sformatf("core copy of P is %0d, the write of %0d never reached it", core_preamble, held));
+      return;
+    end
+
+    // Let the link go quiet first. A write that meets a command still in
+    // flight waits unsent, so the reset would catch it for another reason.
+    repeat (20)
+      @(posedge apb_clk);
+    note($sformatf("PREAMBLE_LEN %0d in both copies; write %0d, apb_rst_n falls between edges %s and %s at %0d%% of the cycle, low for %0d APB cycles",
+                   held, written, edge_name(fall_after), edge_name(fall_after + 1), percent, reset_cycles));
+
+    // take the bus from the harness's master
+    while (u_harness.u_apb.busy)
+      @(negedge apb_clk);
+    u_harness.u_apb.busy = 1'b1;
+
+    // setup phase, sampled at edge n
+    @(negedge apb_clk);
+    u_harness.u_apb.apb_psel = 1'b1;
+    u_harness.u_apb.apb_penable = 1'b0;
+    u_harness.u_apb.apb_pwrite = 1'b1;
+    u_harness.u_apb.apb_paddr = ADDR_PREAMBLE_LEN;
+    u_harness.u_apb.apb_pwdata = 32'(written);
+    @(posedge apb_clk);
+    fall_fs = $time + fall_after * apb_period_fs + apb_period_fs * percent / 100;
+    rise_fs = fall_fs + reset_cycles * apb_period_fs;
+
+    // drop apb_rst_n between two edges, clear of the falling edge where the pins change
+    fork
+      begin
+        #(fall_fs - $time);
+        u_harness.u_apb.apb_rst_n = 1'b0;
+        note("apb_rst_n low");
+        #(rise_fs - $time);
+        u_harness.u_apb.apb_rst_n = 1'b1;
+        note("apb_rst_n high");
+      end
+    join_none
+
+    // access phase from edge n+1, held until pready
+    @(negedge apb_clk);
+    u_harness.u_apb.apb_penable = 1'b1;
+    while (completed_at < 0) begin
+      @(posedge apb_clk);
+      edge_index++;
+      in_reset = $time > fall_fs && $time < rise_fs;
+      if (in_reset)
+        edges_in_reset++;
+      if (apb_pready === 1'b1) begin
+        completed_at = edge_index;
+        completed_in_reset = in_reset;
+        completed_error = apb_pslverr;
+        if (in_reset)
+          fail($sformatf("apb_pready high at edge n+%0d during reset (apb_rst_n low from between edges %s and %s), pslverr %b",
+                         edge_index, edge_name(fall_after), edge_name(fall_after + 1), apb_pslverr));
+        else if (edge_index == 1)
+          fail("the write completed at edge n+1 without a wait state, before the reset");
+        else
+          note($sformatf("write completed at edge n+%0d, %0d APB cycles after apb_rst_n rose, pslverr %b", edge_index,
+                         edge_index - fall_after - reset_cycles, apb_pslverr));
+      end else if (edge_index > fall_after + reset_cycles + 200) begin
+        fail("the held write never completed, no pready within 200 APB cycles after apb_rst_n rose");
+        break;
+      end
+    end
+    @(negedge apb_clk);
+    u_harness.u_apb.apb_psel = 1'b0;
+    u_harness.u_apb.apb_penable = 1'b0;
+
+    // the rest of the reset, with the bus idle
+    while ($time < rise_fs) begin
+      @(posedge apb_clk);
+      edge_index++;
+      if ($time > fall_fs && $time < rise_fs) begin
+        edges_in_reset++;
+        if (apb_pready === 1'b1)
+          fail($sformatf("apb_pready high at edge n+%0d during reset with no transfer", edge_index));
+      end
+    end
+    u_harness.u_apb.busy = 1'b0;
+    if (edges_in_reset != reset_cycles)
+      fail($sformatf("only %0d APB edges seen during a reset of %0d cycles", edges_in_reset, reset_cycles));
+    if (completed_at > 0 && !completed_in_reset && completed_error !== 1'b0)
+      fail($sformatf("the held write completed at edge n+%0d with pslverr %b", completed_at, completed_error));
+
+    // the write that completed holds in both copies
+    u_harness.read_expect(ADDR_CTRL, 1, "CTRL after the APB reset");
+    read_register(ADDR_PREAMBLE_LEN, "PREAMBLE_LEN", data);
+    limit = core_cycle + 400;
+    while (core_preamble != 7'(written) && core_cycle < limit)
+      @(posedge core_clk);
+    when = completed_in_reset ? "in reset" : "after reset";
+    result($sformatf("write of %0d over %0d, reset from between edges %s and %s for %0d cycles: %0d edges in reset, completed at edge n+%0d %s, PREAMBLE_LEN %0d, core copy %0d",
+                     written, held, edge_name(fall_after), edge_name(fall_after + 1), reset_cycles, edges_in_reset,
+                     completed_at, when, data, core_preamble));
+    if (completed_at > 0 && data != 32'(written))
+      fail($sformatf("PREAMBLE_LEN reads %0d after the reset, expected %0d from the write that completed at edge n+%0d",
+                     data, written, completed_at));
+    if (completed_at > 0 && core_preamble != 7'(written))
+      fail($sformatf("core copy of P is %0d after the reset, expected %0d", core_preamble, written));
   endtask
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Repair cases of the aligner, the park candidates and the burst queue
+# Repair cases of the aligner, the park candidates, the burst queue and the APB reset
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -35,6 +35,19 @@ runs=(
   "preamble_idles_3|the same (seed 3)|+case=preamble_idles +seed=3"
   "preamble_idles_35|35 idle slots late in the preamble|+case=preamble_idles +idle_slots=35 +seed=4"
   "preamble_idles_36|36 idle slots late in the preamble|+case=preamble_idles +idle_slots=36 +seed=5"
+  "estimate_target|P = 16, A of 32 data words, B of one, 18 idles, 15 loose data words|+case=estimate_target +preamble=16 +length_a=32 +length_b=1 +idles=18 +loose=15 +seed=1"
+  "estimate_target_1|P = 16 to 22, A of P + 16 to 75 - P data words, B shorter than P, 16 to 20 idles, loose words to P (seed 1)|+case=estimate_target +seed=1"
+  "estimate_target_2|the same (seed 2)|+case=estimate_target +seed=2"
+  "estimate_target_3|the same (seed 3)|+case=estimate_target +seed=3"
+  "estimate_target_4|the same (seed 4)|+case=estimate_target +seed=4"
+  "estimate_target_aborted_1|A, then a burst C aborted after its preamble completed, then B and the loose words (seed 1)|+case=estimate_target +between=aborted +seed=1"
+  "estimate_target_aborted_2|the same (seed 2)|+case=estimate_target +between=aborted +seed=2"
+  "apb_reset_ready_access|PREAMBLE_LEN 52, write of 30, apb_rst_n falls between edges n and n+1 and stays low for 6 APB cycles|+case=apb_reset_ready +fall=access +held=52 +written=30 +reset_cycles=6 +seed=1"
+  "apb_reset_ready_ready|PREAMBLE_LEN 61, write of 53, apb_rst_n falls between edges n+1 and n+2 and stays low for 6 APB cycles|+case=apb_reset_ready +fall=ready +held=61 +written=53 +reset_cycles=6 +seed=2"
+  "apb_reset_ready_access_1|reset of 4 to 10 APB cycles from between edges n and n+1, random values (seed 1)|+case=apb_reset_ready +fall=access +seed=1"
+  "apb_reset_ready_access_2|the same (seed 2)|+case=apb_reset_ready +fall=access +seed=2"
+  "apb_reset_ready_ready_4|reset of 4 to 10 APB cycles from between edges n+1 and n+2, random values (seed 4)|+case=apb_reset_ready +fall=ready +seed=4"
+  "apb_reset_ready_ready_7|the same (seed 7)|+case=apb_reset_ready +fall=ready +seed=7"
 )
 
 start=$(date +%s%N)
