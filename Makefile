@@ -381,13 +381,15 @@ endef
 # The current release: release 2.0's levels in build/v2 from the main
 # line, each level's whole sign-off run (the partition first, since the
 # top reads its verdict) and the own checks of both levels there. Release
-# 1.3's layouts are built too, because the frozen check compares the pins
-# and outline with them.
+# 1.0's levels are built up to their power grid from release 1.0's sources,
+# because the frozen check compares the pins and outline with them; the
+# ECO, spare and metal-only layouts of releases 1.1 to 1.3 kept both, and
+# make signoff-releases builds them.
 SIGNOFF_V2 := bcr_lane_v2 bcr_top_v2
 
 signoff: signoff-v2
 
-signoff-v2: release-sources gds-lane spare metal
+signoff-v2: release-sources lane-pdn top-pdn
 	$(MAKE) v2-spare
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
@@ -509,9 +511,18 @@ ci-main-line:
 
 .PHONY: ci-main-line
 
-# The test command: what CI runs on every landing
+# The configuration link's bench on the main line
+config-link:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_config_link.sh
+
+.PHONY: config-link
+
+# The test command: what CI runs on every landing. The benches of
+# releases 1.1 to 1.3's ECO and metal-only sources (design-checks-eco,
+# eco-link, design-checks-metal, metal-link, metal-link-before) stay out,
+# since release 2.0 needs none of them.
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
-  design-checks-lane design-checks-top design-checks-eco eco-link design-checks-metal metal-link metal-link-before \
+  design-checks-lane design-checks-top config-link \
   ci-main-line check-bad \
   gate-activity check-bad-gate-activity repairs check-bad-repairs reset-wiring check-bad-reset-wiring
 
@@ -1427,18 +1438,16 @@ handoff-metal: metal handoff-spare
 # ---------------------------------------------------------------------------
 # Release 2.0's hand-off: both levels laid out again, with their spares,
 # through the folder of release 2.0's build that links them under the
-# levels' names; the spare tables; the comparison of both abstracts' pins
-# with release 1.3's, which must be equal; and a list of the files that
-# differ from release 1.3's hand-off
+# levels' names, and the spare tables. The frozen check of each level's
+# sign-off compares the pins and outline with release 1.3's.
 HANDOFF_2_0 := $(BUILD)/handoff-2.0
 RELEASE_2_0 := $(V2_BUILD)/release-1.2
 release_2_0_built := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.spef final.gds final.v,\
   $(RELEASE_2_0)/$(level)/$(file))) $(RELEASE_2_0)/$(PARTITION)/abstract/$(PARTITION).lef \
   $(foreach corner,$(CORNERS),$(RELEASE_2_0)/$(PARTITION)/abstract/$(PARTITION)_$(corner).lib)
 
-handoff-2.0: handoff-metal
+handoff-2.0:
 	$(MAKE) v2-spare
-	rm -f $(HANDOFF_2_0)/CHANGED.txt $(HANDOFF_2_0)/pins.txt
 	$(MAKE) v2-check-spares-lane v2-check-spares-top
 	mkdir -p $(HANDOFF_2_0)/spares
 	cp $(V2_BUILD)/checks/spares_lane.tsv $(HANDOFF_2_0)/spares/$(PARTITION)_spares.tsv
@@ -1446,19 +1455,6 @@ handoff-2.0: handoff-metal
 	$(MAKE) handoff-1.0 BUILD=$(RELEASE_2_0) HANDOFF=$(abspath $(HANDOFF_2_0)) CHECKS_DIR=$(V2_BUILD)/checks-handoff \
 	  LANE_SIGNOFF=$(BUILD)/signoff/bcr_lane_v2 TOP_SIGNOFF=$(BUILD)/signoff/bcr_top_v2 \
 	  TOP_CONFIG=signoff/bcr_top_v2.toml $(addprefix -o ,$(release_2_0_built))
-	status=0; \
-	for level in $(LEVELS); do \
-	  python3 scripts/compare_lef_pins.py --macro $$level --old $(HANDOFF_1_3)/lef/$$level.lef \
-	    --new $(HANDOFF_2_0)/lef/$$level.lef || status=1; \
-	done > $(HANDOFF_2_0)/pins.txt; \
-	cat $(HANDOFF_2_0)/pins.txt; \
-	cd $(HANDOFF_2_0) && for file in $$(find . -type f ! -name CHANGED.txt ! -name pins.txt | sort); do \
-	  if [ ! -e $(abspath $(HANDOFF_1_3))/$$file ]; then echo "new      $$file"; \
-	  elif cmp -s $$file $(abspath $(HANDOFF_1_3))/$$file; then echo "same     $$file"; \
-	  else echo "changed  $$file"; fi; \
-	done > CHANGED.txt; \
-	grep -c "^changed\|^new" CHANGED.txt; \
-	exit $$status
 
 .PHONY: handoff-2.0
 
@@ -1470,7 +1466,7 @@ handoff-2.0: handoff-metal
 # whose whole sign-off runs stand in build/signoff.
 POWER_DIR := $(BUILD)/power
 POWER_WINDOWS := startup:0:169.3 burst:169.3:1892.0 tail:1892.0:2224.1667
-POWER_CONFIGS ?= $(SPARE_LANE) $(METAL_LEVEL)
+POWER_CONFIGS ?= bcr_lane_v2 bcr_top_v2
 power_partition_$(METAL_LEVEL) := $(SPARE_LANE)
 power_partition_bcr_top_v2 := bcr_lane_v2
 window_name = $(word 1,$(subst :, ,$(1)))

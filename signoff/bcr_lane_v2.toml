@@ -11,11 +11,13 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # Pins, their order and the outline stay release 1.3's, so that the
-# partition drops into the chip in place of release 1.2's
+# partition drops into the chip in place of release 1.2's. Releases 1.1 to
+# 1.3 changed neither, so release 1.0's floorplan with its power grid, from
+# its own sources, is the start.
 [frozen]
-start = "build/bcr_lane_spare/final.def"
+start = "build/bcr_lane/pdn.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again from a new netlist in the outline and pins of release 1.3's partition"
+reason = "release 2.0 is laid out again from a new netlist in the outline and pins of release 1.3's partition, which are release 1.0's"
 
 # 8% below release 1.3's 18.13 mW over the whole workload run
 [[goal]]

@@ -12,11 +12,13 @@ synth = "build/v2/synth/bcr_top/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Pins, their order and the outline stay release 1.3's
+# Pins, their order and the outline stay release 1.3's. Releases 1.1 to 1.3
+# changed neither, so release 1.0's floorplan with its power grid, from its
+# own sources, is the start.
 [frozen]
-start = "build/bcr_top_metal/final.def"
+start = "build/bcr_top/pdn.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again from a new netlist in the outline and pins of release 1.3's top"
+reason = "release 2.0 is laid out again from a new netlist in the outline and pins of release 1.3's top, which are release 1.0's"
 
 # 10% below release 1.3's 180.66 mW over the whole workload run
 [[goal]]
