@@ -51,6 +51,99 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
+# Give setup slack above the margin back for power
+# Repair left cells in the low and super-low flavours on paths that the
+# routed wires leave with slack to spare, and those cost power at every
+# clock edge. Each such cell goes to the regular flavour, or a super-low
+# one to the low flavour, the cell with the most slack first, and back if
+# the slack through it falls under the margin; cells under the margin
+# after all swaps go back too. The kit's
+# flavours of a cell share one footprint and pin layout, so the routed
+# wires stand. Clock cells keep their flavour, since the trees are
+# balanced with them.
+proc output_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+if {[info exists eco_power_setup_margin]} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_(SL|L)$} [[$inst getMaster] getName] -> base flavour] || [clock_cell $inst]} {
+      continue
+    }
+    set slower {}
+    foreach next_flavour [expr {$flavour eq "SL" ? {R L} : {R}}] {
+      set master [[ord::get_db] findMaster ${base}_$next_flavour]
+      if {$master ne "NULL"} {
+        lappend slower $master
+      }
+    }
+    if {[llength $slower] > 0} {
+      lappend candidates [list [output_slack $inst] $inst $slower]
+    }
+  }
+
+  # swap from the most slack down, a super-low cell to the low flavour where
+  # the regular one leaves too little
+  set swapped {}
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry slack inst slower
+    if {$slack < $eco_power_setup_margin} {
+      break
+    }
+    set master [$inst getMaster]
+    foreach next $slower {
+      $inst swapMaster $next
+      if {[output_slack $inst] >= $eco_power_setup_margin} {
+        lappend swapped [list $inst $master]
+        break
+      }
+      $inst swapMaster $master
+    }
+  }
+
+  # take back swaps that later ones left under the margin
+  set taken_back 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set kept {}
+    foreach entry $swapped {
+      lassign $entry inst master
+      if {[output_slack $inst] < $eco_power_setup_margin} {
+        $inst swapMaster $master
+        incr taken_back
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+  }
+  puts [format "power recovery: %d of %d cells in a slower flavour, %d taken back, setup %.1f ps at %s" \
+    [llength $swapped] [llength $candidates] $taken_back [worst_slack -max -corner $setup_corner] $setup_corner]
+}
+
 # Lock every cell of the start where it stands and keep it from repair
 set start {}
 foreach inst [$block getInsts] {

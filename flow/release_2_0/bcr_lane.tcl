@@ -12,3 +12,10 @@ set clock_gate_masters {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 # the flow's extraction reads up to about 1.5 ps better than sign-off's
 set eco_hold_margin 8
 set final_start hold_eco
+
+# power recovery in the hold ECO stage
+# Cells that repair left in the low and super-low flavours go to a slower
+# one where the routed setup slack through them at SS stays above this
+# margin. The flow's extraction reads about 4 ps better than sign-off's
+# setup slack, so about 10 ps stay at sign-off.
+set eco_power_setup_margin 14
