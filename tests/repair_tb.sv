@@ -73,6 +73,13 @@ module repair_tb;
         fec_firsts++;
     end
 
+  // preamble sums that partition 0 presents
+  int lane_estimates = 0;
+
+  always @(negedge core_clk)
+    if (core_rst_n === 1'b1 && dut.u_lane0.fe_valid === 1'b1)
+      lane_estimates++;
+
   // background traffic and the fate given to each new burst
   bit traffic_on = 1'b0;
   string traffic_kind = "";
@@ -690,6 +697,7 @@ module repair_tb;
     logic [31:0] delta;
     logic [31:0] aborts;
     longint first_slot;
+    int estimates_before;
 
     // pick the shape
     preamble = random_range(16, 22);
@@ -722,6 +730,7 @@ module repair_tb;
 
     // A, then C and its idles, then B and its idles
     first_slot = source_slots;
+    estimates_before = lane_estimates;
     burst_a = random_burst(preamble, length_a, 0.2);
     send_burst(burst_a);
     if (length_c > 0) begin
@@ -782,6 +791,12 @@ module repair_tb;
         fail($sformatf("DELTA 0x%04h, %s's estimate 0x%04h (B with the loose words would give 0x%04h)", delta[15:0],
                        owner, expected_delta, loose_delta));
     end
+
+    // Partition 0 must present a sum for each whole preamble alone, since
+    // the top would also drop a sum of the loose words
+    if (lane_estimates - estimates_before != (length_c > 0 ? 2 : 1))
+      fail($sformatf("partition 0 presented %0d preamble sums, expected %0d: the loose words completed B's preamble",
+                     lane_estimates - estimates_before, length_c > 0 ? 2 : 1));
 
     // A must have reached the FEC whole, and nothing else
     if (burst_a.seen == 0)
