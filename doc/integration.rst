@@ -634,33 +634,28 @@ Release 2.0
 Release 2.0 is a new layout of both levels in release 1.3's die, partition
 outlines, pins, pin order, supply pins, grid and feed points, so that it
 can take release 1.3's place in the chip (sign-off ``frozen`` of both
-levels: 0 changes to pins, pin order and outline, run 20; the hand-off's
-``pins.txt`` compares the LEF pins with release 1.3's: size, class and
-all 712 and 1,113 pins equal, run 21). Release 2.0 is not signed off.
-Laid out again with the repairs below (run 22), its partition draws
-16.79 mW over the workload against a goal of 16.7 mW, so the sign-off
-of both levels is open, and its floorplan utilization stands at 57.4%
-against the specification's 56% within a point. The spare plans of both
-levels date from run 20's layouts, and one repair buffer of the top stands
-25.1 um from a spare cluster, beyond 20 um. Each miss is listed in
+levels: 0 changes to pins, pin order and outline against release 1.0's
+floorplan, which releases 1.1 to 1.3 kept, run 23). Both levels are
+signed off (run 23: SIGNOFF PASS for the partition and the top). Its floorplan utilization stands at
+57.5% against the specification's 56% within a point, listed in
 ``signoff/pending``.
 
-Its function at every port is release 1.3's except at five points
-(specification, Deskew, Look-ahead buffer and Reset): clearing
-``CTRL.ENABLE`` stops a search, a word lost at a full FIFO clears the
-lane's candidate counts, a ``burst_start`` word can be a park candidate, a
-burst's first word waits in the look-ahead buffer until the burst is
-decided, and every reset of synchronous-reset flops asserts and releases at
-a clock edge, so the APB side enters and leaves reset one ``apb_clk`` cycle
-later than in release 1.3. Releases 1.0 to 1.3 stay as released, and each
-of them carries the five defects that these points remove. Release 1.0
-shows the first four in the same way as releases 1.1 to 1.3.
+Its function at every port is release 1.3's except at seven points
+(specification, Deskew, Look-ahead buffer, Frequency estimate, Burst queue
+and ramp, and Reset): clearing ``CTRL.ENABLE`` stops a search, a word lost
+at a full FIFO clears the lane's candidate counts, a ``burst_start`` word
+can be a park candidate, a burst's first word waits in the look-ahead
+buffer until the burst is decided, every reset of synchronous-reset flops
+asserts and releases at a clock edge, so the APB side enters and leaves
+reset one ``apb_clk`` cycle later than in release 1.3, a burst's estimate
+comes only from its own whole preamble, and ``apb_pready`` and
+``apb_pslverr`` fall with ``apb_rst_n``. Releases 1.0 to 1.3 stay as
+released, and each of them carries the defects that these points remove,
+the last in its one-cycle form. Release 1.0 shows the first four and the
+sixth in the same way as releases 1.1 to 1.3.
 
-The figures below are from its sign-off runs (run 20, repeated with the
-same figures and the release runs in run 21);
-``make handoff-2.0`` writes its views with ``CHANGED.txt``, the list of
-files that differ from release 1.3's (run 21: 60 changed, 6 the same,
-among them the partition's LEF).
+The figures below are from its sign-off runs (run 23 where a row says so,
+otherwise runs 20 and 21); ``make handoff-2.0`` writes its views.
 
 The clocks of registers that hold, and of the SRAM ports, pass through
 clock gates whose test enable is ``scan_en``, so shift mode clocks every
@@ -683,31 +678,31 @@ tables in the hand-off; the rules for metal-only changes below apply.
 
    * - figure
      - release 1.3 (runs 15 to 17)
-     - release 2.0 (runs 20 and 21)
+     - release 2.0 (run 23)
    * - partition power, whole workload at TT
      - 18.14 mW
-     - 16.46 mW
+     - 16.65 mW (on the stimulus that release 2.0's timing gives)
    * - block power, whole workload at TT
      - 180.66 mW
-     - 159.77 mW
+     - 160.31 mW
    * - partition / block power in the burst window
      - 20.45 / 182.00 mW
-     - 19.58 / 171.39 mW (run 21)
+     - 19.58 / 171.39 mW (run 21, before the repairs)
    * - static drop, partition / top (VDD)
      - 1.19% / 0.92%
-     - 1.16% / 0.76%
+     - 1.17% / 0.75%
    * - static drop, both levels together, VDD / VSS
      - 2.11% / 2.02%
-     - 1.92% / 1.59%
+     - 1.92% / 1.48%
    * - setup at SS, partition / top
      - +29.8 / +55.5 ps
-     - +25.0 / +77.7 ps (flat across both levels +19.8 ps, own check)
+     - +15.0 / +35.8 ps (flat across both levels +13.8 ps, own check)
    * - hold at FF, partition / top
      - +14.5 ps at the top
-     - +9.6 / +18.7 ps (flat +10.2 ps); partition shift-mode removal +18.6 ps
+     - +9.4 / +14.7 ps (flat +9.6 ps)
    * - SLVT share, partition / top
      - 14.2% / 8.2% (run 15)
-     - 12.8% / 11.0%
+     - 6.6% / 9.4%
 
 Metal-only changes
 ------------------

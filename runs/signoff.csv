@@ -34,19 +34,19 @@ bcr_lane_spare,wire_length_um,160362
 bcr_lane_v2,bench_cycles,2506
 bcr_lane_v2,bench_symbols_per_cycle,16
 bcr_lane_v2,bench_symbols_per_word,4
-bcr_lane_v2,cell_area_um2,5328.06
+bcr_lane_v2,cell_area_um2,5334.75
 bcr_lane_v2,core_area_um2,8441.47
 bcr_lane_v2,die_area_um2,8929.96
 bcr_lane_v2,excepted_endpoints,496
 bcr_lane_v2,exceptions,18
-bcr_lane_v2,hold_slack_ns,0.009738
+bcr_lane_v2,hold_slack_ns,0.009442
 bcr_lane_v2,max_delays_ns,0.7
 bcr_lane_v2,period_ns,0.8889
-bcr_lane_v2,power_mw,16.7907
-bcr_lane_v2,setup_slack_ns,0.01834
-bcr_lane_v2,synth_cells,28101
-bcr_lane_v2,timed_endpoints,28670
-bcr_lane_v2,wire_length_um,167528
+bcr_lane_v2,power_mw,16.6531
+bcr_lane_v2,setup_slack_ns,0.014995
+bcr_lane_v2,synth_cells,28136
+bcr_lane_v2,timed_endpoints,28686
+bcr_lane_v2,wire_length_um,168193
 bcr_top,bench_cycles,2501
 bcr_top,bench_symbols_per_cycle,16
 bcr_top,bench_symbols_per_word,4
@@ -122,18 +122,18 @@ bcr_top_spare,wire_length_um,262663
 bcr_top_v2,bench_cycles,2506
 bcr_top_v2,bench_symbols_per_cycle,16
 bcr_top_v2,bench_symbols_per_word,4
-bcr_top_v2,cell_area_um2,2984.1
+bcr_top_v2,cell_area_um2,2879.58
 bcr_top_v2,core_area_um2,55442.7
 bcr_top_v2,die_area_um2,56465.8
 bcr_top_v2,die_aspect,1.10036
 bcr_top_v2,excepted_endpoints,216
 bcr_top_v2,exceptions,17
 bcr_top_v2,full_rate,1
-bcr_top_v2,hold_slack_ns,0.017765
+bcr_top_v2,hold_slack_ns,0.014656
 bcr_top_v2,max_delays_ns,0.7
 bcr_top_v2,period_ns,0.8889
-bcr_top_v2,power_mw,161.547
-bcr_top_v2,setup_slack_ns,0.031167
-bcr_top_v2,synth_cells,12248
-bcr_top_v2,timed_endpoints,16021
-bcr_top_v2,wire_length_um,276316
+bcr_top_v2,power_mw,160.306
+bcr_top_v2,setup_slack_ns,0.035814
+bcr_top_v2,synth_cells,12242
+bcr_top_v2,timed_endpoints,16041
+bcr_top_v2,wire_length_um,258410
