@@ -1465,7 +1465,7 @@ handoff-2.0:
 # from tests/run_workload_slots.sh. POWER_CONFIGS names configurations
 # whose whole sign-off runs stand in build/signoff.
 POWER_DIR := $(BUILD)/power
-POWER_WINDOWS := startup:0:169.3 burst:169.3:1892.0 tail:1892.0:2224.1667
+POWER_WINDOWS := startup:0:174.6 burst:174.6:1897.3 tail:1897.3:2229.1667
 POWER_CONFIGS ?= bcr_lane_v2 bcr_top_v2
 power_partition_$(METAL_LEVEL) := $(SPARE_LANE)
 power_partition_bcr_top_v2 := bcr_lane_v2

@@ -9,7 +9,7 @@ mkdir -p "$out/logs"
 period="+period_ns=$(core_period)"
 
 # windows of the power check's side runs: name, from ns, to ns
-windows=${POWER_WINDOWS:-"startup:0:169.3 burst:169.3:1892.0 tail:1892.0:2224.1667"}
+windows=${POWER_WINDOWS:-"startup:0:174.6 burst:174.6:1897.3 tail:1897.3:2229.1667"}
 
 write_file_list "$out/files.f" tests/workload_slots_tb.sv
 verilator_build workload_slots_tb "$out/files.f" "$out/verilator"
