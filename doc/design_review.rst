@@ -229,7 +229,7 @@ row says so.
      - medium
      - The partition's ungated core registers are 4,146, not about 7,000, and of the workload's 2,501 cycles only about 1,804 slots carry a word, so the saving comes mostly from the bench's start-up and tail.
      - The goals stand on the whole run (16.7 and 162.6 mW); the power of both releases is also given over the burst window and the idle stretches by side runs of the power check with only ``from_ns`` and ``to_ns`` set, and release 2.0 may draw no more than release 1.3 in the burst window.
-     - run 17 (release 1.3: 18.14 / 180.66 mW whole, 20.45 / 182.00 mW in the burst window); run 19 (release 2.0's first layouts: 16.46 / 159.41 mW whole, 19.56 / 171.00 mW in the burst window); run 20 (the release layouts: 16.46 / 159.77 mW whole); run 21 (the same layouts rebuilt at the release commit: 16.46 / 159.77 mW whole, 19.58 / 171.39 mW in the burst window, 6.43 / 122.96 mW at start-up, 5.36 / 118.28 mW in the tail; tables by kind and by unit in the specification, Power of release 2.0)
+     - run 17 (release 1.3: 18.14 / 180.66 mW whole, 20.45 / 182.00 mW in the burst window); run 19 (release 2.0's first layouts: 16.46 / 159.41 mW whole, 19.56 / 171.00 mW in the burst window); run 20 (the release layouts: 16.46 / 159.77 mW whole); run 21 (the same layouts rebuilt at the release commit: 16.46 / 159.77 mW whole, 19.58 / 171.39 mW in the burst window, 6.43 / 122.96 mW at start-up, 5.36 / 118.28 mW in the tail); run 24 (run 23's layouts, with the repairs: 16.65 / 160.31 mW whole, 19.89 / 171.99 mW in the burst window, 6.27 / 123.54 mW at start-up, 5.23 / 119.01 mW in the tail, the windows moved 6 core cycles with the later search; tables by kind and by unit in the specification, Power of release 2.0)
    * - R2.0-5
      - medium
      - The 449 FEC output registers hold between payload words, so the plan's rule would gate them, but their insertion is capped at 280 ps for the 445 ps output delay, and a gate adds 40 to 65 ps at SS.

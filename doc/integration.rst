@@ -654,22 +654,24 @@ released, and each of them carries the defects that these points remove,
 the last in its one-cycle form. Release 1.0 shows the first four and the
 sixth in the same way as releases 1.1 to 1.3.
 
-The figures below are from its sign-off runs (run 23 where a row says so,
-otherwise runs 20 and 21); ``make handoff-2.0`` writes its views.
+The figures below are from its sign-off runs (run 23) and the release
+runs, hand-off and power windows made on the same layouts (run 24);
+``make handoff-2.0`` writes its views.
 
 The clocks of registers that hold, and of the SRAM ports, pass through
 clock gates whose test enable is ``scan_en``, so shift mode clocks every
 register and the chains are as long as before. Your tester must hold
 ``scan_en`` high through the whole shift, as before. The gated branches
 make most ``core_clk`` registers of the block later than at release 1.3,
-within the same budgets: insertion 233.6 to 312.0 ps and skew 78.4 ps
-across both levels at SS, and the FEC output registers at 233.6 to
-244.6 ps, within their 280 ps for the 445 ps output delay, with +164.0 ps
-of output slack at SS (own clock tree check, run 20). The ``core_clk``
+within the same budgets: insertion 228.3 to 309.7 ps and skew 81.5 ps
+across both levels at SS, and the FEC output registers at 228.3 to
+242.6 ps, within their 280 ps for the 445 ps output delay (own clock tree
+check, run 23), with at least +138.1 ps of output slack at SS (the
+hand-off's port budgets, run 24). The ``core_clk``
 port's mean arrival that the constraints count from moves accordingly;
 the FEC outputs keep their budgets from it. ``lane_clk`` and ``apb_clk``
 stay as they were. Each level carries release 1.2's spare stage again
-(partition 684 cells in 38 clusters, top 1,188 in 66), with new spare
+(partition 666 cells in 37 clusters, top 1,170 in 65, run 23), with new spare
 tables in the hand-off; the rules for metal-only changes below apply.
 
 .. list-table:: Release 2.0 against release 1.3 for the chip
@@ -687,7 +689,7 @@ tables in the hand-off; the rules for metal-only changes below apply.
      - 160.31 mW
    * - partition / block power in the burst window
      - 20.45 / 182.00 mW
-     - 19.58 / 171.39 mW (run 21, before the repairs)
+     - 19.89 / 171.99 mW (run 24)
    * - static drop, partition / top (VDD)
      - 1.19% / 0.92%
      - 1.17% / 0.75%
@@ -759,8 +761,10 @@ What the spares cost
 Open items
 ----------
 
-Releases 1.0 to 1.3 are signed off (run 18). Release 2.0 is not signed off
-(see Release 2.0, and ``signoff/pending``). Some checks cannot be run with this kit or were not run, and a few
+Releases 1.0 to 1.3 are signed off (run 18). Release 2.0 is signed off at
+both levels, with and without ``--release`` (runs 23 and 24); its
+partition's floorplan utilization stays a listed miss (see Release 2.0,
+and ``signoff/pending``). Some checks cannot be run with this kit or were not run, and a few
 margins are thin.
 
 .. list-table:: Not checked, estimated or thin

@@ -1176,18 +1176,17 @@ window gains little, and release 2.0 must not draw more there than release
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is not signed off (``signoff/pending``). The tables below are
-from its layouts before the repairs of the main line (run 21, rebuilt from
-a clean clone of that release commit with run 20's sign-off figures),
-which met both power targets over the whole workload and drew less than
-release 1.3 in every window. Laid out again with the repairs (run 22), the
-partition draws 16.79 mW over the workload, above its goal of 16.7 mW,
-and the block 161.55 mW, within 162.6 mW. In the burst window they draw
-20.05 and 173.42 mW, start-up 6.38 and 124.22 mW, tail 5.31 and
-119.64 mW, each below release 1.3's. The side
-runs are those of ``make power-windows`` on ``bcr_lane_v2`` and
-``bcr_top_v2``, with the windows above; the whole-run figures are the
-sign-off's own power check.
+The tables below are from release 2.0's signed-off layouts (run 23, a
+clean ``make signoff`` of commit c1d563b) and the side runs made on them
+(run 24). Release 2.0's workload takes 2,506 core cycles (2,229.17 ns),
+five more than release 1.3's, since its APB reset's stage starts every
+search 6 core cycles later, so its windows are those of release 1.3
+moved by 6 cycles: start-up to 174.6 ns, burst to 1,897.3 ns and the tail
+to the end. The burst window again holds 1,938 slots, 134 of them without
+a word written. The side runs are those of ``make power-windows`` on
+``bcr_lane_v2`` and ``bcr_top_v2``; the whole-run figures are the
+sign-off's own power check. Both levels meet their goals over the whole
+workload and draw less than release 1.3 in every window.
 
 .. table:: Power of both releases by window (mW)
 
@@ -1195,14 +1194,14 @@ sign-off's own power check.
    figure                    start-up   burst    tail     whole
    ========================  =========  =======  =======  =======
    partition, release 1.3    11.04      20.45    10.48    18.14
-   partition, release 2.0    6.43       19.58    5.36     16.46
+   partition, release 2.0    6.27       19.89    5.23     16.65
    block, release 1.3        175.86     182.00   176.47   180.66
-   block, release 2.0        122.96     171.39   118.28   159.77
+   block, release 2.0        123.54     171.99   119.01   160.31
    ========================  =========  =======  =======  =======
 
 The block's rows count the partitions at their whole runs' power, as the
 power check does. With each partition at its own window's power, release
-2.0's block draws 82.8, 183.9 and 73.9 mW (release 1.3: 147.5, 191.2 and
+2.0's block draws 82.0, 184.9 and 73.3 mW (release 1.3: 147.5, 191.2 and
 145.9 mW).
 
 .. table:: Partition by kind and by unit, whole workload (mW)
@@ -1210,58 +1209,58 @@ power check does. With each partition at its own window's power, release
    ====================  ===========  ===========
    figure                release 1.3  release 2.0
    ====================  ===========  ===========
-   internal              12.16        10.65
-   switching             5.90         5.75
-   leakage               0.07         0.07
-   clock                 2.89         2.87
-   sequential            9.24         7.84
-   combinational         6.00         5.76
-   ``track``             7.18         6.61
-   clock tree            2.87         2.76
-   ``track_derotate``    2.67         2.47
-   ``track_atan12``      1.50         1.56
-   FIFO entries          1.19         1.22
-   ``lane_deskew``       1.03         0.86
-   ``freq_est``          1.05         0.43
-   ``lane_rx``, other    0.65         0.55
+   internal              12.16        10.63
+   switching             5.90         5.98
+   leakage               0.07         0.04
+   clock                 2.89         2.66
+   sequential            9.24         8.00
+   combinational         6.00         5.99
+   ``track``             7.18         6.79
+   clock tree            2.87         2.56
+   ``track_derotate``    2.67         2.66
+   ``track_atan12``      1.50         1.53
+   FIFO entries          1.19         1.24
+   ``lane_deskew``       1.03         0.85
+   ``freq_est``          1.05         0.51
+   ``lane_rx``, other    0.65         0.52
    ====================  ===========  ===========
 
 ``lane_rx``, other holds the rest of ``lane_rx`` with the synchronizers of
-both receiving units, the boundary registers and the spare cells.
+both receiving units, the boundary registers and the spare cells. The
+partition's hold stage swaps cells with setup slack to slower threshold
+flavours, which lowers its leakage from 0.07 to 0.04 mW; the switching and ``track`` figures
+stand on release 2.0's own stimulus, which the later search changes
+(the locked bench draws the bursts from a random generator in time).
 
 .. table:: Block by kind and by unit, whole workload (mW)
 
    ============================  ===========  ===========
    figure                        release 1.3  release 2.0
    ============================  ===========  ===========
-   internal                      54.70        40.75
-   switching                     4.35         4.10
-   leakage                       1.06         1.07
-   clock                         2.47         2.34
-   sequential                    4.50         3.27
-   combinational                 3.43         3.73
-   macro                         170.25       150.44
-   four partitions               72.55        65.85
-   SRAMs, Liberty                49.71        36.58
+   internal                      54.70        40.60
+   switching                     4.35         4.03
+   leakage                       1.06         1.06
+   clock                         2.47         2.17
+   sequential                    4.50         3.61
+   combinational                 3.43         3.43
+   macro                         170.25       151.10
+   four partitions               72.55        66.61
+   SRAMs, Liberty                49.71        36.49
    SRAMs, limits' adder          48.00        48.00
-   ``window_xchg``               2.40         2.08
-   clock tree                    2.47         2.27
-   ``fec_out``                   1.83         1.78
-   ``lookahead_buf`` logic       1.55         1.83
-   ``est_combine``               0.86         0.16
-   ``apb_core_if``               0.47         0.25
-   ``burst_reader``              0.45         0.39
-   the rest                      0.37         0.59
+   ``window_xchg``               2.40         2.03
+   clock tree                    2.47         2.09
+   ``fec_out``                   1.83         1.75
+   ``lookahead_buf`` logic       1.55         2.06
+   ``est_combine``               0.86         0.12
+   ``apb_core_if``               0.47         0.21
+   ``burst_reader``              0.45         0.36
+   the rest                      0.37         0.58
    ============================  ===========  ===========
 
 At the block the eight SRAMs' Liberty power falls from 49.71 mW to
-36.58 mW, since each clock pin toggles only for the 1,822 of 2,501 slots that
+36.49 mW, since each clock pin toggles only for the 1,822 of 2,506 slots that
 carry a word or fall in reset (``tests/run_gate_activity.sh``), and the
-partitions give 4 x 1.68 mW. Against run 19's first layouts (16.46 and
-159.41 mW), the clock gates in the super-low flavour and the FEC output
-registers' earlier clock move power between the kinds (the block's clock
-kind from 2.14 to 2.34 mW, its sequential kind from 3.54 to 3.27 mW) and
-add 0.36 mW to the block; the burst window rose from 171.00 to 171.39 mW.
+partitions give 4 x 1.49 mW.
 
 Clocks
 ------

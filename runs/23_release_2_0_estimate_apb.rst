@@ -146,7 +146,8 @@ What was not run
 The top's ``--release`` run was started on the same build and had not
 finished when this record was written. ``make handoff-2.0``, ``make
 power-windows`` and ``make power-tables`` were not run on these layouts.
-``make signoff-releases`` was not run; releases 1.0 to 1.3's derived
+Run 24 made them on the same build. ``make signoff-releases`` was not
+run; releases 1.0 to 1.3's derived
 sources are unchanged (``make check-release-sources`` passes). The path
 from ``apb_rst_n`` to ``apb_pready`` runs through an asynchronous clear
 and is not timed.

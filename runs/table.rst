@@ -53,6 +53,9 @@ are not measured before routing.
                   repaired RTL
    22   2.0 top   sign-off (OPEN),     96c83f8      +31.2       0           +17.8            0         0      2,984        12,248
                   repaired RTL
+   23   2.0 lane  sign-off (PASS)      c1d563b      +15.0       0           +9.4             0         0      5,335        28,136
+   23   2.0 top   sign-off (PASS)      c1d563b      +35.8       0           +14.7            0         0      2,880        12,242
+   24   2.0 top   release run (PASS)   683b2b4      +35.8       0           +14.7            0         0      2,880        12,242
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
@@ -64,7 +67,10 @@ from the main line, each record within its 2% of run 16. Run 19's top
 figures are its flat setup at SS (own check) and the sign-off's hold at
 FF; its whole run was stopped before DRC. Run 21 rebuilt release 2.0 and releases 1.0
 to 1.3 from a clean clone of the release commit, with run 20's figures,
-and ran the release runs, the power windows and the hand-off. Run 13 rebuilt release 1.0 from a clean clone, with the
+and ran the release runs, the power windows and the hand-off. Run 23's
+partition row includes its ``--release`` run (PASS). Run 24 ran the top's
+``--release`` run, the hand-off, the power windows and tables on run 23's
+build, after the clone moved to 683b2b4 with no stage rebuilt. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
 of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
