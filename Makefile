@@ -504,6 +504,40 @@ buffer-fill:
 
 .PHONY: repairs reset-wiring check-bad-repairs check-bad-reset-wiring buffer-fill
 
+# The park candidates of the lane FIFO write side, entry by entry against
+# the rule, and the same bench on a copy of the RTL whose burst_start
+# candidate comes one entry early. Every failed run of the copy must fail
+# on a candidate mismatch. The sign-off's surviving mutant of the quiet
+# count (bit 6 of its increment inverted) is equivalent and cannot serve
+# as the bad input: the count still first reads 64 at the 64th write.
+lane-candidates:
+	TB_BUILD=$(BUILD_ROOT)/tb tests/run_lane_candidates.sh
+
+LANE_CANDIDATES_BAD = $(BUILD_ROOT)/checks/bad/lane_candidates
+LANE_CANDIDATES_LINE := quiet == QUIET_BITS'(PARK_QUIET))
+LANE_CANDIDATES_MUTANT := quiet == QUIET_BITS'(PARK_QUIET - 1))
+
+check-bad-lane-candidates:
+	rm -rf $(LANE_CANDIDATES_BAD)/src
+	mkdir -p $(LANE_CANDIDATES_BAD)/src
+	cp -r rtl $(LANE_CANDIDATES_BAD)/src/
+	sed -i "s/$(LANE_CANDIDATES_LINE)/$(LANE_CANDIDATES_MUTANT)/" $(LANE_CANDIDATES_BAD)/src/rtl/lane_rx.sv
+	@changed=$$(diff -r rtl $(LANE_CANDIDATES_BAD)/src/rtl | grep -c '^[<>]' || true); \
+	if [ "$$changed" != 2 ]; then \
+	  echo "lane_candidates: the change did not apply to exactly one line ($$changed lines of diff)"; exit 1; \
+	fi
+	@log=$(LANE_CANDIDATES_BAD)/check.log; \
+	if LANE_SOURCES=$(LANE_CANDIDATES_BAD)/src TB_BUILD=$(BUILD_ROOT)/checks/bad tests/run_lane_candidates.sh > $$log 2>&1; then \
+	  echo "lane_candidates: the check passed its bad input"; exit 1; \
+	elif ! awk '/^  [a-z0-9_, -]+ FAIL / { failed++; getline; if (/ERROR \[entry [0-9]+\] candidate mismatch/) matched++ } \
+	    END { exit !(failed > 0 && matched == failed) }' $$log; then \
+	  echo "lane_candidates: the check failed, but not on a candidate mismatch in every failed run"; tail -n 5 $$log; exit 1; \
+	else \
+	  echo "lane_candidates: failed as it must: $$(grep -m 1 '^lane_candidates: ' $$log)"; \
+	fi
+
+.PHONY: lane-candidates check-bad-lane-candidates
+
 # The main line's partition through scan stitching, its proof and the early
 # checks of both levels, in one make so that they share its stages
 ci-main-line:
@@ -524,7 +558,8 @@ config-link:
 ci: check-release-sources check-bad-release-sources design-checks-lane_v2 design-checks-top_v2 \
   design-checks-lane design-checks-top config-link \
   ci-main-line check-bad \
-  gate-activity check-bad-gate-activity repairs check-bad-repairs reset-wiring check-bad-reset-wiring
+  gate-activity check-bad-gate-activity repairs check-bad-repairs reset-wiring check-bad-reset-wiring \
+  lane-candidates check-bad-lane-candidates
 
 FORCE:
 
