@@ -56,6 +56,8 @@ are not measured before routing.
    23   2.0 lane  sign-off (PASS)      c1d563b      +15.0       0           +9.4             0         0      5,335        28,136
    23   2.0 top   sign-off (PASS)      c1d563b      +35.8       0           +14.7            0         0      2,880        12,242
    24   2.0 top   release run (PASS)   683b2b4      +35.8       0           +14.7            0         0      2,880        12,242
+   25   2.0 lane  sign-off (PASS)      021471e      +15.0       0           +9.4             0         0      5,335        28,136
+   25   2.0 top   sign-off (PASS)      021471e      +35.8       0           +14.7            0         0      2,880        12,242
    ===  ========  ===================  ===========  ==========  ==========  ===============  ========  =====  ===========  ==========
 
 From run 06 on, WNS is the setup slack at SS and hold the hold slack at FF,
@@ -70,7 +72,8 @@ to 1.3 from a clean clone of the release commit, with run 20's figures,
 and ran the release runs, the power windows and the hand-off. Run 23's
 partition row includes its ``--release`` run (PASS). Run 24 ran the top's
 ``--release`` run, the hand-off, the power windows and tables on run 23's
-build, after the clone moved to 683b2b4 with no stage rebuilt. Run 13 rebuilt release 1.0 from a clean clone, with the
+build, after the clone moved to 683b2b4 with no stage rebuilt. Run 25 repeated the whole ``make signoff`` of 021471e from a clean clone,
+without a stop, and gave equal layouts and figures. Run 13 rebuilt release 1.0 from a clean clone, with the
 same figures as run 11, and made the ECO of release 1.1 (``1.1 top``),
 whose cells are the patched netlist's synthesis count; its overflow is that
 of the incremental global route. Run 15 rebuilt releases 1.0 and 1.1 from a
